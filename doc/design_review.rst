@@ -1,0 +1,204 @@
+.. ============================================================================
+.. design_review.rst : review findings against the plan
+.. ============================================================================
+
+==============================
+Chiffonier-MLE design review
+==============================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in writing it. They worked concrete cases through the plan, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+Every finding below was fixed in the plan before the RTL was written, and the
+specification states the plan as fixed.
+
+1 First review
+==============
+
+The first review covered ordinary operation, limits, errors and mode
+changes, and the budgets. Its ten findings are listed in the table below.
+Bench runs and sign-off checks are named as the testbench and the sign-off
+command name them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - BUILD with h = 0 and three tables while ``res_ready`` is held low.
+       The second result arrives while the first still waits in the result
+       register, and one of them is overwritten or dropped because nothing
+       can stall the stream.
+     - high
+     - Two result slots. The last beat of a table is held in the skid
+       buffer until a slot is free, and ``wit_ready`` falls on the buffer
+       count plus the beats still in flight.
+     - Bench run ``backpressure``, with ``res_ready`` low across three
+       tables. Every result must arrive, in order.
+   * - DR-2
+     - A stall leaves k beats in the skid buffer, which then fills as fast
+       as it drains. A later table without back-pressure sees a tail of
+       about 22 + k cycles, up to 86.
+     - medium
+     - After a stall ``wit_ready`` stays low until the skid buffer is
+       empty, so later tables take the bypass.
+     - Bench run ``backpressure``, with short stalls followed by tables
+       that meet no hold. Their tails must be at most 24 cycles.
+   * - DR-3
+     - A BUILD accepted one cycle after the last beat starts its seeds on
+       the top multiplier while the last weighting product is still in it,
+       and the new high table overwrites the banks that the old tail reads.
+       A BUILD with zero tables leaves ``wit_ready`` high with no table
+       defined.
+     - high
+     - A BUILD waits until the last result of the open session is in a
+       result slot. A BUILD with zero tables or h above 8 is a command
+       error and is dropped with a sticky error bit.
+     - Bench run ``commands``, with a BUILD directly behind the last beat
+       of a session, a BUILD of zero tables and one of h = 9.
+   * - DR-4
+     - ``core_rst_n`` falls just before an edge at which ``cmd_valid`` and
+       the registered ``cmd_ready`` are both high. The sender sees the
+       command taken and the unit discards it. ``wit_ready`` behaves the
+       same, and a ring node in reset drops frames meant for later nodes.
+     - high
+     - Every ready output is gated by its domain's synchronized reset and
+       is low from the cycle in which reset is entered. The ring gets
+       ``ring_in_ready`` and ``ring_out_ready``.
+     - Bench runs ``core_reset`` and ``ring_reset``, which assert each
+       reset in each phase of a transfer on every port and access each
+       port in the first cycle after the reset ends.
+   * - DR-5
+     - A core reset alone leaves the ring's copy of STATUS showing busy. A
+       ring reset alone clears the control registers that the ring serves
+       while the core keeps the old values. A ring write during an open
+       transfer changes the held data under a request.
+     - high
+     - Control registers live in the core domain and are read back through
+       a free-running snapshot. The core reset is synchronized into the
+       ring domain, where it parks the ring side and returns reset values.
+       ``ring_in_ready`` is low while a transfer is open. Each reset has a
+       stated minimum length.
+     - Bench run ``reset_min``, with each reset alone and both together at
+       the minimum length, from a random start state and across a ring
+       write.
+   * - DR-6
+     - At h = 0 no level writes eqH[0]. After power-up the result is
+       unknown, and after a session with h = 3 it is scaled by the old
+       product of (1 - r) over variables 12 to 14.
+     - medium
+     - BUILD writes Montgomery one (268435454) into eqH[0] of the start
+       bank, chosen by the parity of h.
+     - Bench run ``heights`` (h = 0 after h = 3), and sign-off gatesim
+       from random start states.
+   * - DR-7
+     - The eqL read for the next beat is issued while the current beat
+       waits in the input register. A gap in ``wit_valid`` lets the bank
+       see a clock edge without chip enable, the bank model then drives X,
+       and the next beat multiplies X.
+     - medium
+     - The bank read is issued in the cycle in which the slice captures
+       the beat, with chip enable and address from ``wit_valid`` and the
+       beat counter. No stage is added.
+     - Bench run ``gaps``, on the RTL in sign-off bench and on both
+       netlists in sign-off gatesim.
+   * - DR-8
+     - A bank draws 2.85 mW by its Liberty view at 1.06 GHz plus the
+       2.5 mW allowance. Scaled from the kit's measured case, feed points
+       40 um apart give 2.2% to 5.0% drop at the top, over its 2.0% share.
+     - high
+     - Feed points for each rail on a 30 um grid, each fed over the straps
+       under a 10 um pad (about 1.2%, an estimate). Each bank clock is
+       gated by its chip enable, and the slice has denser M5 straps over
+       the bank row. The split stays 1.0% slice and 2.0% top.
+     - Sign-off ir at both levels, and the project script in the sign-off
+       run that adds the two drops against 3%.
+   * - DR-9
+     - M6 and M8 both run horizontally. With the row offset of the slice
+       array, the M6 pins of the R0 and MX copies fall 2.5 um apart modulo
+       the strap pitch, so one M8 pattern misses one row of slices.
+     - medium
+     - The top drops from M9 to the slice M6 pins through stacked vias
+       where they cross. The top bands carry their own M5 and M6 straps.
+     - Sign-off grid and macros at the top, and the M7 tracks taken,
+       counted in the top floorplan run record.
+   * - DR-10
+     - A keep-out of 116 x 85 um is 9,860 um2, below a tenth of a
+       372 x 266 um die (9,895 um2). A west band wider than 51.6 um pushes
+       the slice array under the keep-out.
+     - medium
+     - Keep-out of at least 117 x 85 um, west band at most 51 um, east
+       band about 117 um, all recomputed from the first synthesis.
+     - The floorplan check in CI, which checks the keep-out area and
+       corner and that no cell or signal wire lies in it.
+
+2 Second review
+===============
+
+A second review of the fixed plan worked the resets and the two crossings
+through cycle by cycle. Its five findings are listed in the table below. All
+five were fixed in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R2-1
+     - The reset pins were asserted asynchronously. Assertion reached the
+       synchronous-reset flops, the ready gating and the other domain
+       without a clock edge, so a request could be taken while its held
+       data was partly reset.
+     - high
+     - Assertion and release of both resets pass two flip-flops of their
+       own domain first. The minimum reset length is four ``ring_clk``
+       cycles (40 ns).
+     - Sign-off crossings, which shows that a raw reset pin reaches only
+       synchronizer chains, and bench runs ``core_reset``, ``ring_reset``
+       and ``reset_min``.
+   * - R2-2
+     - A ring read issued just after a write response, or just after a
+       ring reset, returned a copy of the register taken before the write
+       or the reset.
+     - medium
+     - A core-register read is served only from a copy loaded after the
+       last performed write and after the end of the last ring reset.
+     - Bench run ``ring``, with a read issued right after each write
+       response, and run ``ring_reset`` with reads after a ring reset.
+   * - R2-3
+     - A ring reset in mid-frame left the node counting words from the
+       middle of a frame, so every later frame was misaligned.
+     - high
+     - Bit 15 of every word marks the first word of a frame. A frame is
+       exactly three words. A marked word in mid-frame drops the partial
+       frame, and after a reset the node discards words until a marked
+       one arrives.
+     - Bench run ``ring``, with a marked word in mid-frame, and run
+       ``ring_reset``, with a reset in each phase of a frame.
+   * - R2-4
+     - A short result stall left beats queued in the skid buffer because
+       ``wit_ready`` fell only near a full buffer. Tables streamed after
+       the stall went through the buffer and exceeded the 24-cycle tail.
+     - high
+     - ``wit_ready`` falls as soon as a beat is held back, whatever the
+       buffer count, and stays low until the buffer is empty.
+     - Bench run ``backpressure``, which measures the tail of every table
+       after each short stall.
+   * - R2-5
+     - A ring write during a core reset, or just after it, had no defined
+       outcome.
+     - medium
+     - While the ring sees the core domain in reset, and until two
+       ``ring_clk`` edges after that reset ends, a write is not performed
+       and its response carries NACK. Frames keep moving.
+     - Bench run ``core_reset``, with ring writes across a core reset and
+       just after one.

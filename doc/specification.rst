@@ -1,0 +1,760 @@
+.. ============================================================================
+.. specification.rst : design, budgets, floorplan and clocking
+.. ============================================================================
+
+==================================
+Chiffonier-MLE specification
+==================================
+
+Chiffonier-MLE evaluates the multilinear extension of a witness table at a
+point given by up to twenty challenges r0 to r(11+h), with h from 0 to 8. It
+builds two equality tables from the challenges and then streams witness
+tables against them, one result per table. The unit is the top
+``chiffonier_mle`` with one hardened partition, ``mle_slice``, placed four
+times as ``u_slice0`` to ``u_slice3``. It is built in ASAP7 for a core clock
+of 1.06 GHz (943 ps).
+
+The ports, commands, register ring and reset behaviour are specified in the
+Chiffonier-MLE interface document and are not repeated here. Figures that
+rest on the typical-only SRAM views or on the slice's abstract timing view
+are marked as estimates.
+
+1 Function
+==========
+
+1.1 Field and Montgomery form
+-----------------------------
+
+Field elements are 31-bit residues modulo p = 15 * 2^27 + 1 = 2013265921.
+Every element is held in Montgomery form with R = 2^32 at every port,
+register and memory, so the unit never converts in or out. The Montgomery
+product of a and b is a * b * 2^-32 mod p, and Montgomery one is
+2^32 mod p = 268435454.
+
+The prime makes the reduction cheap. Its constant -p^-1 mod 2^32 is
+0x77FFFFFF = 15 * 2^27 - 1, so the reduction factor and its product with p
+are formed from shifts and one small multiplication by 15. The multiplier
+(``mont_mul``) accepts any 32-bit first operand with a second operand below
+p and returns a fully reduced result. A witness element of p or more is
+therefore used as its value modulo p without a separate reduction step.
+
+1.2 Equality tables
+-------------------
+
+The equality table over a set of variables holds, at index i, the product
+over those variables of r_v where bit v of i is 1 and of 1 - r_v where it is
+0. Two tables are built for each session:
+
+* eqL over variables 0 to 11, 4,096 entries, spread over the four slices.
+* eqH over variables 12 to 11 + h, 2^h entries, in the top.
+
+Both are built by tensor doubling. Level v reads every entry e at index
+i < 2^v of the current table, writes e - e * r_v at index i and e * r_v at
+index i + 2^v of the other ping-pong side, and swaps sides. One Montgomery
+product per entry read gives both writes, because e - e * r_v needs only a
+subtraction.
+
+1.3 Chunked evaluation
+----------------------
+
+A witness table of 2^(12+h) entries is split into 2^h chunks of 4,096. The
+equality table over all 12 + h variables factors into eqL times eqH, so the
+result of a table is
+
+   result = sum over c of eqH[c] * ( sum over i of eqL[i] * w[4096c + i] )
+
+with every product a Montgomery product and every sum modulo p. The slices
+form the inner sum, the top weights each chunk sum by eqH[c] and accumulates
+the weighted sums. At h = 0 the single chunk is weighted by Montgomery one.
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The top contains the units listed in the table below. Each has its own
+module.
+
+======================= ================ ========================================
+Unit                    Module           Function
+======================= ================ ========================================
+Witness port            ``wit_port``     port register and the 64-beat skid
+                                         buffer in four ``fakeregfile_64x64``
+                                         macros, bypassed while empty
+Witness distribution    ``wit_dist``     two register stages carrying 64 bits
+                                         and a chunk-end flag to each slice
+Sequencer               ``sequencer``    command decode, challenges, build
+                                         control, beat and chunk counts,
+                                         ready signals
+High-table unit         ``high_table``   one Montgomery lane with two
+                                         ``fakeram7_256x32`` banks, for the
+                                         seeds, eqH and the chunk weighting
+Reduction tree          ``reduce_tree``  registers the four slice sums and adds
+                                         them modulo p in one cycle
+Evaluation accumulator  ``eval_acc``     accumulates eqH[c] times the chunk sum
+Result port             ``result_port``  two result slots and their reservation
+Core registers          ``core_regs``    CTRL, SCRATCH, sticky errors, counts and
+                                         the core side of both crossings
+Ring node               ``ring_node``    word stage, frame handling, NODE and the
+                                         ring side of both crossings
+Reset synchronizers     ``reset_sync``   one per domain, bypassed in scan mode
+======================= ================ ========================================
+
+2.2 Slice
+---------
+
+Each slice contains the units in the table below. The sizing parameter
+``LANES`` (multiply lanes per slice) is 2, and the top instantiates the
+slice without overriding it. The RTL also supports one lane. A third lane
+cannot be fed evenly from an eight-element beat and is not supported.
+
+======================= ================ ========================================
+Unit                    Module           Function
+======================= ================ ========================================
+Control                 ``slice_ctl``    decodes ``ctl_`` words, holds the
+                                         challenges, runs levels 3 to 11
+Multiply lanes          ``slice_lane``   one Montgomery multiplier per lane,
+                                         e * r during the build and eqL * w
+                                         during streaming
+Addressing and crossbar ``slice_addr``   bank and row of each local index, the
+                                         2 x 2 write crossbar of each lane
+Banks                   ``sram_256x32``  eight ``fakeram7_256x32``, four per
+                                         lane, two per lane and side
+Accumulators            ``slice_acc``    one modular accumulator per lane and
+                                         the chunk sum register
+======================= ================ ========================================
+
+2.3 Mapping of eqL
+------------------
+
+Global index i of eqL (12 bits) is spread over slices, lanes and local
+indices as the table below gives. Element k of a beat is entry i with
+i[2:0] = k, so a slice receives exactly the witness elements that match its
+own eqL entries.
+
+============= ============ ==============================================
+Field         Bits of i    Meaning
+============= ============ ==============================================
+lane l        i[0]         lane within the slice
+slice s       i[2:1]       slice, which takes beat elements 2s and 2s + 1
+local j       i[11:3]      local index, 512 entries per lane and side
+============= ============ ==============================================
+
+The bank of local index j is the parity (XOR of all bits) of j, and its row
+is j[8:1]. A level writes j and j + 2^m with j < 2^m, which differ in
+exactly one bit, so the two writes of one read always fall in different
+banks and the crossbar sends them in the same cycle. Each lane owns four
+banks, one of each parity on side A and one of each parity on side B.
+
+3 Operation and cycle budgets
+=============================
+
+3.1 Session
+-----------
+
+A session is one or more CHAL commands, then a BUILD that gives h and the
+table count T, then T witness tables, each giving one result. The command
+fields, the command register and the error cases are in the interface
+document, section 3.
+
+3.2 Build
+---------
+
+At the start of a build the sequencer sends the challenges of variables 3
+to 11 to every slice. The high-table unit then computes the eight seeds,
+eqL over variables 0 to 2, in three dependent levels (seven products). Seed
+k goes to slice k[2:1], lane k[0], as its local index 0. Levels 3 to 11 then
+run in every lane at once with no traffic between lanes or slices. Level v
+reads j < 2^(v-3) and writes j and j + 2^(v-3). A level starts only when
+the writes of the previous level are done, which costs a drain of about 8
+cycles (bank read, five product stages, subtraction, write). After nine
+levels the table lies on side B.
+
+The build is counted from the cycle in which BUILD is accepted to the first
+cycle with ``wit_ready`` high, both included. The table below gives the
+budget stage by stage, with the planning estimates.
+
+=========================================== ============
+Step                                        Cycles
+=========================================== ============
+Seeds on the top multiplier                 about 25
+Seed and challenge transfer to the slices   3
+Slice levels 3 to 11 (1 + 2 + ... + 256)    511
+Drains between levels (9 x 8)               72
+Total                                       about 611
+Limit (``build_cycles``)                    800
+=========================================== ============
+
+The high table runs on the top multiplier after the seeds, in parallel with
+the slice levels. Its banks are single-port, so level k reads 2^k entries
+from one bank and writes 2^(k+1) into the other at one write a cycle, and
+each level also drains for 8 cycles. eqH therefore takes
+
+   2 * (2^h - 1) + 8h cycles
+
+which is 574 at h = 8. It ends at about cycle 25 + 574 = 599, before the
+slice levels end, so it does not lengthen the build. The build is done when
+all four slices report ``sts_build_done`` and eqH is complete.
+
+BUILD also writes Montgomery one into eqH[0] of the start bank. The start
+bank is chosen by the parity of h, so that the finished eqH always lies in
+bank 0 and is defined at h = 0.
+
+3.3 Streaming
+-------------
+
+Each lane takes one product per cycle, so the four slices with two lanes
+take eight products, one beat, per cycle. A 2^16-entry table of 8,192 beats
+streams in 8,192 cycles. With the tail of section 3.4, ``stream_cycles``
+(first accepted beat to first ``res_valid`` cycle, both included) is
+8,192 + 21 - 1 = 8,212 against its limit of 8,216.
+
+A slice issues the eqL bank read for a beat in the cycle in which its input
+register captures that beat. Chip enable comes from ``wit_valid`` and the
+address from the slice's beat counter. The bank output register then lines
+up with the input register and the read adds no stage. The bank is clocked
+only in cycles with chip enable, so an idle cycle cannot turn its output
+unknown.
+
+The sequencer counts beats and chunks and marks the last beat of each
+chunk with ``wit_chunk_end``. Each lane accumulates its products over the
+chunk, and the slice adds its two lane sums into the chunk sum register,
+which drives ``sum_valid`` for one cycle. The reduction tree adds the four
+slice sums, the high-table unit multiplies the total by eqH[c], and the
+evaluation accumulator adds the weighted sums of the table's chunks.
+
+3.4 Tail
+--------
+
+The tail runs from the cycle in which the last beat of a table is accepted
+to the first cycle of ``res_valid``, both included. The register stages of
+that path are fixed by the table below. Edges are counted from edge P, at
+which the last beat is accepted into the port register. Neither multiplier
+nor the reduction tree may take more stages than listed.
+
+=============================================== ======== ==============
+Stage                                           Stages   Edges
+=============================================== ======== ==============
+Witness port register                           1        P
+Distribution (west band, channel)               2        P+1, P+2
+Slice input register (eqL read issued with it)  1        P+3
+Montgomery product eqL * w                      5        P+4 to P+8
+Lane accumulate                                 1        P+9
+Lane sum into the slice sum register            1        P+10
+Top input register and reduction tree           2        P+11, P+12
+Weighting product eqH[c] * sum                  5        P+13 to P+17
+Evaluation accumulate                           1        P+18
+Result register                                 1        P+19
+Total                                           20
+=============================================== ======== ==============
+
+Twenty register stages give a tail of 21 cycles counted at both ends,
+because ``res_valid`` is first seen in the cycle after edge P+19. The limit
+is 24 cycles, so at most three more stages can be added, for example
+repeater registers in the channels. Each lane accumulate closes in one
+cycle, which is what allows the two chunk-level stages to be a single
+register each.
+
+3.5 Back-pressure
+-----------------
+
+The result port has two slots, the port register and one pending
+register. The sequencer holds the last beat of a table in the skid buffer
+until a slot is free for that table's result. ``wit_ready`` falls as soon
+as a beat is held back, whatever the buffer count, and stays low until the
+buffer is empty. Up to two beats arrive after it falls, because it is
+registered, and the 64-beat buffer takes them. A table that meets no hold
+therefore always takes the bypass and keeps the 21-cycle tail. A BUILD
+waits until the last result of the open session is in a result slot, so
+its seeds never meet a weighting product on the top multiplier.
+
+4 Memories
+==========
+
+The unit uses the ASAP7 kit's generated SRAM macros listed in the table
+below, 38 in all.
+
+===================== ============== ======== ======= ===== =============================
+Macro                 Size (um)      um2      Count   Level Use
+===================== ============== ======== ======= ===== =============================
+``fakeram7_256x32``   8.36 x 42.0    351.1    32      slice eqL, two sides of four banks
+                                                            in each of four slices
+``fakeram7_256x32``   8.36 x 42.0    351.1    2       top   eqH ping and pong
+``fakeregfile_64x64`` 8.36 x 28.0    234.1    4       top   witness skid buffer, 64 beats
+                                                            of 256 bits
+===================== ============== ======== ======= ===== =============================
+
+Every macro stands behind a wrapper (``sram_256x32``, ``regfile_64x64``)
+that gates its clock with its enable through a clock gate of x4 drive. The
+gate is forced on by ``scan_en`` in shift mode. A 256x32 bank returns read
+data in the cycle after a read. The register file is never read at the
+address written in the same cycle.
+
+The kit provides typical views only for these macros. Their cell delays
+therefore carry a derate of 10% (early 0.90, late 1.10) in place of the 5%
+of the standard cells, and every timing and power figure that rests on them
+is an estimate. The kit's simulation model of ``fakeregfile_64x64`` does not
+behave correctly, so the project supplies its own behavioural models of
+both macros for simulation, with the kit's port names. They are not part
+of the synthesized design.
+
+For static IR drop each macro is taken to draw more than its Liberty power
+by the allowance in the table below. The IR figures that follow from them
+are estimates.
+
+===================== ================ ====================================
+Macro                 Allowance (mW)   Total per level
+===================== ================ ====================================
+``fakeram7_256x32``   2.5              20 mW per slice, 5 mW at the top
+``fakeregfile_64x64`` 1.5              6 mW at the top
+===================== ================ ====================================
+
+By its Liberty view a bank draws about 2.85 mW when it is enabled every
+cycle at 1.06 GHz, so with the allowance an active bank draws about
+5.4 mW (estimate).
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The unit has two clocks, asynchronous to each other. Their targets are
+given in the table below.
+
+=============== =============== =============== ==================================
+Clock           Period (func)   Period (shift)  Clocks
+=============== =============== =============== ==================================
+``core_clk``    943 ps          10 ns           everything but the ring node
+``ring_clk``    10 ns           10 ns           the ring node and the ring side of
+                                                both crossings
+=============== =============== =============== ==================================
+
+Setup is checked at SS, 0.63 V, 100 C and hold at both SS and FF, with an
+uncertainty of 28 ps for setup and 8 ps for hold. On-chip variation is
+modelled by derates of 0.95 and 1.05 on cell and net delays, and of 0.90
+and 1.10 on the typical-only macros.
+
+5.2 Modes
+---------
+
+The functional mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The
+scan shift mode ``shift`` holds both at 1 and runs both clocks at 10 ns.
+In ``shift`` every clock gate is forced on through its test enable, and
+each reset synchronizer is bypassed so that the domain's reset follows its
+pin.
+
+5.3 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Assertion and release of
+each pass two flip-flops of its own domain (``reset_sync``) before they
+reach any other logic. Every other register uses a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one, and pure datapath
+pipelines have no reset. The top registers the core reset once more before
+it drives the slices' ``rst_n``.
+
+The core reset is also synchronized into the ring domain by a two-flop
+synchronizer in the ring node. There it parks the ring side of both
+crossings and makes core-register reads return reset values, while frames
+keep moving. What each reset clears, and how each port behaves, is given in
+the interface document, section 6.
+
+The minimum length of either reset pin pulse is four ``ring_clk`` cycles
+(40 ns), with both clocks running. A synchronizer can shorten a pulse by
+up to one cycle of its domain, because its first stage may resolve either
+way at each end. The internal reset therefore lasts at least three
+``ring_clk`` cycles (30 ns) in the ring domain and 41 ``core_clk`` cycles
+(38.7 ns) in the core domain. The table below lists what each reset must
+clear and what that needs.
+
+=============================================== ==================== ===============
+Requirement                                     Needs                Given
+=============================================== ==================== ===============
+Ring synchronizer catches the pin even when     pin of 2 ring        40 ns
+one sample is metastable                        cycles (20 ns)
+Every ring register reset (synchronous)         1 ring cycle         3 ring cycles
+Core synchronizer catches the pin               pin of 2 core        40 ns
+                                                cycles (1.9 ns)
+Every core register reset, in the top and       2 core cycles        41 core cycles
+through the slices' registered ``rst_n``
+Ring node sees the core reset even when one     core reset of 2      38.7 ns
+sample is metastable                            ring cycles (20 ns)
+Core side of both crossings idle after a ring   ring request and     30 ns
+reset                                           acknowledge low for
+                                                3 core cycles
+                                                (2.8 ns)
+=============================================== ==================== ===============
+
+The tightest row is the ring node's view of the core reset, with 18.7 ns
+to spare. It matters because a ring node that missed a core reset would
+wait forever for the acknowledge of an open write, while the core waits
+for that request to fall (section 5.4). Four cycles at the pin also keep
+at least three ring cycles of internal reset after a synchronizer has
+shortened the pulse.
+
+5.4 Crossings
+-------------
+
+Every signal between the two domains uses one of the schemes in the table
+below. Nothing else crosses.
+
+================================ ============== =================================
+Crossing                         Direction      Scheme
+================================ ============== =================================
+Register write (select, value)   ring to core   four-phase request and
+                                                acknowledge, data held from
+                                                request to acknowledge low
+Snapshot of core registers       core to ring   free-running four-phase
+                                                handshake, data held
+Core reset                       core to ring   two-flop synchronizer
+Reset pins                       pin to domain  two-flop synchronizer of the
+                                                domain, assertion and release
+================================ ============== =================================
+
+Each handshake's request and acknowledge pass two flip-flops on the
+receiving side (``sync_bit``), whose first stage drives nothing but the
+second. The ring node holds ``ring_in_ready`` low while a write transfer is
+open, so held data never changes under a request. Paths between the
+domains are bounded to one core period (943 ps) with clock latency ignored,
+and their hold checks are removed because the handshake orders them.
+
+A reset of one side must not let the other side start a transfer on a
+stale level. The core's copies of the write request and of the snapshot
+acknowledge, and the ring's copy of the write acknowledge, are therefore
+reset to 1. After a reset each side waits until it has seen the other side
+low before it starts or takes a new transfer. A write that was open when
+the core reset began is answered with NACK by the ring node, which sees
+the core reset through its own synchronizer, and the core never performs
+it, since it first waits for the request to fall. A write that was open
+when a ring reset began may or may not have been performed by the core,
+and no response is sent for it.
+
+The core loads the next snapshot only when it sees the acknowledge fall. A
+copy in the ring node counts as fresh only when it was captured after an
+acknowledge fall that followed the last performed write, the end of the
+last ring reset and the end of the last core reset as the ring saw it. A
+core-register read is served only from a fresh copy. While the ring sees
+the core domain in reset, and until two ``ring_clk`` edges after that
+reset ends, a ring write is not performed and its response carries NACK.
+
+5.5 Register ring
+-----------------
+
+The ring carries 16-bit words under valid and ready on ``ring_clk``. Every
+word passes a two-entry stage in the node. Bit 15 marks the first word of
+a frame, and a frame is exactly three words. A marked word in mid-frame
+drops the partial frame, and after a ring reset or a dropped frame the
+node discards words until a marked one arrives. Frames are addressed by a
+hop count that each node decrements, and the node that receives a request
+with a count of one serves it. The word format and outcomes are in the
+interface document, section 5.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+The slice core holds its cells and banks at a starting utilization of 54%
+(cells and macros over core area), with an aspect of 1:1.25 width to
+height. Its width is rounded up to 0.432 um (eight sites) and its height up
+to 2.16 um (eight rows), and a margin of 1.08 um surrounds the core. The
+cell area is taken after the flops have been swapped for their scan twins.
+
+The table below derives the outline twice. The first column uses the
+planning estimate of 24,000 cells of 0.14 um2. The second uses the first
+synthesis of the slice, which has 10,879 cells (1,700 of them flops) and
+1,530.5 um2 of cells, 1,654.4 um2 after the scan swap. The second column
+is the current outline. Both are recomputed by the floorplan stage from
+the netlist it reads.
+
+=================================== ================= =================
+Quantity                            Planning estimate First synthesis
+=================================== ================= =================
+Cell area                           3,360 um2         1,654.4 um2
+Bank area (8 x 351.1 um2)           2,809 um2         2,809 um2
+Core area at 54%                    11,424 um2        8,265 um2
+Core width, sqrt(area / 1.25)       95.60 um          81.32 um
+Core width, rounded                 95.904 um         81.648 um
+Core height, rounded                120.96 um         101.52 um
+Outline with margins                98.06 x 123.12    83.81 x 103.68
+Utilization after rounding          53.2%             53.8%
+End and inner bank channels         3.63, 7.26 um     1.85, 3.69 um
+=================================== ================= =================
+
+The banks stand in one row along the north edge, away from the pins, in
+back-to-back pairs. Lane 0 takes the west four and lane 1 the east four.
+The pins of a bank are on its west edge, so the west bank of a pair is
+placed R0 and the east bank MY, and every pin edge faces a channel. The
+free width is shared so that the three inner channels, which serve two pin
+edges each, are twice as wide as the two end channels. The multipliers
+and accumulators sit between the bank row and the pin edge.
+
+All slice pins are on the south edge, which faces the top's centre
+channel. Each lane's witness bits are centred under the channel between
+that lane's bank pairs, and the controls and outputs that both lanes share
+are centred under the middle channel. The slice routes signals on M1 to M6.
+Its pins are on M5 (the vertical layer on a horizontal edge).
+
+6.2 Top
+-------
+
+The top places the four slices in a 2 x 2 array. ``u_slice0`` and
+``u_slice1`` form the north row in R0 with pins on their south edges.
+``u_slice2`` and ``u_slice3`` form the south row mirrored (MX), so that all
+slice pins face the horizontal centre channel. Witness data flows from the
+west band along the centre channel, and the slice sums flow on to the east
+band. The channels between slices are at most 12 um, rounded down to the
+x grid of 0.432 um and the row height of 0.27 um.
+
+The array fills the core height, and the die is 1.4 times as wide as it
+is tall. The width left beside the array is shared by two bands:
+
+* The west band holds the witness and command ports, the four skid buffer
+  macros in one column, the sequencer and the ring node. It is at most
+  51 um wide.
+* The east band holds the high-table banks and multiplier, the reduction
+  tree, the evaluation accumulator and the result port.
+
+The keep-out for the chip's process and thermal monitor fills the east band
+from the northeast corner down, with an area of at least one tenth of the
+die. It holds no cells and no signal wires. Only the M8 and M9 supply
+straps cross it. Its bottom must stay above the centre channel by half a
+high-table bank plus the core margins, because the slice sums leave the
+channel eastward into the band below it. That room sets the least width of
+the east band, and the west band takes the rest up to 51 um.
+
+The table below derives the top outline from each slice outline of
+section 6.1. The second column is the current outline. It rests on the
+first synthesis of the slice and will follow its later syntheses.
+
+=================================== ================= =================
+Quantity                            Planning estimate First synthesis
+=================================== ================= =================
+Slice outline                       98.06 x 123.12    83.81 x 103.68
+Channels (x, y)                     11.664, 11.88     11.664, 11.88
+Array width                         207.79 um         179.28 um
+Array height                        258.12 um         219.24 um
+Die height (array + 2 x 1.08)       260.28 um         221.40 um
+Die width (1.4 x height)            364.61 um         310.18 um
+One tenth of the die area           9,490 um2         6,867 um2
+Width beside the array              156.82 um         130.90 um
+Keep-out room (die top less         101.04 um         81.60 um
+channel top, half a bank, margins)
+Least east band (tenth / room)      93.92 um          84.16 um
+West band                           50.98 um          46.66 um
+East band                           105.84 um         84.24 um
+Keep-out                            105.84 x 89.91    84.24 x 81.54
+Keep-out area                       9,516 um2         6,869 um2
+=================================== ================= =================
+
+The west band is capped at 51 um. The keep-out starts where the array
+ends, so a wider west band would leave the east band too narrow for a
+keep-out of a tenth of the die above the sum path. With the first
+synthesis the keep-out room is the tighter limit, and the west band is
+46.66 um. It still holds the four skid buffer macros (8.36 um wide) and
+the top's own 2,044 um2 of cells (first synthesis of the top, 14,449
+cells) with room to spare.
+
+The four ``fakeregfile_64x64`` macros stand in one column about 60% across
+the west band, R0 so that their pins face the witness port, two above and
+two below the centre channel line. The channel's own rows stay free for
+the distribution registers. The two eqH banks stand one above the other in
+the middle of the east band, pins west toward the multiplier and the
+reduction tree, centred on the channel line and a bank gap below the
+keep-out.
+
+6.3 Ports and layers
+--------------------
+
+Top ports are placed by interface on the edges in the table below.
+
+============================== ========== =====================================
+Ports                          Edge       Remark
+============================== ========== =====================================
+``wit_*``, ``cmd_*``,          west       from the memory fabric and the
+``core_clk``, ``core_rst_n``              transcript unit
+``res_*``                      east       below the keep-out, to the sumcheck
+                                          engine
+``ring_*``, ``scan_*``         south      within the west band, beside the
+                                          ring node
+============================== ========== =====================================
+
+Ports on the west and east edges are on M4 and those on the south edge on
+M5, at least two tracks apart. The top routes signals on M1 to M7. M8 and
+M9 carry power only.
+
+The centre channel carries every slice input and the sums of the west
+slices. Each slice has 110 input and 38 output pins, and every slice has
+its own control bus and reset, so at the west end of the channel up to 433
+signal wires run east (the clock and the shared ``scan_en`` counted once).
+The 11.88 um channel gives 247 horizontal tracks on M4 and 185 on M6, of
+which the M6 straps take about a fifth. The bus therefore also needs M2
+between the channel's cell rows, and the mouth of the channel is the most
+congested point of the top. This count is an estimate until the top is
+routed.
+
+7 Power grid
+============
+
+7.1 Slice
+---------
+
+The slice carries rails on M1 and M2 along the rows. M5 straps 0.12 um
+wide every 5.4 um feed them, and M6 straps 0.288 um wide every 4.32 um
+above become the slice supply pins. Four M5 straps of each net cross every
+bank, because the banks draw most of the slice power through M4 pins that
+run across their full width.
+
+7.2 Top
+-------
+
+The top feeds each rail at bump sites on a 30 um grid in both directions,
+with the VDD sites offset from the VSS sites by half a pitch (15 um). On
+the die of the first synthesis this gives 10 columns by 7 rows, 70 sites
+per rail. M9 (vertical) and M8 (horizontal) straps 1.6 um wide run through
+every bump column and row of their net, with a second strap of the net
+7.5 um beside each, so that a 10 um pad always lands on its own net. The
+straps cross the keep-out.
+
+The bands and channels use the slice's M5 and M6 pattern, with four M5
+straps of each net over every macro. M6 and M8 both run horizontally, and
+the slice rows are mirrored, so no single M8 pattern meets the M6 pins of
+both slice rows. M9 therefore drops onto the slice M6 pins, and onto the
+band M6 straps, through stacked vias wherever they cross, which leaves M7
+free for signals.
+
+7.3 IR budget
+-------------
+
+The static drop is at most 3% per rail. The drops of the two levels add,
+so the budget is split into 1.0% in the slice and 2.0% in the top. Each
+level is checked at its own share with the workload's power and the macro
+allowances of section 4, and a project script adds the two measured drops
+against 3%. These figures rest on the typical-only macro views and are
+estimates. At a bump pitch of 30 um the top drop is estimated at about
+1.2%, against 2.2% to 5.0% at 40 um.
+
+8 Clock tree
+============
+
+Clock nets use only buffers, inverters and clock gates of x4 drive and up.
+Each bank and each skid buffer macro has its own clock gate, enabled by
+the macro's enable.
+
+The slice builds its own tree from its ``core_clk`` pin. The top tree
+feeds the slices' ``core_clk`` pins, its own registers and its macros. It
+is balanced against the insertion delay that the slice's timing view gives
+for its clock pin, so that the registers on both sides of a slice port see
+the clock at nearly the same time. A skew of up to 30 ps between the
+levels is allowed for in the slice port budgets of section 10.2.
+
+9 Scan
+======
+
+Scan chains hold at most 1,500 flops each, and every chain holds flops of
+one clock only. Synthesis maps every register to a flop type that has a
+scan twin, and the floorplan stage swaps each one for that twin. Chains
+are stitched by location after the first global placement. A chain never
+ends on the first stage of a synchronizer, because that stage must drive
+its second stage and nothing else.
+
+The chains are numbered as the table below gives. The numbers are the
+indices of ``scan_in`` and ``scan_out``.
+
+======= =============== ============ ========================================
+Level   Chains          Clock        Content
+======= =============== ============ ========================================
+slice   0 to 3          core_clk     every flop of the slice
+top     4s + k          core_clk     chain k of slice s (0 to 15)
+top     16 to 18        core_clk     the top's own core-domain flops
+top     19              ring_clk     the ring node
+======= =============== ============ ========================================
+
+Four chains per slice allow up to 6,000 flops in a slice, and three top
+core chains up to 4,500. The first synthesis has 1,700 flops in a slice,
+about 425 per chain, and 3,298 in the top, of which 168 are in the ring
+domain. The three top core chains then hold about 1,043 flops each.
+
+10 Timing budgets
+=================
+
+10.1 Top ports
+--------------
+
+Every top port is constrained against the mean register clock arrival. The
+budgets in the table below apply to every signal of an interface in both
+directions. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and every output
+carries 5 fF.
+
+=============== =========== ======================================
+Interface       Mode        Budget outside the unit
+=============== =========== ======================================
+``wit_``        func        425 ps
+``cmd_``        func        380 ps
+``res_``        func        330 ps
+``ring_``       func        5 ns
+every port      shift       5 ns
+=============== =========== ======================================
+
+The asynchronous reset inputs and every path between the two clocks are
+bounded to 943 ps.
+
+10.2 Slice ports
+----------------
+
+Every slice input is launched by a top register and every slice output is
+captured by one, and every slice port is registered inside the slice. The
+budgets therefore follow from the channel wire between the two registers.
+The longest such wire is taken as 210 um, repeated (about 0.75 ps/um at
+SS, with a BUFx6f every 60 to 80 um), which gives 158 ps. On the outline of
+the first synthesis the longest run, from the west band to the far slice
+pins and from the west slices to the east band, is about 180 um. The table below
+derives the budgets. The slice's own share is what remains of the
+915 ps left after the setup uncertainty.
+
+=============== ======================================= =========== ===========
+Direction       Outside the slice                       Budget      Inside
+=============== ======================================= =========== ===========
+input           clock-to-q 90 + wire 158 + skew 30      280 ps      635 ps
+output          wire 158 + setup 20 + skew 30           210 ps      705 ps
+=============== ======================================= =========== ===========
+
+Both levels use the same split, so the flat timing across the hierarchy
+closes when each level closes at its own boundary.
+
+10.3 Stage setup margins
+------------------------
+
+Each layout stage (synthesis, placement, clock tree, global route) times
+setup against the clock period less a margin of its own. The margins are
+set from the correlation data, once it exists, so that no endpoint that
+meets its margined target after the clock tree misses by more than 10 ps at
+sign-off. No margin value is set yet. The plan for setting them is:
+
+#. Build both levels to sign-off with zero margins and record the setup
+   slack of every endpoint at each stage and with extracted parasitics.
+#. For each stage and level, take the 1,000 worst endpoints at sign-off and
+   the difference between their stage slack and their sign-off slack.
+#. Set the margin of the clock tree stage, and of global route after it,
+   to the largest difference at that stage less 10 ps. Set the margins of
+   synthesis and placement so that an endpoint meeting them also meets the
+   clock tree target.
+#. Rebuild with the margins and confirm the 10 ps bound over every
+   endpoint on the new data.
+
+10.4 Parasitic correlation
+--------------------------
+
+The per-layer resistance and capacitance used before routing are fitted to
+OpenRCX extraction of this block. The estimated delay of each of the 1,000
+worst setup paths must lie within 5% of the extracted delay at both
+levels.
+
+10.5 Cell use
+-------------
+
+Cells below unit drive are not used, except for hold repair. At most 28%
+of the cells may be SLVT.
