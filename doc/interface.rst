@@ -345,7 +345,10 @@ access to an unlisted ADDR                   not performed, NACK = 1, a read
 ============================================ ================================
 
 A write that the ring has in flight when a core reset begins is reported
-as not performed, and the register then holds its reset value.
+as not performed, and the register then holds its reset value. A write in
+flight when a ring reset begins gets no response, because the ring reset
+drops the frame. Whether the core register takes that write is free: it
+holds either its old value or the whole new one, never a mixture.
 
 6 Resets
 ========
