@@ -1,0 +1,26 @@
+# ============================================================================
+# image.tcl : layout picture of a stage DEF
+# ============================================================================
+# Run in a plain OpenROAD session with QT_QPA_PLATFORM=offscreen. The DEF is
+# read, not the database, because the stage database may come from the
+# router's own schema.
+source [file join [file dirname [info script]] setup.tcl]
+
+set lef_dir [file join $platform_dir lef]
+read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+foreach vt {R L SL} {
+    read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach macro {fakeram7_256x32 fakeregfile_64x64} {
+    read_lef [file join $lef_dir $macro.lef]
+}
+foreach lef [env_or EXTRA_LEFS ""] {
+    read_lef $lef
+}
+read_def [env_required DEF]
+
+save_image \
+    -resolution     [env_or RESOLUTION 0.1] \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    [env_required IMAGE]

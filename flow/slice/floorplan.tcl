@@ -1,0 +1,92 @@
+# ============================================================================
+# floorplan.tcl : mle_slice outline, bank row and taps
+# ============================================================================
+source [file join [file dirname [info script]] .. common setup.tcl]
+
+read_libraries
+read_verilog [env_required NETLIST]
+link_design mle_slice
+set_wire_values
+set has_timing [read_constraints]
+
+# Scan flops replace the plain ones before the outline is sized, so that
+# their area counts in the utilization.
+source [file join $flow_dir scan swap.tcl]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core holds cells and banks at the start utilization, 1:1.25 wide to
+# tall. Its height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so
+# that a bank row whose top lies within a row of the core edge sits on the
+# row grid with its M4 pins on track.
+set site_width   0.054
+set row_height   0.27
+set bank_grid    2.16
+set core_margin  1.08
+set utilization  [expr {[env_or UTILIZATION 54] / 100.0}]
+set aspect       [env_or ASPECT 1.25]
+
+lassign [area_by_class] cell_area macro_area
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_width  [snap_up [expr {sqrt($core_area / $aspect)}] [expr {8 * $site_width}]]
+set core_height [snap_up [expr {$core_area / $core_width}] $bank_grid]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+puts [format "cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan \
+    -site      asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# ----------------------------------------------------------------------------
+# Bank row
+# ----------------------------------------------------------------------------
+# Banks stand along the north edge in back-to-back pairs, the first four by
+# name (lane 0) to the west. Each bank's pins are on its west edge, so the
+# west bank of a pair is R0 and the east one MY, and every pin edge faces a
+# channel. The free width is shared so that inner channels, which serve two
+# pin edges, are twice as wide as the two end channels, which serve one.
+set banks [insts_of_master fakeram7_256x32]
+if {[llength $banks] != 8} {
+    error "expected 8 fakeram7_256x32 banks, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width  [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+set share     [expr {($core_width - 8 * $bank_width) / 8.0}]
+set core_top  [expr {$core_margin + $core_height}]
+set bank_y    [snap_down [expr {$core_top - $bank_height}] $bank_grid]
+set pair_step [expr {2 * $bank_width + 2 * $share}]
+
+for {set pair 0} {$pair < 4} {incr pair} {
+    set x [snap_down [expr {$core_margin + $share + $pair * $pair_step}] $site_width]
+    set west [lindex $banks [expr {2 * $pair}]]
+    set east [lindex $banks [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation R0
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width}] $bank_y] -orientation MY
+}
+
+puts [format "bank row at y %.3f um, end channel %.2f um, inner channel %.2f um" \
+    $bank_y $share [expr {2 * $share}]]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# Rows stop half a micron short of a pin edge, which leaves the inner
+# channels rows for the buffers that each bank input needs for hold.
+tapcell \
+    -distance       25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master  TAPCELL_ASAP7_75t_R \
+    -halo_width_x   0.54 \
+    -halo_width_y   1.08
+
+report_stage 1_floorplan $has_timing
+save_stage 1_floorplan

@@ -1,0 +1,662 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against floorplan and scan targets
+# ============================================================================
+"""Usage: check_floorplan.py LEVEL DEF --lef LEF... [--limits TOML] [--flow DIR]
+
+LEVEL is slice or top. Every check prints one line, and the exit status is
+1 when any check fails or cannot be made.
+"""
+
+import argparse
+import math
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+SLICE_UTILIZATION = 54.0
+UTILIZATION_BELOW = 2.0
+UTILIZATION_ABOVE = 4.0
+SLICE_ASPECT = 1.25
+TOP_ASPECT = 1.4
+ASPECT_TOLERANCE = 0.01
+MAX_CHANNEL = 12.0
+MAX_WEST_BAND = 51.0
+KEEPOUT_SHARE = 0.10
+MAX_CHAIN_FLOPS = 1500
+SLICE_CHAINS = 4
+TOP_CHAINS = 20
+SLICE_BANKS = 8
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SIGNAL_LAYERS_IN_KEEPOUT = []
+SUPPLY_LAYERS_IN_KEEPOUT = ["M8", "M9"]
+TOP_SIDES = {
+    "wit_": "west", "cmd_": "west", "core_": "west",
+    "res_": "east", "ring_": "south", "scan_": "south",
+}
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
+          "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.width = 0.0
+        self.height = 0.0
+        self.kind = ""
+        self.pins = {}
+
+
+SITES = {}
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        site = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and master is None:
+                site = words[1]
+            elif site is not None and words[0] == "SIZE":
+                SITES[site] = float(words[3])
+                site = None
+            elif words[0] == "MACRO":
+                master = Master(words[1])
+                masters[master.name] = master
+            elif master is None:
+                continue
+            elif words[0] == "SIZE":
+                master.width, master.height = float(words[1]), float(words[3])
+            elif words[0] == "CLASS" and pin is None:
+                master.kind = " ".join(words[1:]).rstrip(" ;")
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                master.pins[pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == master.name:
+                    master = None
+    return masters
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+class Layout:
+    def __init__(self):
+        self.units = 1000
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.placement_blockages = []
+        self.layer_blockages = []
+        self.special_shapes = []
+        self.nets = {}
+        self.routes = []
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def def_statements(text, section):
+    match = re.search(r"^%s\b[^;]*;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not match:
+        return []
+    return [s.strip() for s in match.group(1).split(";") if s.strip()]
+
+
+def path_box(points, width):
+    """Bounding box of a DEF path of two points with its half width."""
+    (x1, y1), (x2, y2) = points
+    half = width / 2.0
+    return (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+
+
+def route_points(words, start):
+    points = []
+    index = start
+    while index < len(words) and words[index] == "(":
+        x = words[index + 1]
+        y = words[index + 2]
+        previous = points[-1] if points else (0, 0)
+        points.append((previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y)))
+        index += 4 if words[index + 3] == ")" else 5
+    return points, index
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    layout = Layout()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    layout.units = int(units.group(1)) if units else 1000
+    scale = 1.0 / layout.units
+
+    die = re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text)
+    layout.die = tuple(float(v) * scale for v in die.groups())
+
+    for row in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y = float(row.group(2)) * scale, float(row.group(3)) * scale
+        count_x = int(row.group(5))
+        step_x = float(row.group(7)) * scale
+        layout.rows.append((x, y, x + count_x * step_x, y + SITES[row.group(1)]))
+
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        name, master = unescape(words[1]), words[2]
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) * scale, float(words[at + 3]) * scale, words[at + 5])
+        layout.components[name] = (master, place)
+
+    for statement in def_statements(text, "PINS"):
+        words = statement.split()
+        name = unescape(words[1])
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        place = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) * scale, float(words[at + 3]) * scale)
+        layout.pins[name] = (use, layer, place)
+
+    for statement in def_statements(text, "BLOCKAGES"):
+        words = statement.split()
+        rect = words.index("RECT")
+        box = tuple(float(words[rect + k]) * scale for k in (2, 3, 6, 7))
+        if words[1] == "PLACEMENT":
+            layout.placement_blockages.append(box)
+        elif words[1] == "LAYER":
+            layout.layer_blockages.append((words[2], box))
+
+    for statement in def_statements(text, "SPECIALNETS"):
+        words = statement.split()
+        index = 0
+        while index < len(words):
+            if words[index] in ("ROUTED", "NEW", "FIXED") and index + 2 < len(words):
+                layer, width = words[index + 1], float(words[index + 2]) * scale
+                at = index + 3
+                while at < len(words) and words[at] != "(":
+                    at += 1
+                points, index = route_points(words, at)
+                if len(points) == 2:
+                    box = path_box([(x * scale, y * scale) for x, y in points], width)
+                    layout.special_shapes.append((layer, box))
+                continue
+            index += 1
+
+    for statement in def_statements(text, "NETS"):
+        words = statement.split()
+        name = unescape(words[1])
+        members = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            members.append((unescape(words[index + 1]), unescape(words[index + 2])))
+            index += 4
+        layout.nets[name] = members
+        for at, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and at + 1 < len(words):
+                layout.routes.append((name, words[at + 1]))
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def layer_rank(layer):
+    return LAYER_ORDER.index(layer) if layer in LAYER_ORDER else -1
+
+
+def instance_box(layout, masters, name):
+    master_name, place = layout.components[name]
+    master = masters[master_name]
+    x, y, orient = place
+    width, height = master.width, master.height
+    if ORIENT.get(orient, "R0") in ("R90", "R270", "MX90", "MY90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        if not passed:
+            self.failures += 1
+        print("%-4s %-22s %s" % ("PASS" if passed else "FAIL", name, detail))
+
+    def run(self, name, function, *arguments):
+        try:
+            function(self, *arguments)
+        except Exception as error:
+            self.check(name, False, "cannot be checked: %s" % error)
+
+
+# ----------------------------------------------------------------------------
+# Placement and area
+# ----------------------------------------------------------------------------
+def core_box(layout):
+    if not layout.rows:
+        raise ValueError("the DEF has no rows")
+    return (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+            max(r[2] for r in layout.rows), max(r[3] for r in layout.rows))
+
+
+def check_placed(report, layout, masters):
+    unknown = sorted({m for m, _ in layout.components.values() if m not in masters})
+    report.check("masters", not unknown, "no LEF for %s" % ", ".join(unknown[:5]) if unknown
+                 else "%d instances, every master known" % len(layout.components))
+    loose = [n for n, (_, place) in layout.components.items() if place is None]
+    report.check("placed", not loose, "%d instances not placed" % len(loose) if loose
+                 else "every instance placed")
+
+
+def row_height(layout):
+    heights = sorted({round(r[3] - r[1], 4) for r in layout.rows})
+    return heights[0]
+
+
+def check_utilization(report, layout, masters, level):
+    core = core_box(layout)
+    used = 0.0
+    for master_name, place in layout.components.values():
+        master = masters[master_name]
+        if place is not None and "SPACER" not in master.kind:
+            used += master.width * master.height
+    percent = 100.0 * used / area(core)
+    if level == "slice":
+        low, high = SLICE_UTILIZATION - UTILIZATION_BELOW, SLICE_UTILIZATION + UTILIZATION_ABOVE
+        report.check("utilization", low <= percent <= high,
+                     "%.1f %% of a %.2f x %.2f um core, target %.0f %% (%.0f to %.0f)"
+                     % (percent, core[2] - core[0], core[3] - core[1], SLICE_UTILIZATION, low, high))
+    else:
+        report.check("utilization", percent < 100.0, "%.1f %% of a %.2f x %.2f um core"
+                     % (percent, core[2] - core[0], core[3] - core[1]))
+
+
+def check_aspect(report, layout, level):
+    if level == "slice":
+        core = core_box(layout)
+        ratio = (core[3] - core[1]) / (core[2] - core[0])
+        target = SLICE_ASPECT
+        detail = "core height over width %.3f, target %.2f" % (ratio, target)
+    else:
+        die = layout.die
+        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        target = TOP_ASPECT
+        detail = "die width over height %.3f, target %.2f" % (ratio, target)
+    report.check("aspect", abs(ratio / target - 1.0) <= ASPECT_TOLERANCE, detail)
+
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+def instances_of(layout, master_name):
+    return sorted((n for n, (m, _) in layout.components.items() if m == master_name),
+                  key=lambda n: [int(t) if t.isdigit() else t.lower() for t in re.split(r"(\d+)", n)])
+
+
+def check_slice_banks(report, layout, masters):
+    banks = instances_of(layout, "fakeram7_256x32")
+    report.check("bank count", len(banks) == SLICE_BANKS, "%d banks, %d wanted" % (len(banks), SLICE_BANKS))
+    core = core_box(layout)
+    boxes = {b: instance_box(layout, masters, b) for b in banks}
+    tops = [core[3] - boxes[b][3] for b in banks]
+    edge = max(tops) < row_height(layout) and min(tops) >= 0
+    report.check("bank row", edge and len({round(boxes[b][1], 3) for b in banks}) == 1,
+                 "bank tops %.3f to %.3f um below the core's north edge" % (min(tops), max(tops)))
+
+    by_x = sorted(banks, key=lambda b: boxes[b][0])
+    orients = [ORIENT[layout.components[b][1][2]] for b in by_x]
+    wanted = ["R0", "MY"] * (len(by_x) // 2)
+    pairs_abut = all(abs(boxes[by_x[i]][2] - boxes[by_x[i + 1]][0]) < 1e-3 for i in range(0, len(by_x) - 1, 2))
+    report.check("bank orientation", orients == wanted and pairs_abut,
+                 "west to east %s, back-to-back pairs %s" % (" ".join(orients), "abut" if pairs_abut else "do not abut"))
+    lanes_west = set(by_x[:len(by_x) // 2]) == set(banks[:len(banks) // 2])
+    report.check("bank lanes", lanes_west, "lane 0 banks (first by name) are %s the west half"
+                 % ("in" if lanes_west else "not in"))
+
+
+def check_top_macros(report, layout, masters, keepout):
+    slices = instances_of(layout, "mle_slice")
+    report.check("slice count", len(slices) == 4, "%d slices" % len(slices))
+    if len(slices) != 4:
+        return
+    boxes = {s: instance_box(layout, masters, s) for s in slices}
+    orients = [ORIENT[layout.components[s][1][2]] for s in slices]
+    north = boxes[slices[0]][1] > boxes[slices[2]][1] and boxes[slices[1]][1] > boxes[slices[3]][1]
+    west = boxes[slices[0]][0] < boxes[slices[1]][0] and boxes[slices[2]][0] < boxes[slices[3]][0]
+    report.check("slice orientation", orients == ["R0", "R0", "MX", "MX"] and north and west,
+                 "%s as %s, first two north, even ones west" % (" ".join(slices), " ".join(orients)))
+
+    channel_x = boxes[slices[1]][0] - boxes[slices[0]][2]
+    channel_y = boxes[slices[0]][1] - boxes[slices[2]][3]
+    report.check("channels", 0 < channel_x <= MAX_CHANNEL and 0 < channel_y <= MAX_CHANNEL,
+                 "%.3f um between columns, %.3f um between rows, at most %.0f" % (channel_x, channel_y, MAX_CHANNEL))
+
+    west_band = min(b[0] for b in boxes.values()) - layout.die[0]
+    east_band = layout.die[2] - max(b[2] for b in boxes.values())
+    report.check("bands", west_band <= MAX_WEST_BAND and keepout is not None and keepout[0] >= max(b[2] for b in boxes.values()) - 1e-3,
+                 "west band %.3f um (at most %.0f), east band %.3f um holds the keep-out" % (west_band, MAX_WEST_BAND, east_band))
+
+    placed_right = []
+    for name in instances_of(layout, "fakeregfile_64x64"):
+        box = instance_box(layout, masters, name)
+        placed_right.append(box[2] <= west_band + layout.die[0] and ORIENT[layout.components[name][1][2]] == "R0")
+    for name in instances_of(layout, "fakeram7_256x32"):
+        box = instance_box(layout, masters, name)
+        below = keepout is None or box[3] <= keepout[1]
+        placed_right.append(box[0] >= layout.die[2] - east_band and below and ORIENT[layout.components[name][1][2]] == "R0")
+    report.check("memories", all(placed_right) and len(placed_right) == 6,
+                 "%d of 6 memories R0 in their band (FIFO west, eqH east below the keep-out)" % sum(placed_right))
+
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+def find_keepout(layout):
+    die = layout.die
+    for box in layout.placement_blockages:
+        if abs(box[2] - die[2]) < 1e-3 and abs(box[3] - die[3]) < 1e-3:
+            return box
+    return None
+
+
+def check_keepout(report, layout, masters, keepout):
+    die_area = area(layout.die)
+    report.check("keep-out corner", keepout is not None,
+                 "placement blockage at the northeast corner %s" % ("found" if keepout else "missing"))
+    if keepout is None:
+        return
+    report.check("keep-out area", area(keepout) >= KEEPOUT_SHARE * die_area,
+                 "%.2f x %.2f um = %.0f um2, a tenth of the die is %.0f um2"
+                 % (keepout[2] - keepout[0], keepout[3] - keepout[1], area(keepout), KEEPOUT_SHARE * die_area))
+
+    inside = [n for n, (_, place) in layout.components.items()
+              if place is not None and overlap(instance_box(layout, masters, n), keepout)]
+    report.check("keep-out cells", not inside, "%d instances inside%s" % (len(inside), ": " + ", ".join(inside[:3]) if inside else ""))
+
+    covered = {layer for layer, box in layout.layer_blockages
+               if box[0] <= keepout[0] + 1e-3 and box[1] <= keepout[1] + 1e-3
+               and box[2] >= keepout[2] - 1e-3 and box[3] >= keepout[3] - 1e-3}
+    missing = [layer for layer in LAYER_ORDER[:7] if layer not in covered]
+    report.check("keep-out obstruction", not missing,
+                 "M1 to M7 obstructed" if not missing else "no obstruction on %s" % " ".join(missing))
+
+    stray = sorted({layer for layer, box in layout.special_shapes
+                    if layer not in SUPPLY_LAYERS_IN_KEEPOUT and overlap(box, keepout)})
+    report.check("keep-out supply", not stray, "only M8 and M9 straps cross it" if not stray
+                 else "supply shapes inside on %s" % " ".join(stray))
+
+    pins_inside = [n for n, (_, _, place) in layout.pins.items() if place is not None
+                   and keepout[0] <= place[0] <= keepout[2] and keepout[1] <= place[1] <= keepout[3]]
+    report.check("keep-out pins", not pins_inside, "%d ports at its edge" % len(pins_inside))
+
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+def pin_side(layout, place):
+    x0, y0, x1, y1 = layout.die
+    x, y = place
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, layout, level, keepout):
+    wrong = []
+    signal = {n: p for n, p in layout.pins.items() if p[0] not in ("POWER", "GROUND")}
+    for name, (_, _, place) in signal.items():
+        if place is None:
+            wrong.append("%s unplaced" % name)
+            continue
+        side = pin_side(layout, place)
+        if level == "slice":
+            wanted = "south"
+        else:
+            prefix = next((p for p in TOP_SIDES if name.startswith(p)), None)
+            wanted = TOP_SIDES.get(prefix, "none")
+            if prefix == "res_" and keepout is not None and place[1] >= keepout[1]:
+                wrong.append("%s beside the keep-out" % name)
+        if side != wanted:
+            wrong.append("%s on the %s edge, not %s" % (name, side, wanted))
+    report.check("pin sides", not wrong and signal, "%d ports on their edges" % len(signal) if not wrong
+                 else "%d misplaced: %s" % (len(wrong), "; ".join(wrong[:4])))
+
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+def flow_setting(path, pattern):
+    match = re.search(pattern, Path(path).read_text(), re.M)
+    if not match:
+        raise ValueError("no setting matching %s in %s" % (pattern, path))
+    return match.group(1)
+
+
+def check_layers(report, layout, level, limits, flow_dir):
+    routing = tomllib.loads(Path(limits).read_text())["routing"]
+    top_layer, supply_layer = routing["top_layer"], routing["top_supply_layer"]
+
+    placed_layer = flow_setting(flow_dir / "place.tcl", r"^place_cells\s+M\d+-(M\d+)\s")
+    grid_pins = flow_setting(flow_dir / "pdn.tcl", r"define_pdn_grid -name core .*-pins (M\d+)")
+    report.check("flow layers", placed_layer == top_layer and grid_pins == supply_layer,
+                 "signals up to %s and supply pins on %s, limits say %s and %s"
+                 % (placed_layer, grid_pins, top_layer, supply_layer))
+
+    high_pins = [n for n, (use, layer, _) in layout.pins.items()
+                 if use not in ("POWER", "GROUND") and layer_rank(layer) > layer_rank(top_layer)]
+    supply_pins = {layer for use, layer, _ in layout.pins.values() if use in ("POWER", "GROUND")}
+    high_wires = {layer for _, layer in layout.routes if layer_rank(layer) > layer_rank(top_layer)}
+    report.check("layout layers", not high_pins and not high_wires and supply_pins == {supply_layer},
+                 "signal pins and wires up to %s, supply pins on %s"
+                 % (top_layer, " ".join(sorted(supply_pins)) or "no layer"))
+
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+class Netlist:
+    def __init__(self, layout, masters):
+        self.layout = layout
+        self.masters = masters
+        self.net_of = {}
+        for net, members in layout.nets.items():
+            for member in members:
+                self.net_of[member] = net
+
+    def master(self, instance):
+        return self.masters[self.layout.components[instance][0]]
+
+    def direction(self, instance, pin):
+        return self.master(instance).pins.get(pin, "")
+
+    def is_repeater(self, instance):
+        return re.match(r"(BUF|INV|HB|CKINV)", self.layout.components[instance][0]) is not None
+
+    def is_scan_flop(self, instance):
+        return self.layout.components[instance][0].startswith("SDF")
+
+    def output_net(self, instance):
+        for pin, direction in self.master(instance).pins.items():
+            if direction == "OUTPUT" and (instance, pin) in self.net_of:
+                return self.net_of[(instance, pin)]
+        return None
+
+    def driver(self, net):
+        for instance, pin in self.layout.nets.get(net, []):
+            if instance == "PIN" or self.direction(instance, pin) == "OUTPUT":
+                return instance, pin
+        return None
+
+    def scan_successors(self, net, seen):
+        """Scan inputs and ports reached from a net through repeaters."""
+        reached = []
+        for instance, pin in self.layout.nets.get(net, []):
+            if instance == "PIN":
+                reached.append(("PIN", pin))
+            elif self.is_scan_flop(instance) and pin == "SI":
+                reached.append((instance, pin))
+            elif instance in self.layout.components and self.is_repeater(instance) \
+                    and self.direction(instance, pin) == "INPUT" and instance not in seen:
+                seen.add(instance)
+                following = self.output_net(instance)
+                if following:
+                    reached.extend(self.scan_successors(following, seen))
+            elif instance in self.layout.components and self.master(instance).kind.startswith("BLOCK") \
+                    and pin.startswith("scan_in"):
+                reached.append((instance, pin))
+        return reached
+
+    def clock_root(self, instance):
+        net = self.net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            source = self.driver(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            cell = source[0]
+            if self.is_repeater(cell):
+                net = self.net_of.get((cell, "A"))
+            elif self.layout.components[cell][0].startswith("ICG"):
+                net = self.net_of.get((cell, "CLK"))
+            else:
+                return None
+        return None
+
+
+def trace_chain(netlist, index):
+    port_in, port_out = "scan_in[%d]" % index, "scan_out[%d]" % index
+    net = netlist.net_of.get(("PIN", port_in))
+    flops, blocks = [], []
+    seen = set()
+    while net is not None:
+        reached = netlist.scan_successors(net, seen)
+        if ("PIN", port_out) in reached:
+            return flops, blocks, None
+        reached = [r for r in reached if r[0] != "PIN"]
+        if len(reached) != 1:
+            return flops, blocks, "reaches %d scan inputs after %d flops" % (len(reached), len(flops))
+        instance, pin = reached[0]
+        if instance in flops:
+            return flops, blocks, "loops at %s" % instance
+        if netlist.is_scan_flop(instance):
+            flops.append(instance)
+            seen.add(instance)
+            net = netlist.net_of.get((instance, "QN"))
+        else:
+            blocks.append(instance)
+            net = netlist.net_of.get((instance, pin.replace("scan_in", "scan_out")))
+    return flops, blocks, "stops after %d flops" % len(flops)
+
+
+def check_scan(report, layout, masters, level):
+    netlist = Netlist(layout, masters)
+    chains = SLICE_CHAINS if level == "slice" else TOP_CHAINS
+    ports = [n for n in layout.pins if re.fullmatch(r"scan_in\[\d+\]", n)]
+    report.check("scan ports", len(ports) == chains, "%d scan inputs, %d chains wanted" % (len(ports), chains))
+
+    chained = set()
+    faults = []
+    lengths = []
+    for index in range(chains):
+        flops, blocks, fault = trace_chain(netlist, index)
+        chained.update(flops)
+        lengths.append("%d%s" % (len(flops), "+" + "+".join(blocks) if blocks else ""))
+        clocks = {netlist.clock_root(f) for f in flops}
+        if fault:
+            faults.append("chain %d %s" % (index, fault))
+        elif len(flops) > MAX_CHAIN_FLOPS:
+            faults.append("chain %d holds %d flops" % (index, len(flops)))
+        elif len(clocks) > 1 or None in clocks:
+            faults.append("chain %d mixes clocks %s" % (index, sorted(map(str, clocks))))
+        elif not flops and not blocks:
+            faults.append("chain %d is empty" % index)
+    report.check("scan chains", not faults, "lengths %s, at most %d, one clock each"
+                 % (" ".join(map(str, lengths)), MAX_CHAIN_FLOPS) if not faults else "; ".join(faults[:4]))
+
+    scan_flops = {n for n, (m, _) in layout.components.items() if m.startswith("SDF")}
+    plain_flops = {n for n, (m, _) in layout.components.items() if re.match(r"DFF|DHL|DLL", m)}
+    loose = scan_flops - chained
+    report.check("scan coverage", not loose and not plain_flops,
+                 "%d scan flops, %d outside chains, %d without scan" % (len(scan_flops), len(loose), len(plain_flops)))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("level", choices=["slice", "top"])
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--limits")
+    parser.add_argument("--flow")
+    arguments = parser.parse_args()
+
+    design = "mle_slice" if arguments.level == "slice" else "chiffonier_mle"
+    limits = Path(arguments.limits or ROOT / "signoff" / ("%s.limits.toml" % design))
+    flow_dir = Path(arguments.flow or ROOT / "flow" / arguments.level)
+
+    report = Report()
+    try:
+        masters = read_lef(arguments.lef)
+        layout = read_def(arguments.def_file)
+    except Exception as error:
+        report.check("read", False, "cannot read the layout: %s" % error)
+        return 1
+
+    keepout = find_keepout(layout) if arguments.level == "top" else None
+    report.run("placed", check_placed, layout, masters)
+    report.run("utilization", check_utilization, layout, masters, arguments.level)
+    report.run("aspect", check_aspect, layout, arguments.level)
+    if arguments.level == "slice":
+        report.run("banks", check_slice_banks, layout, masters)
+    else:
+        report.run("macros", check_top_macros, layout, masters, keepout)
+        report.run("keep-out", check_keepout, layout, masters, keepout)
+    report.run("pin sides", check_pins, layout, arguments.level, keepout)
+    report.run("layers", check_layers, layout, arguments.level, limits, flow_dir)
+    report.run("scan", check_scan, layout, masters, arguments.level)
+
+    print("%s: %d check(s) failed" % (design, report.failures) if report.failures else "%s: all checks pass" % design)
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
