@@ -1,0 +1,81 @@
+{
+  "top": "mle_slice",
+  "files": [
+    "rtl/field_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/mont_mul.sv",
+    "rtl/slice_addr.sv",
+    "rtl/slice_lane.sv",
+    "rtl/slice_acc.sv",
+    "rtl/slice_ctl.sv",
+    "rtl/mle_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chiffonier_mle_tb",
+    "files": [
+      "rtl/sync_bit.sv",
+      "rtl/reset_sync.sv",
+      "rtl/regfile_64x64.sv",
+      "rtl/core_regs.sv",
+      "rtl/ring_node.sv",
+      "rtl/wit_port.sv",
+      "rtl/wit_dist.sv",
+      "rtl/sequencer.sv",
+      "rtl/high_table.sv",
+      "rtl/reduce_tree.sv",
+      "rtl/eval_acc.sv",
+      "rtl/result_port.sv",
+      "rtl/chiffonier_mle.sv",
+      "tb/mle_model_pkg.sv",
+      "tb/chiffonier_mle_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=heights",
+      "+test=commands",
+      "+test=backpressure",
+      "+test=gaps",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mle_model.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mle_slice_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
