@@ -131,10 +131,10 @@ changes nothing else. A dropped command does not lower ``cmd_ready``.
 3.1 Sessions
 ------------
 
-A session is a BUILD and the T witness tables that follow it. A CHAL writes
-challenge register v at the edge at which it is accepted. A BUILD copies
-h, T and the challenges it needs at the edge at which it starts, so a CHAL
-accepted after that edge affects only the next session. Challenges keep
+A session is a BUILD and the T witness tables that follow it. A CHAL
+writes challenge register v, and every BUILD accepted after the CHAL sees
+the new value. A BUILD takes h, T and the challenges it needs when it
+starts, so a CHAL accepted after that affects only the next session. Challenges keep
 their values across sessions and are cleared to zero by a core reset.
 
 A BUILD is accepted into a one-entry command register. It starts at once

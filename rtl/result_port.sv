@@ -1,0 +1,104 @@
+// ============================================================================
+// result_port.sv : two result slots and their reservation count
+// ============================================================================
+
+module result_port (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        result_valid,
+  input  logic [30:0] result,
+  input  logic        result_range,
+  input  logic        reserve,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [31:0] res_data,
+
+  output logic        slots_full,
+  output logic [1:0]  slots,
+  output logic        result_taken
+);
+
+  // ---------------------------------------------------------------------------
+  // Slots
+  // ---------------------------------------------------------------------------
+
+  logic        pending_valid;
+  logic [31:0] pending_data;
+  logic [31:0] incoming;
+  logic        port_load;
+  logic        port_from_pending;
+  logic        pending_load;
+
+  assign incoming     = {result_range, result};
+  assign result_taken = res_valid && res_ready;
+
+  // A result goes to the port when the port is free or freed now and nothing
+  // is pending, otherwise behind the port. Reservation keeps both from being
+  // taken when a result arrives.
+  assign port_from_pending = result_taken && pending_valid;
+  assign port_load         = result_valid && (!res_valid || result_taken) && !pending_valid;
+  assign pending_load      = result_valid && !port_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid     <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      if (port_from_pending || port_load) begin
+        res_valid <= 1'b1;
+      end else if (result_taken) begin
+        res_valid <= 1'b0;
+      end
+
+      if (pending_load) begin
+        pending_valid <= 1'b1;
+      end else if (port_from_pending) begin
+        pending_valid <= 1'b0;
+      end
+    end
+  end
+
+  // The port word is reset so that the output is known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_data <= '0;
+    end else if (port_from_pending) begin
+      res_data <= pending_data;
+    end else if (port_load) begin
+      res_data <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      pending_data <= incoming;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reservation
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slots <= '0;
+    end else begin
+      slots <= slots + {1'b0, reserve} - {1'b0, result_taken};
+    end
+  end
+
+  assign slots_full = slots == 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst && result_valid) begin
+      assert (!pending_valid || result_taken);
+    end
+  end
+
+endmodule
