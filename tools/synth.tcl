@@ -1,0 +1,92 @@
+# ==============================================================================
+# synth.tcl : synthesis of one level to a scan-ready netlist
+# ==============================================================================
+
+set top        $::env(SYNTH_TOP)
+set out_dir    $::env(SYNTH_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# The first file sets the units, so the RVT standard cells lead and the macro
+# views come last.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+flow_source $::env(SYNTH_RC)
+
+set dont_use {}
+foreach line [split $::env(SYNTH_DONT_USE) "\n"] {
+  if {![string match "#*" [string trim $line]]} {
+    lappend dont_use {*}$line
+  }
+}
+set_dont_use -quiet $dont_use
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+set rtl_options [list -top $top]
+foreach box $::env(SYNTH_BLACKBOX) {
+  lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
+
+# ------------------------------------------------------------------------------
+# Registers and hierarchy
+# ------------------------------------------------------------------------------
+
+# Registers keep their source names and are never merged, so that sign-off can
+# pair every flip-flop with the RTL. Stored values keep the source polarity,
+# which the equivalence check relies on.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# The clock gate wrappers instantiate kit cells directly. Their test enable
+# can be tied low by the slice's scan_en, which must not let the gate go.
+foreach gate [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"] {
+  set_dont_touch $gate
+}
+
+# ------------------------------------------------------------------------------
+# Build
+# ------------------------------------------------------------------------------
+
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+write_netlist $out_dir/synth.v
+write_register_record $out_dir/registers.tsv
+
+report_results                 > $report_dir/results.txt
+report_cell_usage -flat        > $report_dir/cell_usage.txt
+report_design_area             > $report_dir/area.txt
+report_estimate -path_count 4  > $report_dir/estimate.txt
+report_checks -path_count 20   > $report_dir/checks.txt
+report_tns                     > $report_dir/tns.txt
+report_wns                     > $report_dir/wns.txt
+report_worst_slack             > $report_dir/worst_slack.txt
+report_check_types             > $report_dir/electrical.txt
+report_self_check              > $report_dir/self_check.txt
+report_memories                > $report_dir/memories.txt
