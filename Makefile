@@ -1,0 +1,280 @@
+# ==============================================================================
+# Makefile : build of Chiffonier-MLE from RTL to layout
+# ==============================================================================
+
+THREADS      ?= 4
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= python3
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+# build/ may be a link to a cache or missing in a new checkout.
+$(shell mkdir -p $(BUILD))
+
+STAMP        := $(PYTHON) flow/lib/stamp.py
+STATS        := $(PYTHON) flow/lib/netlist_stats.py
+STAMPS       := $(BUILD)/stamps
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+LEVELS            := slice top
+DESIGN_slice      := mle_slice
+DESIGN_top        := chiffonier_mle
+CLOCKS_slice      := core_clk
+CLOCKS_top        := core_clk ring_clk
+BLACKBOX_slice    :=
+BLACKBOX_top      := mle_slice
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
+             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SDC_HELPER_DIR := /opt/signoff
+SDC_slice      := constraints/mle_slice_func.sdc
+SDC_top        := constraints/chiffonier_mle_func.sdc
+SDC_SHIFT_slice := constraints/mle_slice_shift.sdc
+SDC_SHIFT_top   := constraints/chiffonier_mle_shift.sdc
+SDC_COMMON     := $(filter-out $(SDC_slice) $(SDC_top) $(SDC_SHIFT_slice) $(SDC_SHIFT_top), \
+                    $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+# Slow corner (SS, 0.63 V, 100 C) for synthesis and placement. RVT comes
+# first because the first library sets the units.
+VTS        ?= RVT LVT SLVT
+LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR    := $(PLATFORM_DIR)/lef
+vt_tag      = $(patsubst %VT,%,$(1))
+
+CELL_LIBS_SS := $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACROS_slice := fakeram7_256x32
+MACROS_top   := fakeram7_256x32 fakeregfile_64x64
+MACRO_LIBS_slice := $(foreach macro,$(MACROS_slice),$(LIB_DIR)/$(macro).lib)
+MACRO_LIBS_top   := $(foreach macro,$(MACROS_top),$(LIB_DIR)/$(macro).lib)
+
+TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+LEF_FILES_slice := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_slice),$(LEF_DIR)/$(macro).lef)
+LEF_FILES_top   := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_top),$(LEF_DIR)/$(macro).lef)
+
+# The top sees the slice through the ports of its RTL until the slice has
+# views of its own. SLICE_VIEW=abstract switches to them.
+SLICE_VIEW     ?= rtl
+ABSTRACT_DIR   := $(BUILD)/abstract/slice
+SLICE_LEF      := $(ABSTRACT_DIR)/mle_slice.lef
+SLICE_LIB_SS   := $(ABSTRACT_DIR)/mle_slice_ss.lib
+SYNTH_LIBS_slice := $(CELL_LIBS_SS) $(MACRO_LIBS_slice)
+SYNTH_LIBS_top   := $(CELL_LIBS_SS) $(MACRO_LIBS_top)
+ifeq ($(SLICE_VIEW),abstract)
+  SYNTH_LIBS_top  += $(SLICE_LIB_SS)
+  LEF_FILES_top   += $(SLICE_LEF)
+endif
+
+# ------------------------------------------------------------------------------
+# Technology set-up
+# ------------------------------------------------------------------------------
+
+TECH_DIR := $(BUILD)/tech
+ifneq ($(wildcard flow/tech/setup.py),)
+  DONT_USE_FILE := $(TECH_DIR)/dont_use.txt
+else
+  DONT_USE_FILE := $(TECH_DIR)/dont_use_platform.txt
+endif
+
+$(STAMPS)/tech.sha: FORCE
+	@$(STAMP) $@ --text "$(PLATFORM_DIR)" --optional flow/tech
+
+$(TECH_DIR)/dont_use.txt: $(STAMPS)/tech.sha
+	mkdir -p $(TECH_DIR)
+	$(PYTHON) flow/tech/setup.py $(TECH_DIR)
+	test -s $@
+
+# Stand-in list until the set-up script exists: the platform's own patterns,
+# the flop without a scan twin, and flops the netlist must not hold.
+$(TECH_DIR)/dont_use_platform.txt: $(STAMPS)/tech.sha
+	mkdir -p $(TECH_DIR)
+	echo '*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*' > $@
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR = $(BUILD)/synth/$(1)
+
+$(STAMPS)/%/synth.sha: $(DONT_USE_FILE) FORCE
+	@$(STAMP) $@ \
+	  --text "$(TOOL_VERSIONS)" \
+	  --text "$(SYNTH_LIBS_$*) $(LEF_FILES_$*) $(SYNTH_EFFORT) $(BLACKBOX_$*)" \
+	  tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_$*) $(SDC_COMMON) \
+	  $(DONT_USE_FILE) $(filter $(BUILD)/%,$(SYNTH_LIBS_$*) $(LEF_FILES_$*))
+
+$(BUILD)/synth/%/synth.v: $(STAMPS)/%/synth.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synth_run,$*,$(@D))
+	$(STATS) $@ $(SYNTH_LIBS_$*) --json $(@D)/stats.json | tee $(@D)/reports/stats.txt
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/synth/$(level)/synth.v))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# The top's synthesis reads the slice's timing view once it is asked for.
+ifeq ($(SLICE_VIEW),abstract)
+$(STAMPS)/top/synth.sha: $(SLICE_LIB_SS) $(SLICE_LEF)
+endif
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# Each stage is one script of the router, flow/<level>/<stage>.tcl. It reads
+# the previous stage's database from OUT_DIR and saves its own there as
+# <n>_<stage>.odb and .def. flow/README.rst gives the variables it reads.
+STAGES          := floorplan pins pdn place cts route finish
+FILE_floorplan  := 1_floorplan
+FILE_pins       := 2_pins
+FILE_pdn        := 3_pdn
+FILE_place      := 4_place
+FILE_cts        := 5_cts
+FILE_route      := 6_route
+FILE_finish     := 7_finish
+PREVIOUS_pins   := floorplan
+PREVIOUS_pdn    := pins
+PREVIOUS_place  := pdn
+PREVIOUS_cts    := place
+PREVIOUS_route  := cts
+PREVIOUS_finish := route
+
+PNR_DIR     = $(BUILD)/pnr/$(1)
+stage_odb   = $(call PNR_DIR,$(2))/$(FILE_$(1)).odb
+stage_input = $(if $(PREVIOUS_$(1)),$(call stage_odb,$(PREVIOUS_$(1)),$(2)),$(BUILD)/synth/$(2)/synth.v)
+
+# The top's layout always places the slice by its own views.
+EXTRA_LEFS_top := $(SLICE_LEF)
+EXTRA_LIBS_top := $(SLICE_LIB_SS)
+
+# $(1) level
+stage_env = \
+  PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) \
+  OUT_DIR=$(call PNR_DIR,$(1)) NETLIST=$(BUILD)/synth/$(1)/synth.v \
+  SDC=$(wildcard $(SDC_$(1))) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
+  SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt
+
+# $(1) stage, $(2) level
+define stage_rules
+$(STAMPS)/$(2)/$(1).sha: $(call stage_input,$(1),$(2)) FORCE
+	@$$(STAMP) $$@ \
+	  --text "$$(TOOL_VERSIONS) $$(THREADS) $$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))" \
+	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl \
+	  $$(wildcard flow/common/*.tcl flow/scan/*.tcl) \
+	  $$(wildcard $$(SDC_$(2))) $$(SDC_COMMON) $$(wildcard $$(TECH_DIR)/*) \
+	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2)))
+
+$(call stage_odb,$(1),$(2)): $(STAMPS)/$(2)/$(1).sha
+	mkdir -p $$(@D)
+	rm -f $$@ $$(@:.odb=.def)
+	$$(call pnr_run,$$(call stage_env,$(2)),flow/$(2)/$(1).tcl,$$(@D)/$(FILE_$(1)).log)
+	test -s $$@ && test -s $$(@:.odb=.def)
+
+$(1)-$(2): $(call stage_odb,$(1),$(2))
+endef
+
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(stage),$(level)))))
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+
+# The set-up script's lists come before any layout stage.
+$(foreach level,$(LEVELS),$(eval $(STAMPS)/$(level)/floorplan.sha: $(DONT_USE_FILE)))
+$(STAMPS)/top/floorplan.sha: $(SLICE_LEF) $(SLICE_LIB_SS)
+
+# ------------------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------------------
+
+ABSTRACT_FROM ?= place
+
+$(STAMPS)/slice/abstract.sha: $(call stage_odb,$(ABSTRACT_FROM),slice) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< flow/lib/abstract.tcl \
+	  $(wildcard flow/common/*.tcl) $(wildcard $(SDC_slice)) $(SDC_COMMON)
+
+$(SLICE_LIB_SS) $(SLICE_LEF) &: $(STAMPS)/slice/abstract.sha
+	rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
+	$(call pnr_run,$(call stage_env,slice) \
+	  IN_ODB=$(call stage_odb,$(ABSTRACT_FROM),slice) \
+	  ABSTRACT_LIB=$(SLICE_LIB_SS) ABSTRACT_LEF=$(SLICE_LEF),flow/lib/abstract.tcl,$(ABSTRACT_DIR)/abstract.log)
+
+abstract-slice: $(SLICE_LIB_SS) $(SLICE_LEF)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist against the RTL, as it stands.
+EQ_SYNTH_DIR = $(realpath $(BUILD))/equiv/$(1)/synth
+
+equiv-%: $(BUILD)/synth/%/synth.v
+	rm -rf $(call EQ_SYNTH_DIR,$*) && mkdir -p $(call EQ_SYNTH_DIR,$*)/in
+	$(call synth_reference,$*,$(call EQ_SYNTH_DIR,$*)/in/ref.v,)
+	cp $< $(call EQ_SYNTH_DIR,$*)/in/net.v
+	cp -r $(BUILD)/synth/$*/stages $(call EQ_SYNTH_DIR,$*)/in/stages
+	$(call eq_run,$*,$(call EQ_SYNTH_DIR,$*),,'in/stages')
+
+# A placed netlist against the RTL. The chains are stitched by then, so
+# scan_en is held low and the scan outputs are taken off both designs.
+EQ_PLACE_DIR = $(realpath $(BUILD))/equiv/$(1)/place
+
+$(BUILD)/pnr/%/4_place.v: $(BUILD)/pnr/%/4_place.odb
+	$(call pnr_run,IN_ODB=$< OUT_VERILOG=$@,flow/lib/write_netlist.tcl,$(@D)/4_place_netlist.log)
+
+equiv-place-%: $(BUILD)/pnr/%/4_place.v
+	rm -rf $(call EQ_PLACE_DIR,$*) && mkdir -p $(call EQ_PLACE_DIR,$*)/in
+	$(call synth_reference,$*,$(call EQ_PLACE_DIR,$*)/in/ref.v,scan_out)
+	$(PYTHON) flow/lib/strip_ports.py $< $(DESIGN_$*) scan_out > $(call EQ_PLACE_DIR,$*)/in/net.v
+	cp -r $(BUILD)/synth/$*/stages $(call EQ_PLACE_DIR,$*)/in/stages
+	$(call eq_run,$*,$(call EQ_PLACE_DIR,$*),scan_en: 0,'in/stages')
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci-flow: place-slice equiv-place-slice
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+all: $(foreach level,$(LEVELS),place-$(level))
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+.PHONY: all clean ci-flow synth abstract-slice FORCE \
+        $(foreach level,$(LEVELS),synth-$(level)) \
+        $(foreach stage,$(STAGES),$(stage) $(foreach level,$(LEVELS),$(stage)-$(level)))
+
+.DEFAULT_GOAL := all
