@@ -293,7 +293,8 @@ ADDR    Name          Acc   Reset  Fields
 ======= ============= ===== ====== =============================================
 0x00    CTRL          RW    0x1    bit 0 CMD_EN: 0 holds cmd_ready low
 0x01    SCRATCH       RW    0x0    bits 29:0, no function
-0x02    ERR_CLEAR     WO    --     a 1 in bit k clears STATUS bit 8+k
+0x02    ERR_CLEAR     WO    --     a 1 in bit k clears STATUS bit 8+k,
+                                   reads as 0
 0x04    STATUS        RO    0x0    see below
 0x05    RESULT_COUNT  RO    0x0    bits 15:0, results transferred, wraps
 0x06    SESSION       RO    0x0    bits 15:0 tables not yet started in the
@@ -315,6 +316,8 @@ Bit   Name            Meaning
 10    BUILD_ERR       sticky: a BUILD with T = 0 or h above 8
 11    WIT_RANGE       sticky: a witness element of p or more
 ===== =============== ==========================================================
+
+A sticky bit that is set and cleared in the same cycle stays set.
 
 5.4 Access outcomes
 -------------------
