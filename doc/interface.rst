@@ -334,7 +334,9 @@ Case                                         Outcome
 read of a core register                      value from a copy loaded in the
                                              core domain after the last
                                              performed write and after the
-                                             end of the last ring reset; the
+                                             end of the last ring reset, and
+                                             at most 12 ring_clk cycles
+                                             before the response leaves; the
                                              read waits for such a copy
 read of a core register while the ring       the register's reset value,
 sees the core domain in reset                without waiting

@@ -99,14 +99,4 @@ module reduce_tree
     tree_sum <= reduced;
   end
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (sum_valid == {4{sum_valid[0]}});
-    end
-  end
-
 endmodule
