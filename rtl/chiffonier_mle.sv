@@ -42,20 +42,24 @@ module chiffonier_mle (
 
   logic       core_rst;
   logic       ring_rst;
+  logic       core_port_block;
+  logic       ring_port_block;
   logic [3:0] slice_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst       (core_rst)
+    .scan_mode  (scan_mode),
+    .rst        (core_rst),
+    .port_block (core_port_block)
   );
 
   reset_sync u_ring_reset_sync (
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst       (ring_rst)
+    .scan_mode  (scan_mode),
+    .rst        (ring_rst),
+    .port_block (ring_port_block)
   );
 
   // Slice reset, one register per slice so each can sit by its slice
@@ -90,6 +94,7 @@ module chiffonier_mle (
   ring_node #(.SNAP_W(SNAP_W)) u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
+    .port_block     (ring_port_block),
     .core_rst       (core_rst),
     .ring_in_valid  (ring_in_valid),
     .ring_in_ready  (ring_in_ready),
@@ -154,6 +159,7 @@ module chiffonier_mle (
   sequencer u_sequencer (
     .clk              (core_clk),
     .rst              (core_rst),
+    .port_block       (core_port_block),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_data         (cmd_data),
@@ -200,6 +206,7 @@ module chiffonier_mle (
   wit_port u_wit_port (
     .clk              (core_clk),
     .rst              (core_rst),
+    .port_block       (core_port_block),
     .scan_en          (scan_en),
     .wit_valid        (wit_valid),
     .wit_ready        (wit_ready),

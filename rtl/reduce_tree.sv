@@ -22,12 +22,12 @@ module reduce_tree
   logic             in_valid;
   logic [3:0][30:0] in_sum;
 
-  // The slices run in lockstep, so slice 0 stands for all four.
+  // The slices run in lockstep, so their sums arrive together.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= sum_valid[0];
+      in_valid <= &sum_valid;
     end
   end
 

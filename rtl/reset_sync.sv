@@ -6,7 +6,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic port_block
 );
 
   logic stage1;
@@ -19,5 +20,9 @@ module reset_sync (
   end
 
   assign rst = scan_mode ? !rst_n_pin : stage2;
+
+  // Ready outputs are gated by the flopped reset in every mode, so the pin
+  // never reaches an output port through the scan bypass.
+  assign port_block = stage2;
 
 endmodule

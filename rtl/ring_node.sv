@@ -7,6 +7,7 @@ module ring_node #(
 ) (
   input  logic              ring_clk,
   input  logic              ring_rst,
+  input  logic              port_block,
   input  logic              core_rst,
 
   input  logic              ring_in_valid,
@@ -87,7 +88,7 @@ module ring_node #(
   logic [15:0] head;
   logic        write_open_next;
 
-  assign ring_in_ready    = stage_ready && !ring_rst;
+  assign ring_in_ready    = stage_ready && !port_block;
   assign push             = ring_in_valid && ring_in_ready;
   assign head_valid       = stage_count != 2'd0;
   assign head             = stage_word[stage_read_pointer];
@@ -199,7 +200,7 @@ module ring_node #(
     endcase
   end
 
-  assign ring_out_valid = !ring_rst && (forward_word || responding);
+  assign ring_out_valid = !port_block && (forward_word || responding);
   assign ring_out_data  = responding ? response_data : forward_data;
 
   // Served frame dispatch

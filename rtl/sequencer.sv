@@ -7,6 +7,7 @@ module sequencer
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_block,
 
   input  logic              cmd_valid,
   output logic              cmd_ready,
@@ -59,7 +60,7 @@ module sequencer
   logic cmd_accept;
   logic build_accept;
 
-  assign cmd_ready  = cmd_ready_q & ~rst;
+  assign cmd_ready  = cmd_ready_q & ~port_block;
   assign cmd_accept = cmd_valid & cmd_ready;
 
   // A valid BUILD must drop cmd_ready in the very next cycle, so this part of

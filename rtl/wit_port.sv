@@ -5,6 +5,7 @@
 module wit_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_block,
   input  logic         scan_en,
 
   input  logic         wit_valid,
@@ -32,7 +33,7 @@ module wit_port (
   logic         port_valid;
   logic [255:0] port_data;
 
-  assign wit_ready  = ready_q & ~rst;
+  assign wit_ready  = ready_q & ~port_block;
   assign wit_accept = wit_valid & wit_ready;
 
   // A beat never stays here longer than one cycle, so the data register
