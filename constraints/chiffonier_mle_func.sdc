@@ -58,13 +58,12 @@ set_output_delay {*}$core -max 330 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {res_valid res_data[*]}]
 
 # scan
-# The scan ports carry no data while scan_en is low, but the scan input check
-# of each chain head stays active. They get the whole cycle, and their real
-# budget is timed in shift mode.
-set_input_delay  {*}$core -max 0 [get_ports $core_scan_in]
-set_input_delay  {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+# The scan ports carry no data while scan_en is low. They get the witness
+# budget, and their shift timing is checked in shift mode.
+set_input_delay  {*}$core -max 425 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core -max 425 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
 
 # ----------------------------------------------------------------------------
 # ring_clk interfaces, against the mean register clock arrival
@@ -79,10 +78,10 @@ set_output_delay {*}$ring -max 5000 [get_ports {ring_in_ready ring_out_valid rin
 set_output_delay {*}$ring -min 0    [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
 # scan
-set_input_delay  {*}$ring -max 0 [get_ports "scan_in\[$ring_chain\]"]
-set_input_delay  {*}$ring -min 0 [get_ports "scan_in\[$ring_chain\]"]
-set_output_delay {*}$ring -max 0 [get_ports "scan_out\[$ring_chain\]"]
-set_output_delay {*}$ring -min 0 [get_ports "scan_out\[$ring_chain\]"]
+set_input_delay  {*}$ring -max 425 [get_ports "scan_in\[$ring_chain\]"]
+set_input_delay  {*}$ring -min 0   [get_ports "scan_in\[$ring_chain\]"]
+set_output_delay {*}$ring -max 425 [get_ports "scan_out\[$ring_chain\]"]
+set_output_delay {*}$ring -min 0   [get_ports "scan_out\[$ring_chain\]"]
 
 # ----------------------------------------------------------------------------
 # Crossings and resets

@@ -48,10 +48,9 @@ set_output_delay {*}$core -max $output_budget [get_ports {sum_valid sum_data[*] 
 set_output_delay {*}$core -min 0              [get_ports {sum_valid sum_data[*] sts_build_done sts_busy}]
 
 # scan
-# The scan ports carry no data while scan_en is low, but the scan input check
-# of each chain head stays active. They get the whole cycle, and their real
-# budget is timed in shift mode.
-set_input_delay  {*}$core -max 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The scan ports carry no data while scan_en is low. They get the budgets of
+# the other slice ports, and their shift timing is checked in shift mode.
+set_input_delay  {*}$core -max 280 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 210 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[*]}]

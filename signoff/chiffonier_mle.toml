@@ -32,6 +32,13 @@ lef  = "build/abstract/slice/mle_slice.lef"
 gds  = "build/pnr/slice/6_final.gds"
 lib  = { slow = "build/abstract/slice/mle_slice_ss.lib", typical = "build/abstract/slice/mle_slice_tt.lib", fast = "build/abstract/slice/mle_slice_ff.lib" }
 
+# Scan data is idle in the functional mode and timed in shift.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
