@@ -6,6 +6,8 @@ THREADS      ?= 4
 BUILD        ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
+KLAYOUT      ?= klayout
+OPENROAD     ?= openroad
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
@@ -80,6 +82,8 @@ SLICE_VIEW     ?= rtl
 ABSTRACT_DIR   := $(BUILD)/abstract/slice
 SLICE_LEF      := $(ABSTRACT_DIR)/mle_slice.lef
 SLICE_LIB_SS   := $(ABSTRACT_DIR)/mle_slice_ss.lib
+SLICE_LIB_TT   := $(ABSTRACT_DIR)/mle_slice_tt.lib
+SLICE_LIB_FF   := $(ABSTRACT_DIR)/mle_slice_ff.lib
 SYNTH_LIBS_slice := $(CELL_LIBS_SS) $(MACRO_LIBS_slice)
 SYNTH_LIBS_top   := $(CELL_LIBS_SS) $(MACRO_LIBS_top)
 ifeq ($(SLICE_VIEW),abstract)
@@ -159,7 +163,7 @@ FILE_pdn        := 3_pdn
 FILE_place      := 4_place
 FILE_cts        := 5_cts
 FILE_route      := 6_route
-FILE_finish     := 7_finish
+FILE_finish     := 6_final
 PREVIOUS_pins   := floorplan
 PREVIOUS_pdn    := pins
 PREVIOUS_place  := pdn
@@ -167,13 +171,24 @@ PREVIOUS_cts    := place
 PREVIOUS_route  := cts
 PREVIOUS_finish := route
 
+# Shared scripts that each stage sources
+SCRIPTS_floorplan := flow/common/setup.tcl flow/scan/swap.tcl
+SCRIPTS_pins      := flow/common/setup.tcl
+SCRIPTS_pdn       := flow/common/setup.tcl
+SCRIPTS_place     := flow/common/setup.tcl flow/common/place.tcl flow/scan/stitch.tcl
+SCRIPTS_cts       := flow/common/setup.tcl flow/common/cts.tcl
+SCRIPTS_route     := flow/common/setup.tcl flow/common/cts.tcl flow/common/route.tcl
+SCRIPTS_finish    := flow/common/setup.tcl flow/common/cts.tcl flow/common/finish.tcl
+
 PNR_DIR     = $(BUILD)/pnr/$(1)
 stage_odb   = $(call PNR_DIR,$(2))/$(FILE_$(1)).odb
 stage_input = $(if $(PREVIOUS_$(1)),$(call stage_odb,$(PREVIOUS_$(1)),$(2)),$(BUILD)/synth/$(2)/synth.v)
 
-# The top's layout always places the slice by its own views.
-EXTRA_LEFS_top := $(SLICE_LEF)
-EXTRA_LIBS_top := $(SLICE_LIB_SS)
+# The top's layout always places the slice by its own views, one for each
+# corner from the clock tree on.
+EXTRA_LEFS_top      := $(SLICE_LEF)
+EXTRA_LIBS_top      := $(SLICE_LIB_SS)
+EXTRA_LIBS_FAST_top := $(SLICE_LIB_FF)
 
 # $(1) level
 stage_env = \
@@ -181,6 +196,7 @@ stage_env = \
   OUT_DIR=$(call PNR_DIR,$(1)) NETLIST=$(BUILD)/synth/$(1)/synth.v \
   SDC=$(wildcard $(SDC_$(1))) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
   EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
+  EXTRA_LIBS_SLOW='$(EXTRA_LIBS_$(1))' EXTRA_LIBS_FAST='$(EXTRA_LIBS_FAST_$(1))' \
   SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt
 
 # $(1) stage, $(2) level
@@ -188,8 +204,7 @@ define stage_rules
 $(STAMPS)/$(2)/$(1).sha: $(call stage_input,$(1),$(2)) FORCE
 	@$$(STAMP) $$@ \
 	  --text "$$(TOOL_VERSIONS) $$(THREADS) $$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))" \
-	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl \
-	  $$(wildcard flow/common/*.tcl flow/scan/*.tcl) \
+	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl $(SCRIPTS_$(1)) \
 	  $$(wildcard $$(SDC_$(2))) $$(SDC_COMMON) $$(wildcard $$(TECH_DIR)/*) \
 	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2)))
 
@@ -209,24 +224,110 @@ $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(
 # The set-up script's lists come before any layout stage.
 $(foreach level,$(LEVELS),$(eval $(STAMPS)/$(level)/floorplan.sha: $(DONT_USE_FILE)))
 $(STAMPS)/top/floorplan.sha: $(SLICE_LEF) $(SLICE_LIB_SS)
+$(STAMPS)/top/cts.sha $(STAMPS)/top/route.sha $(STAMPS)/top/finish.sha: $(SLICE_LIB_FF)
 
 # ------------------------------------------------------------------------------
-# Slice views for the top
+# Final layout: GDS and picture
 # ------------------------------------------------------------------------------
 
-ABSTRACT_FROM ?= place
+# The platform has no layout of the fakeram macros, which stay empty cells.
+# The top takes the slice's own GDS.
+GDS_FILES_slice := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_FILES_top   := $(GDS_FILES_slice) $(BUILD)/pnr/slice/6_final.gds
+LAYER_MAP       := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-$(STAMPS)/slice/abstract.sha: $(call stage_odb,$(ABSTRACT_FROM),slice) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< flow/lib/abstract.tcl \
-	  $(wildcard flow/common/*.tcl) $(wildcard $(SDC_slice)) $(SDC_COMMON)
+$(BUILD)/pnr/%/6_final.gds: $(BUILD)/pnr/%/6_final.odb flow/lib/stream.py
+	$(KLAYOUT) -zz -r flow/lib/stream.py \
+	  -rd def=$(BUILD)/pnr/$*/6_final.def -rd out=$@ -rd tech=$(LAYER_MAP) \
+	  -rd lefs="$(LEF_FILES_$*) $(EXTRA_LEFS_$*)" -rd gds="$(GDS_FILES_$*)" \
+	  > $(BUILD)/pnr/$*/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/pnr/$*/6_final_gds.log; exit 1; }
+	test -s $@
 
-$(SLICE_LIB_SS) $(SLICE_LEF) &: $(STAMPS)/slice/abstract.sha
-	rm -rf $(ABSTRACT_DIR) && mkdir -p $(ABSTRACT_DIR)
-	$(call pnr_run,$(call stage_env,slice) \
-	  IN_ODB=$(call stage_odb,$(ABSTRACT_FROM),slice) \
-	  ABSTRACT_LIB=$(SLICE_LIB_SS) ABSTRACT_LEF=$(SLICE_LEF),flow/lib/abstract.tcl,$(ABSTRACT_DIR)/abstract.log)
+$(BUILD)/pnr/top/6_final.gds: $(BUILD)/pnr/slice/6_final.gds
 
-abstract-slice: $(SLICE_LIB_SS) $(SLICE_LEF)
+# Picture at about 0.1 um per pixel for the slice and 0.3 for the top
+RESOLUTION_slice := 0.1
+RESOLUTION_top   := 0.3
+
+$(BUILD)/pnr/%/6_final.png: $(BUILD)/pnr/%/6_final.odb flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' OUT_DIR=$(BUILD)/pnr/$* \
+	  DEF=$(BUILD)/pnr/$*/6_final.def IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) \
+	  EXTRA_LEFS='$(EXTRA_LEFS_$*)' \
+	  $(OPENROAD) -exit flow/common/image.tcl > $(BUILD)/pnr/$*/6_final_png.log 2>&1 \
+	  || { tail -20 $(BUILD)/pnr/$*/6_final_png.log; exit 1; }
+
+$(foreach level,$(LEVELS),$(eval final-$(level): \
+  $(BUILD)/pnr/$(level)/6_final.gds $(BUILD)/pnr/$(level)/6_final.png))
+
+final: $(foreach level,$(LEVELS),final-$(level))
+
+# ------------------------------------------------------------------------------
+# Views of a level: abstract LEF and Liberty for each corner
+# ------------------------------------------------------------------------------
+
+# Each corner's view is written in a session that loads that corner alone.
+# With several loaded, every view would get the slow clock-to-output.
+ABSTRACT_FROM ?= finish
+CORNERS_VIEW  := ss tt ff
+CORNER_ss     := slow
+CORNER_tt     := typical
+CORNER_ff     := fast
+
+view_dir  = $(BUILD)/abstract/$(1)
+view_lef  = $(call view_dir,$(1))/$(DESIGN_$(1)).lef
+view_lib  = $(call view_dir,$(1))/$(DESIGN_$(1))_$(2).lib
+view_odb  = $(call stage_odb,$(ABSTRACT_FROM),$(1))
+
+# $(1) level, $(2) corner
+view_run = $(call pnr_run,$(call stage_env,$(1)) \
+  IN_ODB=$(call view_odb,$(1)) VIEW_CORNER=$(CORNER_$(2)) \
+  VIEW_LIB=$(call view_lib,$(1),$(2)) \
+  VIEW_LEF=$(if $(filter ss,$(2)),$(call view_lef,$(1))) \
+  EXTRA_LIBS_TYPICAL='$(EXTRA_LIBS_TYPICAL_$(1))',flow/lib/abstract.tcl,$(call view_dir,$(1))/abstract_$(2).log)
+
+# $(1) level
+define view_rules
+$(STAMPS)/$(1)/abstract.sha: $(call view_odb,$(1)) FORCE
+	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(ABSTRACT_FROM)" $(call view_odb,$(1)) \
+	  flow/lib/abstract.tcl flow/common/setup.tcl $$(wildcard $$(SDC_$(1))) $$(SDC_COMMON) \
+	  $$(filter $$(BUILD)/%,$$(EXTRA_LIBS_$(1)) $$(EXTRA_LIBS_FAST_$(1)))
+
+$(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner))) &: $(STAMPS)/$(1)/abstract.sha
+	rm -rf $(call view_dir,$(1)) && mkdir -p $(call view_dir,$(1))
+	$$(call view_run,$(1),ss)
+	$$(call view_run,$(1),tt)
+	$$(call view_run,$(1),ff)
+
+abstract-$(1): $(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+EXTRA_LIBS_TYPICAL_top := $(SLICE_LIB_TT)
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# GDS, netlist, parasitics, constraints, abstract and Liberty of each level
+HANDOFF_DIR := $(BUILD)/handoff
+
+# $(1) level
+define handoff_rules
+handoff-$(1): final-$(1) abstract-$(1)
+	rm -rf $(HANDOFF_DIR)/$(DESIGN_$(1)) && mkdir -p $(HANDOFF_DIR)/$(DESIGN_$(1))
+	cp $(BUILD)/pnr/$(1)/6_final.gds  $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).gds
+	cp $(BUILD)/pnr/$(1)/6_final.v    $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).v
+	cp $(BUILD)/pnr/$(1)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).spef
+	cp $(BUILD)/pnr/$(1)/6_final.sdc  $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).sdc
+	cp $(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner))) \
+	  $(HANDOFF_DIR)/$(DESIGN_$(1))/
+	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -266,15 +367,19 @@ ci-flow: place-slice equiv-place-slice
 # Housekeeping
 # ------------------------------------------------------------------------------
 
-all: $(foreach level,$(LEVELS),place-$(level))
+all: $(foreach level,$(LEVELS),final-$(level))
 
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: all clean ci-flow synth abstract-slice FORCE \
+.PHONY: all clean ci-flow synth final handoff FORCE \
+        $(foreach level,$(LEVELS),final-$(level) abstract-$(level) handoff-$(level)) \
         $(foreach level,$(LEVELS),synth-$(level)) \
         $(foreach stage,$(STAGES),$(stage) $(foreach level,$(LEVELS),$(stage)-$(level)))
 
 .DEFAULT_GOAL := all
+
+include scripts/checks.mk
+include flow/ci.mk

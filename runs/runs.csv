@@ -2,3 +2,8 @@ run,level,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_area_u
 synth_first,mle_slice,synthesis,-0.037,-0.816,,,,1530.5,synth_first.rst
 synth_first,chiffonier_mle,synthesis,-0.030,-0.291,,,,2024.3,synth_first.rst
 synth_first,mle_slice,placement,0.016,0.000,,0.0988,,,synth_first.rst
+pnr_top,chiffonier_mle,placement,-0.074,-0.129,,,,2775.9,pnr_top.rst
+pnr_top,chiffonier_mle,global route,-0.187,-12.767,-0.012,26658,,,pnr_top.rst
+pnr_slice,mle_slice,routed,0.028,0.000,0.008,0,0,1757.9,pnr_slice.rst
+pnr_slice,mle_slice,routed,0.036,0.000,0.011,0,0,1786.4,pnr_slice.rst
+pnr_top,chiffonier_mle,routed,0.039,0.000,0.011,439,0,2857.5,pnr_top.rst

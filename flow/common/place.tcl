@@ -14,6 +14,35 @@ proc placement_density {} {
     return [format "%.2f" [expr {min(0.95, max(0.55, $fill + 0.10))}]]
 }
 
+# The buffer that stands alone on a port net is kept from later repairs,
+# which took the one behind core_rst_n out at the tree stage. Clock ports
+# are left to the tree.
+proc keep_port_buffers {} {
+    set clock_nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_nets [get_full_name $source]
+        }
+    }
+    set kept 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_nets} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "port buffers kept: $kept of [llength [[block] getBTerms]] ports"
+}
+
 proc place_cells {signal_layers clock_layers has_timing} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -39,12 +68,29 @@ proc place_cells {signal_layers clock_layers has_timing} {
     }
 
     # Port and scan enable buffering
+    # Every port that switches must meet a buffer, and repair_design alone
+    # left four of the slice's without one. Left to choose, the command takes
+    # the smallest buffer, which here is a hold cell.
+    buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+    if {$has_timing} {
+        keep_port_buffers
+    }
     estimate_parasitics -placement
     repair_design
 
     # Legalization
     detailed_placement
     optimize_mirroring
+
+    # Setup repair
+    # The stitch hangs scan loads on functional outputs, and the slew repair
+    # that follows slowed a cross-die path at the top by 137 ps. Repair after
+    # legalization takes that back before the tree is built.
+    if {$has_timing} {
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 10
+        detailed_placement
+    }
     check_placement -verbose
     estimate_parasitics -placement
     report_stage 4_place $has_timing

@@ -56,6 +56,49 @@ proc read_libraries {} {
     foreach lib [env_or EXTRA_LIBS ""] {
         read_liberty $lib
     }
+    apply_cell_lists
+}
+
+# Repair and the tree may use only cells of the set-up list. Cells below
+# unit drive are barred except the hold buffers.
+proc apply_cell_lists {} {
+    namespace eval ::tech [list source [file join [env_required TECH_DIR] tech.tcl]]
+    set_dont_use $::tech::dont_use_cells
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# From the clock tree on, the session holds a corner for each library set
+# named, so that hold is repaired at FF while setup is repaired at SS. The
+# lists come from the set-up script, and EXTRA_LIBS_<CORNER> adds the
+# slice views at the top.
+proc read_corner_libraries {corners} {
+    namespace eval ::tech [list source [file join [env_required TECH_DIR] tech.tcl]]
+
+    read_lef $::tech::tech_lef
+    foreach lef [concat $::tech::cell_lefs $::tech::macro_lefs] {
+        read_lef $lef
+    }
+    foreach lef [env_or EXTRA_LEFS ""] {
+        read_lef $lef
+    }
+
+    define_corners {*}$corners
+    foreach corner $corners {
+        set extra [env_or EXTRA_LIBS_[string toupper $corner] ""]
+        foreach lib [concat [set ::tech::${corner}_lib_files] $extra] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    apply_cell_lists
+}
+
+proc load_stage_corners {stage {corners {slow fast}}} {
+    read_corner_libraries $corners
+    read_db [file join $::out_dir $stage.odb]
+    set_wire_values
+    return [read_constraints]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,51 @@
+# ==============================================================================
+# ci.mk : continuous integration and full sign-off targets
+# ==============================================================================
+
+SIGNOFF    ?= signoff
+CI_DIR     := $(BUILD)/ci
+CONFIG_slice := signoff/mle_slice.toml
+CONFIG_top   := signoff/chiffonier_mle.toml
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Model and script tests
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+
+# Sources, bench and mutants of each level, from the RTL alone
+ci-function-%:
+	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench,mutants --out $(CI_DIR)/function_$*
+
+# The slice through placement: its constraints, taps, legality and supplies,
+# then its floorplan and scan targets. The top is judged on its netlist.
+ci-layout: ci-flow
+	$(SIGNOFF) run $(CONFIG_slice) --early $(BUILD)/pnr/slice/4_place.def --out $(CI_DIR)/early_slice
+	$(SIGNOFF) run $(CONFIG_slice) --only placement,macros,grid -D stage=4_place --out $(CI_DIR)/layout_slice
+	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice/4_place.def \
+	  $(foreach lef,$(LEF_FILES_slice),--lef $(lef))
+
+ci-early-top: synth-top
+	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
+
+ci: ci-tests ci-function-slice ci-function-top ci-layout ci-early-top
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# Each level from its final layout, the slice first because the top's levels
+# check needs the slice's verdict on the same GDS.
+signoff-slice: final-slice abstract-slice
+	$(SIGNOFF) run $(CONFIG_slice)
+
+signoff-top: signoff-slice final-top
+	$(SIGNOFF) run $(CONFIG_top)
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory checks
+
+.PHONY: ci ci-tests ci-layout ci-early-top signoff signoff-slice signoff-top \
+        $(foreach level,$(LEVELS),ci-function-$(level))

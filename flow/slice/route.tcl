@@ -1,0 +1,21 @@
+# ============================================================================
+# route.tcl : mle_slice routing on M2 to M6
+# ============================================================================
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common cts.tcl]
+source [file join [file dirname [info script]] .. common route.tcl]
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set route_adjustment     0.25
+set route_setup_margin   5
+set route_hold_margin    10
+set route_least_slack    -30
+set route_max_overflow   0
+set route_repair_design  1
+set memory_hold_margin   50
+
+load_stage_corners 5_cts
+constrain_after_tree
+route_design M2-M6 M4-M6
