@@ -2,7 +2,7 @@
 # chiffonier_mle.toml : sign-off configuration of the top
 # ============================================================================
 
-include = "signoff/chiffonier_mle.limits.toml"
+include = ["signoff/chiffonier_mle.limits.toml", "signoff/chiffonier_mle.power.toml"]
 design  = "designs/chiffonier_mle.json"
 
 [files]
