@@ -54,11 +54,14 @@
       "+test=heights",
       "+test=commands",
       "+test=backpressure",
-      "+test=gaps",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=reset_min"
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=ring +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=reset_min +seed=6 +verilator+rand+reset+2",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2",
+      "+test=ring +seed=8 +core_period_ns=10 +scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -389,8 +389,11 @@ accepts a frame header.
 ======
 
 ``scan_mode`` is 1 in the test modes and 0 in functional use. With it at 1
-the reset synchronizers are bypassed, so each domain's reset follows its
-pin. ``scan_en`` = 1 shifts every chain and forces every clock gate on.
+the reset synchronizers are bypassed for the logic, so each domain's logic
+follows its reset pin, while the ready and valid outputs keep the two-edge
+timing of section 6. The function is otherwise the same as in functional
+use, and the unit works with ``core_clk`` at any period from 943 ps to
+10 ns. ``scan_en`` = 1 shifts every chain and forces every clock gate on.
 ``scan_in[i]`` and ``scan_out[i]`` belong to the same chain. Chains 0 to 15
 are those of the slices (slice s, chain k at index 4s + k), chains 16 to
 18 hold the top's core-domain flip-flops and chain 19 its ring-domain

@@ -1260,6 +1260,15 @@ module chiffonier_mle_tb;
     if (frame.count != 3 || frame_value(frame) !== scratch_model)
       fail("read behind a cut frame failed");
     ring_idle(20);
+
+    // test mode: the logic follows the reset pins, and a session still runs
+    if ($test$plusargs("scan_mode")) begin
+      scan_mode = 1'b1;
+      power_up();
+      ring_read_check(ADDR_SCRATCH, 30'h0);
+      run_case("h0");
+      scan_mode = 1'b0;
+    end
     if (ring_rx.size() != 0)
       fail("words left over after the dropped frames");
   endtask
@@ -1742,6 +1751,8 @@ module chiffonier_mle_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // a run of its own may slow the core clock to change the clock ratio
+    void'($value$plusargs("core_period_ns=%f", period_ns));
     void'($value$plusargs("case_dir=%s", case_dir));
     verbose = $test$plusargs("verbose");
     rng_state = xorshift32(32'(seed) ^ 32'h9E37_79B9);
