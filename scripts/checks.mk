@@ -63,10 +63,108 @@ check-xcheck:
 	$(PYTHON) scripts/xcheck.py --simulator $(SIMULATE) --work $(CHECK_DIR)/xcheck
 
 # ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+TIMING_DIR   := $(BUILD)/timing
+TIMING_ENV    = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_DIR=$(TECH_DIR) \
+                SDC=$(SDC_$(1)) EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))'
+
+# Reference extraction, as sign-off extracts
+$(TIMING_DIR)/%/extracted.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_extract.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR='$(PLATFORM_DIR)' ROUTED_DEF=$< SPEF_OUT=$@.part \
+	  LEF_FILES='$(LEF_FILES_$*) $(EXTRA_LEFS_$*)' \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/rc_extract.tcl > $(@D)/extraction.log 2>&1 \
+	  || { tail -20 $(@D)/extraction.log; exit 1; }
+	mv $@.part $@
+
+# Worst setup paths under extraction, timed again under the fitted estimate
+$(TIMING_DIR)/%/paths.tsv: $(TIMING_DIR)/%/extracted.spef scripts/rc_paths.tcl \
+                           flow/common/rc_table.tcl flow/common/setup.tcl
+	test -s $(BUILD)/pnr/$*/6_final.odb
+	$(call pnr_run,$(call TIMING_ENV,$*) OUT_DIR=$(@D) IN_ODB=$(BUILD)/pnr/$*/6_final.odb \
+	  EXTRACTED_SPEF=$<,scripts/rc_paths.tcl,$(@D)/paths.log)
+
+rc-correlate: $(TIMING_DIR)/slice/paths.tsv $(TIMING_DIR)/top/paths.tsv
+	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(LEVELS),$(level)=$(TIMING_DIR)/$(level)/paths.tsv) \
+	  | tee $(TIMING_DIR)/rc_correlate.txt
+
+# Per-layer parts of the estimate and a new fit of the table
+$(TIMING_DIR)/%/part_vias.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_layers.tcl
+	mkdir -p $(@D)
+	test -s $(BUILD)/pnr/$*/6_final.odb
+	$(call pnr_run,$(call TIMING_ENV,$*) OUT_DIR=$(@D) IN_ODB=$(BUILD)/pnr/$*/6_final.odb, \
+	  scripts/rc_layers.tcl,$(@D)/layers.log)
+
+# The top's net fit estimates its worst paths about 2% slow, so its C is
+# scaled down by a factor set on those paths (runs/rc_correlation.rst).
+RC_PATH_SCALE ?= top=0.905
+
+rc-fit: $(foreach level,$(LEVELS),$(TIMING_DIR)/$(level)/extracted.spef $(TIMING_DIR)/$(level)/part_vias.spef)
+	$(PYTHON) scripts/rc_fit.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
+	  $(foreach scale,$(RC_PATH_SCALE),--path-scale $(scale)) \
+	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table flow/common/rc_table.tcl
+
+# Both levels flat, each slice copy with its own annotation
+flat-timing: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/top/extracted.spef
+	TECH_DIR=$(TECH_DIR) $(PYTHON) scripts/flat_timing.py --router '$(PNR_TOOL)' --threads $(THREADS) \
+	  --top $(DESIGN_top) --slice $(DESIGN_slice) \
+	  --mode func=$(SDC_top) --mode shift=$(SDC_SHIFT_top) \
+	  --top-netlist $(BUILD)/pnr/top/6_final.v --slice-netlist $(BUILD)/pnr/slice/6_final.v \
+	  --top-spef $(TIMING_DIR)/top/extracted.spef --slice-spef $(TIMING_DIR)/slice/extracted.spef \
+	  --out $(TIMING_DIR)/flat
+
+# Endpoint slack at each stage against the extracted final layout. The
+# prerequisites are files that no rule makes, written beside each stage's
+# result, so that a stale result is timed as it stands and never rebuilt.
+STAGE_INPUT_synth  = $(BUILD)/synth/$(1)/synth.v
+STAGE_INPUT_place  = $(BUILD)/pnr/$(1)/4_place.odb
+STAGE_INPUT_cts    = $(BUILD)/pnr/$(1)/5_cts.odb
+STAGE_INPUT_groute = $(BUILD)/pnr/$(1)/6_1_groute.odb
+STAGE_WIRES_synth  := none
+STAGE_WIRES_place  := placement
+STAGE_WIRES_cts    := placement
+STAGE_WIRES_groute := global_routing
+STAGE_STAMP_synth   = $(BUILD)/synth/$(1)/registers.tsv
+STAGE_STAMP_place   = $(BUILD)/pnr/$(1)/4_place.def
+STAGE_STAMP_cts     = $(BUILD)/pnr/$(1)/5_cts.def
+STAGE_STAMP_groute  = $(BUILD)/pnr/$(1)/6_1_groute.def
+STAGE_CLOCKS_synth := ideal
+STAGE_CLOCKS_place := ideal
+MARGIN_STAGES      := synth place cts groute
+
+# $(1) level, $(2) stage
+define stage_slack_rule
+$(TIMING_DIR)/$(1)/slack_$(2).tsv: $(call STAGE_STAMP_$(2),$(1)) scripts/stage_slack.tcl \
+                                    flow/common/setup.tcl flow/common/rc_table.tcl
+	mkdir -p $$(@D)
+	test -s $(call STAGE_INPUT_$(2),$(1))
+	$$(call pnr_run,$$(call TIMING_ENV,$(1)) OUT_DIR=$$(@D) \
+	  STAGE_INPUT=$(call STAGE_INPUT_$(2),$(1)) STAGE_TOP=$(DESIGN_$(1)) \
+	  STAGE_PARASITICS=$(STAGE_WIRES_$(2)) STAGE_CLOCKS=$(or $(STAGE_CLOCKS_$(2)),propagated) \
+	  STAGE_SLACK=$$@,scripts/stage_slack.tcl,$$(@D)/slack_$(2).log)
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES),$(eval $(call stage_slack_rule,$(level),$(stage)))))
+
+# Sign-off's view: the final layout in OpenROAD with the reference extraction
+$(TIMING_DIR)/%/slack_final.tsv: $(TIMING_DIR)/%/extracted.spef $(BUILD)/pnr/%/6_final.def scripts/stage_slack.tcl
+	$(call TIMING_ENV,$*) OUT_DIR=$(@D) STAGE_INPUT=$(BUILD)/pnr/$*/6_final.def \
+	  STAGE_PARASITICS=$< STAGE_CLOCKS=propagated STAGE_SLACK=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/stage_slack.tcl > $(@D)/slack_final.log 2>&1 \
+	  || { tail -20 $(@D)/slack_final.log; exit 1; }
+
+stage-margins: $(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES) final,$(TIMING_DIR)/$(level)/slack_$(stage).tsv))
+	$(PYTHON) scripts/stage_margins.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
+	  --miss 10 --tcl flow/common/margins.tcl | tee $(TIMING_DIR)/stage_margins.txt
+
+# ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
-CHECKS := check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck
+CHECKS := check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
+          rc-correlate flat-timing
 
 # Every check runs, and the target fails when any of them did.
 checks:
@@ -77,4 +175,4 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CHECKS)"
 
-.PHONY: checks $(CHECKS) $(foreach level,$(LEVELS),check-netlist-$(level))
+.PHONY: checks $(CHECKS) rc-fit stage-margins $(foreach level,$(LEVELS),check-netlist-$(level))

@@ -26,6 +26,8 @@ ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ("ss", "ff")
 RESULT = re.compile(r"^FLAT\s+(\S+)\s+(\S+)\s+(\S+)\s+setup_wns\s+(\S+)\s+setup_tns\s+(\S+)"
                     r"\s+hold_wns\s+(\S+)\s+hold_tns\s+(\S+)\s*$", re.M)
+CLOCK = re.compile(r"^FLAT_CLOCK\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+registers\s+(\d+)\s+min\s+(\S+)\s+max\s+(\S+)"
+                   r"\s+mean\s+(\S+)\s+skew\s+(\S+)\s*$", re.M)
 
 
 class InputError(Exception):
@@ -44,6 +46,21 @@ def parse_results(text):
     for mode, corner, parasitics, *numbers in RESULT.findall(text):
         found[(mode, corner)] = (parasitics, *(float(number) for number in numbers))
     return found
+
+
+def parse_clocks(text):
+    """[(mode, corner, clock, registers of, count, min, max, mean, skew)]"""
+    return [(mode, corner, clock, group, int(count), *(float(number) for number in numbers))
+            for mode, corner, clock, group, count, *numbers in CLOCK.findall(text)]
+
+
+def clock_lines(clocks):
+    lines = [f"{'mode':<6} {'corner':<6} {'clock':<9} {'registers of':<13} {'count':>6} {'min':>8} {'max':>8} "
+             f"{'mean':>8} {'skew':>7}"]
+    for mode, corner, clock, group, count, low, high, mean, skew in clocks:
+        lines.append(f"{mode:<6} {corner:<6} {clock:<9} {group:<13} {count:>6} {low:8.1f} {high:8.1f} "
+                     f"{mean:8.1f} {skew:7.1f}")
+    return lines
 
 
 def judge(results, modes):
@@ -152,10 +169,12 @@ def main(argv=None):
                                      out / f"flat_{mode}.log", threads)
                    for mode, sdc in modes.items()}
     results = {}
+    clocks = []
     for mode, future in futures.items():
         status, text = future.result()
         found = parse_results(text)
         results.update(found)
+        clocks += parse_clocks(text)
         if not found:
             errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
             print(f"{mode}: no result, exit {status}, see {out / f'flat_{mode}.log'}")
@@ -166,6 +185,9 @@ def main(argv=None):
         print(f"ESTIMATED PARASITICS ({args.estimate}), clocks {clocks}: not a sign-off figure")
     lines, passed = judge(results, list(modes))
     print("\n".join(lines))
+    if clocks:
+        print("clock latency at the registers of both levels, ps")
+        print("\n".join(clock_lines(clocks)))
     print("flat timing " + ("PASS" if passed else "FAIL"))
     return 0 if passed else 1
 

@@ -78,6 +78,56 @@ foreach corner {ss ff} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock arrival at every register
+# ----------------------------------------------------------------------------
+# Sign-off counts the registers of one level only. Here every flip-flop of
+# the top and of each slice copy counts, memories left out. The latency is
+# the late rising arrival at the clock pin, derates included.
+proc late_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\(\S+ \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return $late
+    }
+    return ""
+}
+
+set groups [dict create]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match fake* [get_property $cell ref_name]]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set level [expr {[string first / $name] < 0 ? "top" : [lindex [split $name /] 0]}]
+        dict lappend groups "$clock_name $level" $pin
+        dict lappend groups "$clock_name all" $pin
+    }
+}
+
+foreach corner {ss ff} {
+    foreach group [lsort [dict keys $groups]] {
+        set arrivals {}
+        foreach pin [dict get $groups $group] {
+            set arrival [late_arrival $pin $corner]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lassign $group clock_name level
+        puts [format "FLAT_CLOCK %-6s %-3s %-8s %-8s registers %6d min %7.1f max %7.1f mean %7.1f skew %6.1f" \
+            $mode $corner $clock_name $level [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+    }
+}
+
 foreach {corner delay} {ss max ff min} {
     report_checks -corner $corner -path_delay $delay -group_path_count 3 -digits 1
 }

@@ -167,9 +167,9 @@ class Level:
 # ----------------------------------------------------------------------------
 # Fit
 # ----------------------------------------------------------------------------
-def relative_fit(lengths, offset, target):
-    """Non-negative per-layer values that minimize the relative error."""
-    weight = 1.0 / target
+def relative_fit(lengths, offset, target, scale):
+    """Non-negative per-layer values that minimize the weighted relative error."""
+    weight = scale / target
     matrix = lengths * weight[:, None]
     goal = (target - offset) * weight
     active = list(range(lengths.shape[1]))
@@ -188,14 +188,16 @@ def error_stats(estimate, target):
     return (100 * np.median(error), 100 * np.mean(np.abs(error)), 100 * np.percentile(np.abs(error), 95))
 
 
-def fit(level, base):
+def fit(level, base, clock_weight=0.0):
     layers = sorted((layer for layer in base if layer in level.layers), key=layer_order)
     cap, res = level.lengths(layers)
     kinds, pins = level.kinds()
-    signal = np.array([kind == "SIGNAL" for kind in kinds]) & (pins >= 2) & (cap.sum(axis=1) >= MIN_LENGTH_UM)
+    long_enough = (pins >= 2) & (cap.sum(axis=1) >= MIN_LENGTH_UM)
+    signal = np.array([kind == "SIGNAL" for kind in kinds]) & long_enough
+    clock = np.array([kind == "CLOCK" for kind in kinds]) & long_enough
     cext = level.column(level.extracted, 0)
     rext = level.column(level.extracted, 1)
-    chosen = signal & (cext > 0) & (rext > 0)
+    chosen = (signal | (clock & (clock_weight > 0))) & (cext > 0) & (rext > 0)
     if chosen.sum() < MIN_NETS:
         raise FitError(f"{level.name}: {chosen.sum()} signal nets to fit, {MIN_NETS} needed")
 
@@ -217,11 +219,21 @@ def fit(level, base):
     cap_values = np.array([base[layer][1] for layer in layers])
     new_res = res_values.copy()
     new_cap = cap_values.copy()
-    new_cap[fitted] = relative_fit(cap[chosen][:, fitted], data["c0"][chosen], data["cext"][chosen])
-    new_res[fitted] = 1e-3 * relative_fit(res[chosen][:, fitted], data["r0"][chosen], data["rext"][chosen])
+    scale = np.where(clock, clock_weight, 1.0)[chosen]
+    new_cap[fitted] = relative_fit(cap[chosen][:, fitted], data["c0"][chosen], data["cext"][chosen], scale)
+    new_res[fitted] = 1e-3 * relative_fit(res[chosen][:, fitted], data["r0"][chosen], data["rext"][chosen], scale)
 
     return {"level": level, "layers": layers, "share": share, "fitted": fitted, "data": data,
             "chosen": chosen, "base": (res_values, cap_values), "new": (new_res, new_cap)}
+
+
+def scale_capacitance(result, factor):
+    """Scale the fitted C of one level by a factor set on its path delays."""
+    res_values, cap_values = result["new"]
+    cap_values = cap_values.copy()
+    cap_values[result["fitted"]] *= factor
+    result["new"] = (res_values, cap_values)
+    result["path_scale"] = factor
 
 
 def layer_order(name):
@@ -257,6 +269,8 @@ def write_table(path, results):
     for result in results:
         res_values, cap_values = result["new"]
         lines.append(f"    {result['level'].design} {{")
+        if "path_scale" in result:
+            lines.append(f"        # C of the net fit times {result['path_scale']:g}, set on the worst setup paths")
         for index, layer in enumerate(result["layers"]):
             note = "" if index in result["fitted"] else "  ;# no wire to fit, platform value"
             lines.append(f"        set_layer_rc -layer {layer:<3} -resistance {res_values[index]:.5E} "
@@ -276,7 +290,8 @@ def report(result):
     level = result["level"]
     res_base, cap_base = result["base"]
     res_new, cap_new = result["new"]
-    print(f"{level.name} ({level.design}), {result['chosen'].sum()} signal nets")
+    print(f"{level.name} ({level.design}), {result['chosen'].sum()} nets"
+          + (f", C times {result['path_scale']:g} on path delays" if "path_scale" in result else ""))
     print(f"  {'layer':<6} {'share':>6} {'r base':>10} {'r fit':>10} {'scale':>6} "
           f"{'c base':>10} {'c fit':>10} {'scale':>6}")
     for index, layer in enumerate(result["layers"]):
@@ -298,6 +313,10 @@ def main(argv=None):
     parser.add_argument("--level", action="append", required=True, metavar="NAME=DIR")
     parser.add_argument("--platform-rc", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--path-scale", action="append", default=[], metavar="NAME=FACTOR",
+                        help="factor on a level's fitted C, set on its path delays")
+    parser.add_argument("--clock-weight", type=float, default=0.0,
+                        help="weight of each clock net against a signal net, 0 leaves clocks out")
     args = parser.parse_args(argv)
 
     try:
@@ -308,10 +327,17 @@ def main(argv=None):
             name, folder = entry.split("=", 1)
             levels.append(Level(name, folder))
         base = read_platform_rc(args.platform_rc)
+        path_scale = {}
+        for entry in args.path_scale:
+            name, _, factor = entry.partition("=")
+            path_scale[name] = float(factor)
         results = []
         for level in levels:
             level.drop_unused(base)
-            results.append(fit(level, base))
+            result = fit(level, base, args.clock_weight)
+            if level.name in path_scale:
+                scale_capacitance(result, path_scale[level.name])
+            results.append(result)
     except FitError as error:
         print(f"rc_fit: {error}", file=sys.stderr)
         return 1

@@ -6,7 +6,11 @@ source [file join [file dirname [info script]] .. flow common setup.tcl]
 read_libraries
 read_db [env_required IN_ODB]
 set_wire_values
-source [env_required RC_TABLE]
+set rc_table [env_or RC_TABLE ""]
+if {$rc_table ne ""} {
+    source $rc_table
+}
+set ::clock_tree_built 1
 read_sdc [env_required SDC]
 set_propagated_clock [all_clocks]
 

@@ -49,10 +49,10 @@ def platform(path):
                             for layer, (res, cap) in PLATFORM.items()))
 
 
-def run(tmp_path, *levels):
+def run(tmp_path, *levels, options=()):
     platform(tmp_path / "setRC.tcl")
     command = [sys.executable, str(SCRIPT), "--platform-rc", str(tmp_path / "setRC.tcl"),
-               "--table", str(tmp_path / "rc_table.tcl")]
+               "--table", str(tmp_path / "rc_table.tcl"), *options]
     for level in levels:
         command += ["--level", level]
     return subprocess.run(command, capture_output=True, text=True)
@@ -86,3 +86,12 @@ def test_unrelated_extraction_fails(tmp_path):
     assert result.returncode == 1
     assert "0 nets in every file" in result.stderr
     assert "Traceback" not in result.stderr
+
+
+def test_path_scale_applies_to_one_level(tmp_path):
+    make_level(tmp_path / "blk")
+    result = run(tmp_path, f"blk={tmp_path / 'blk'}", options=("--path-scale", "blk=0.9"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    table = (tmp_path / "rc_table.tcl").read_text()
+    assert "-resistance 3.00000E-02 -capacitance 1.26000E-01" in table
+    assert "C of the net fit times 0.9" in table

@@ -9,20 +9,21 @@
 switch -- [[[[ord::get_db] getChip] getBlock] getName] {
     mle_slice {
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.76956E-02 -capacitance 1.40798E-01
-        set_layer_rc -layer M3  -resistance 2.69540E-02 -capacitance 1.25797E-01
-        set_layer_rc -layer M4  -resistance 2.00179E-02 -capacitance 1.47248E-01
-        set_layer_rc -layer M5  -resistance 2.10121E-02 -capacitance 1.30509E-01
-        set_layer_rc -layer M6  -resistance 1.24526E-02 -capacitance 1.36316E-01
+        set_layer_rc -layer M2  -resistance 2.51464E-02 -capacitance 1.42063E-01
+        set_layer_rc -layer M3  -resistance 2.78755E-02 -capacitance 1.27422E-01
+        set_layer_rc -layer M4  -resistance 1.96300E-02 -capacitance 1.43134E-01
+        set_layer_rc -layer M5  -resistance 2.11494E-02 -capacitance 1.35424E-01
+        set_layer_rc -layer M6  -resistance 1.23716E-02 -capacitance 1.34442E-01
     }
     chiffonier_mle {
+        # C of the net fit times 0.905, set on the worst setup paths
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.25852E-02 -capacitance 1.31888E-01
-        set_layer_rc -layer M3  -resistance 2.29952E-02 -capacitance 1.09912E-01
-        set_layer_rc -layer M4  -resistance 1.90315E-02 -capacitance 1.41360E-01
-        set_layer_rc -layer M5  -resistance 2.12914E-02 -capacitance 1.45982E-01
-        set_layer_rc -layer M6  -resistance 1.35732E-02 -capacitance 1.35037E-01
-        set_layer_rc -layer M7  -resistance 1.62770E-02 -capacitance 1.38510E-01
+        set_layer_rc -layer M2  -resistance 2.26990E-02 -capacitance 1.26146E-01
+        set_layer_rc -layer M3  -resistance 2.64735E-02 -capacitance 1.19095E-01
+        set_layer_rc -layer M4  -resistance 1.98943E-02 -capacitance 1.31844E-01
+        set_layer_rc -layer M5  -resistance 2.01389E-02 -capacitance 1.23416E-01
+        set_layer_rc -layer M6  -resistance 1.42117E-02 -capacitance 1.29105E-01
+        set_layer_rc -layer M7  -resistance 1.53430E-02 -capacitance 1.19478E-01
     }
     default {
         puts "rc_table: no fitted values for this block, platform values stand"

@@ -112,11 +112,13 @@ proc load_stage {stage} {
 }
 
 # The platform leaves M8 and M9 without resistance, which stops analysis of
-# the top grid. They take the extraction rules' values.
+# the top grid. They take the extraction rules' values. The signal layers
+# then take the values fitted to extraction of the loaded level.
 proc set_wire_values {} {
     source [file join $::platform_dir setRC.tcl]
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    source [file join $::flow_dir common rc_table.tcl]
 }
 
 proc save_stage {stage} {
