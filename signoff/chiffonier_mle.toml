@@ -50,3 +50,47 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "outside reset pins, sampled by two flops of their own domain"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]",
+          "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]",
+          "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]",
+          "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]",
+          "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]",
+          "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "command bits that no opcode defines are ignored, as the interface specification states"
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and ring_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.snap_req", "u_core_regs.wr_ack", "u_ring_node.snap_ack", "u_ring_node.wr_req"]
+modes  = ["func"]
+reason = "request and acknowledge of the four-phase write and snapshot handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2_n"]
+modes  = ["func"]
+reason = "the core domain's reset state, taken into the ring domain to park its side of both handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.snap_data"]
+to     = ["u_ring_node.copy"]
+modes  = ["func"]
+reason = "snapshot data held while its request is high and loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_addr", "u_ring_node.access_value"]
+to     = ["u_core_regs.cmd_en", "u_core_regs.errors", "u_core_regs.scratch"]
+modes  = ["func"]
+reason = "write address and value held while the write request is high and loaded on the synchronized request"

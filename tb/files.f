@@ -1,4 +1,6 @@
 rtl/models/ICGx4_ASAP7_75t_R.sv
+rtl/models/INVx2_ASAP7_75t_R.sv
+rtl/models/AO22x2_ASAP7_75t_R.sv
 rtl/models/fakeram7_256x32.sv
 rtl/models/fakeregfile_64x64.sv
 rtl/field_pkg.sv
