@@ -171,14 +171,17 @@ PREVIOUS_cts    := place
 PREVIOUS_route  := cts
 PREVIOUS_finish := route
 
-# Shared scripts that each stage sources
-SCRIPTS_floorplan := flow/common/setup.tcl flow/scan/swap.tcl
-SCRIPTS_pins      := flow/common/setup.tcl
-SCRIPTS_pdn       := flow/common/setup.tcl
-SCRIPTS_place     := flow/common/setup.tcl flow/common/place.tcl flow/scan/stitch.tcl
-SCRIPTS_cts       := flow/common/setup.tcl flow/common/cts.tcl
-SCRIPTS_route     := flow/common/setup.tcl flow/common/cts.tcl flow/common/route.tcl
-SCRIPTS_finish    := flow/common/setup.tcl flow/common/cts.tcl flow/common/finish.tcl
+# Shared scripts that each stage sources. The wire values and the stage
+# margins are data files of the common scripts, so they count here too.
+WIRE_FILES        := flow/common/setup.tcl flow/common/rc_table.tcl
+MARGIN_FILES      := flow/common/margins.tcl
+SCRIPTS_floorplan := $(WIRE_FILES) flow/scan/swap.tcl
+SCRIPTS_pins      := $(WIRE_FILES)
+SCRIPTS_pdn       := $(WIRE_FILES)
+SCRIPTS_place     := $(WIRE_FILES) $(MARGIN_FILES) flow/common/place.tcl flow/scan/stitch.tcl
+SCRIPTS_cts       := $(WIRE_FILES) $(MARGIN_FILES) flow/common/cts.tcl
+SCRIPTS_route     := $(WIRE_FILES) $(MARGIN_FILES) flow/common/cts.tcl flow/common/route.tcl
+SCRIPTS_finish    := $(WIRE_FILES) flow/common/cts.tcl flow/common/finish.tcl
 
 PNR_DIR     = $(BUILD)/pnr/$(1)
 stage_odb   = $(call PNR_DIR,$(2))/$(FILE_$(1)).odb
@@ -289,7 +292,7 @@ view_run = $(call pnr_run,$(call stage_env,$(1)) \
 define view_rules
 $(STAMPS)/$(1)/abstract.sha: $(call view_odb,$(1)) FORCE
 	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(ABSTRACT_FROM)" $(call view_odb,$(1)) \
-	  flow/lib/abstract.tcl flow/common/setup.tcl $$(wildcard $$(SDC_$(1))) $$(SDC_COMMON) \
+	  flow/lib/abstract.tcl $$(WIRE_FILES) $$(wildcard $$(SDC_$(1))) $$(SDC_COMMON) \
 	  $$(filter $$(BUILD)/%,$$(EXTRA_LIBS_$(1)) $$(EXTRA_LIBS_FAST_$(1)))
 
 $(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner))) &: $(STAMPS)/$(1)/abstract.sha

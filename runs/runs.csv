@@ -7,3 +7,6 @@ pnr_top,chiffonier_mle,global route,-0.187,-12.767,-0.012,26658,,,pnr_top.rst
 pnr_slice,mle_slice,routed,0.028,0.000,0.008,0,0,1757.9,pnr_slice.rst
 pnr_slice,mle_slice,routed,0.036,0.000,0.011,0,0,1786.4,pnr_slice.rst
 pnr_top,chiffonier_mle,routed,0.039,0.000,0.011,439,0,2857.5,pnr_top.rst
+pnr_margins,mle_slice,routed,0.022,0.000,0.010,0,0,1758.5,pnr_margins.rst
+pnr_margins,chiffonier_mle,global route,0.055,0.000,0.010,1,,2823.4,pnr_margins.rst
+pnr_margins,chiffonier_mle,routed,0.054,0.000,0.007,1,0,2630.3,pnr_margins.rst

@@ -46,16 +46,12 @@ proc memory_clock_pins {} {
 }
 
 # Port delays count from the mean register arrival once the tree exists.
-# The memories also need 50 ps of hold at every corner on top of the
-# specification's 8 ps. That is asked for on their clock pins alone, in the
-# flow only, so that the registers do not pay for it.
+# The memories need no hold margin of their own here, because their Liberty
+# already asks 50 ps of hold on every input at every corner.
 proc constrain_after_tree {} {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
-    foreach pin [memory_clock_pins] {
-        set_clock_uncertainty -hold [expr {8 + $::memory_hold_margin}] $pin
-    }
 }
 
 proc build_clock_tree {signal_layers clock_layers} {
@@ -84,7 +80,7 @@ proc build_clock_tree {signal_layers clock_layers} {
     save_stage 5_0_tree
 
     # Repair
-    repair_timing -setup -setup_margin $::cts_setup_margin
+    repair_timing -setup -setup_margin [setup_margin cts]
     repair_timing -hold  -hold_margin  $::cts_hold_margin
     detailed_placement
     check_placement -verbose

@@ -88,7 +88,7 @@ proc place_cells {signal_layers clock_layers has_timing} {
     # legalization takes that back before the tree is built.
     if {$has_timing} {
         estimate_parasitics -placement
-        repair_timing -setup -setup_margin 10
+        repair_timing -setup -setup_margin [setup_margin place]
         detailed_placement
     }
     check_placement -verbose

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Overflow of the router's congestion report: gcell edges over their
-# derated capacity, and the tracks by which they are over
+# derated capacity, and the tracks by which they are over. Only the
+# congestion field gives the overflow, because usage is counted on fewer
+# layers than capacity where a gcell is partly blocked.
 proc global_overflow {report} {
     set edges 0
     set tracks 0
@@ -13,9 +15,9 @@ proc global_overflow {report} {
     set handle [open $report r]
     set text [read $handle]
     close $handle
-    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    foreach {match congestion} [regexp -all -inline {congestion:(\d+)} $text] {
         incr edges
-        incr tracks [expr {$usage - $capacity}]
+        incr tracks $congestion
     }
     return [list $edges $tracks]
 }
@@ -27,6 +29,11 @@ proc route_design {signal_layers clock_layers} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -clock -layer M5
     set_global_routing_layer_adjustment $signal_layers $::route_adjustment
+    if {[info exists ::route_layer_adjustments]} {
+        foreach {layer adjustment} $::route_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
 
     # Global route
     set congestion [file join $reports 6_1_congestion.rpt]
@@ -40,9 +47,10 @@ proc route_design {signal_layers clock_layers} {
     report_worst_slack -min -digits 1
 
     # Repair on global routes
+    set margin [setup_margin groute]
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     global_route -start_incremental
-    repair_timing -setup -setup_margin $::route_setup_margin
+    repair_timing -setup -setup_margin $margin
     repair_timing -hold  -hold_margin  $::route_hold_margin
 
     # Hold buffers drive wires of their own, so slew is repaired after them.
@@ -59,7 +67,7 @@ proc route_design {signal_layers clock_layers} {
     for {set round 1} {$round <= 2 && [worst_slack -max] < 0} {incr round} {
         puts [format "setup repair round %d from %.1f ps" $round [worst_slack -max]]
         global_route -start_incremental
-        repair_timing -setup -setup_margin $::route_setup_margin
+        repair_timing -setup -setup_margin $margin
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing
@@ -78,8 +86,8 @@ proc route_design {signal_layers clock_layers} {
     set worst [worst_slack -max]
     puts [format "global route: %d gcell edges over derated capacity by %d tracks, worst setup slack %.1f ps" \
         $edges $tracks $worst]
-    if {$tracks > $::route_max_overflow} {
-        error "global route left $tracks tracks of overflow, over $::route_max_overflow, see $congestion"
+    if {$edges > 0 || $tracks > 0} {
+        error "global route left $tracks tracks of overflow on $edges gcell edges, see $congestion"
     }
     if {$worst < $::route_least_slack} {
         error [format "worst setup slack %.1f ps is below %.1f ps at global route" $worst $::route_least_slack]

@@ -121,6 +121,18 @@ proc set_wire_values {} {
     source [file join $::flow_dir common rc_table.tcl]
 }
 
+# Setup margin of a repair stage (place, cts, groute) for the loaded block
+proc setup_margin {stage} {
+    namespace eval ::margins [list source [file join $::flow_dir common margins.tcl]]
+    set design [[block] getName]
+    if {![dict exists $::margins::setup_margin $design $stage]} {
+        error "margins.tcl has no $stage margin for $design"
+    }
+    set margin [dict get $::margins::setup_margin $design $stage]
+    puts "setup margin at $stage: $margin ps"
+    return $margin
+}
+
 proc save_stage {stage} {
     write_db  [file join $::out_dir $stage.odb]
     write_def [file join $::out_dir $stage.def]

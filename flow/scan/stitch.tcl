@@ -217,6 +217,39 @@ namespace eval scan_stitch {
   # the groups go to the ports of that clock in the order of the ports' own x.
   # A chain climbs away from its pins through the half of its group nearer to
   # scan_in and comes back through the other half.
+  #
+  # Within a half, each next flop is the nearest one left. A half that was
+  # ordered by distance from the edge alone stepped between the top's east
+  # band and the column between the slices at every flop, and 346 such hops
+  # crowded the centre channel. The return half is built from scan_out and
+  # then reversed.
+  proc nearest_first {flops from_x from_y} {
+    variable place_of
+    set left {}
+    foreach inst $flops {
+      lappend left [list $inst {*}[dict get $place_of $inst]]
+    }
+    set order {}
+    lassign [list $from_x $from_y] x y
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach item $left {
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $left $best] inst x y
+      lappend order $inst
+      set left [lreplace $left $best $best]
+    }
+    return $order
+  }
+
   proc order_group {flops in_port out_port} {
     variable place_of
     variable block
@@ -227,31 +260,28 @@ namespace eval scan_stitch {
     set along {}
     foreach inst $flops {
       lassign [dict get $place_of $inst] x y
-      if {$horizontal_edge} {
-        lappend along [list $inst $x [expr {abs($y - $in_y)}]]
-      } else {
-        lappend along [list $inst $y [expr {abs($x - $in_x)}]]
-      }
+      lappend along [list $inst [expr {$horizontal_edge ? $x : $y}]]
     }
     set along [lsort -integer -index 1 $along]
     set half [expr {[llength $along] / 2}]
-    set first [lrange $along 0 [expr {$half - 1}]]
-    set second [lrange $along $half end]
+    set first {}
+    set second {}
+    foreach item [lrange $along 0 [expr {$half - 1}]] {
+      lappend first [lindex $item 0]
+    }
+    foreach item [lrange $along $half end] {
+      lappend second [lindex $item 0]
+    }
 
-    lassign [port_center $in_port] in_x in_y
     set split [lindex $along $half 1]
     set in_position [expr {$horizontal_edge ? $in_x : $in_y}]
     if {$in_position > $split} {
       lassign [list $second $first] first second
     }
 
-    set order {}
-    foreach item [lsort -integer -index 2 $first] {
-      lappend order [lindex $item 0]
-    }
-    foreach item [lsort -integer -decreasing -index 2 $second] {
-      lappend order [lindex $item 0]
-    }
+    lassign [port_center $out_port] out_x out_y
+    set order [nearest_first $first $in_x $in_y]
+    lappend order {*}[lreverse [nearest_first $second $out_x $out_y]]
     return $order
   }
 

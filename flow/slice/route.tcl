@@ -9,12 +9,9 @@ source [file join [file dirname [info script]] .. common route.tcl]
 # Targets
 # ----------------------------------------------------------------------------
 set route_adjustment     0.25
-set route_setup_margin   5
 set route_hold_margin    10
 set route_least_slack    -30
-set route_max_overflow   0
 set route_repair_design  1
-set memory_hold_margin   50
 
 load_stage_corners 5_cts
 constrain_after_tree

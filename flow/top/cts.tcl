@@ -14,8 +14,6 @@ load_stage_corners 4_place
 # the top's own.
 set cts_max_slew         50
 set cts_max_skew         25
-set cts_setup_margin     10
 set cts_hold_margin      10
-set memory_hold_margin   50
 
 build_clock_tree M2-M7 M4-M7

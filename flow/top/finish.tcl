@@ -5,8 +5,6 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common cts.tcl]
 source [file join [file dirname [info script]] .. common finish.tcl]
 
-set memory_hold_margin 50
-
 load_stage_corners 6_route
 constrain_after_tree
 finish_design

@@ -12,19 +12,18 @@ source [file join [file dirname [info script]] .. common route.tcl]
 # bands, and with the stock 0.25 its east half stayed 5 to 6 tracks a gcell
 # over the derated capacity while free tracks were left. The top takes less.
 set route_adjustment     0.15
-set route_setup_margin   5
+
+# M7 carries no cell pins and is the only vertical layer over the slices.
+# Where the south row's top edge cuts a gcell, M7 alone is left, and the
+# general adjustment took that gcell to 4 wires on 3 tracks.
+set route_layer_adjustments {M7 0.0}
 set route_hold_margin    10
 set route_least_slack    -30
 
-# What is left over the derated capacity lies in the channel's east half,
-# where the router still reports free tracks, so the detailed
-# router is the judge of it.
-set route_max_overflow   400
 # repair_design is left out at the top. After global routing it found no
 # slew, load or fanout miss, yet buffered 6,470 nets into or over the slices
 # to sharpen their edges against crosstalk, which no limit asks for.
 set route_repair_design  0
-set memory_hold_margin   50
 
 load_stage_corners 5_cts
 constrain_after_tree
