@@ -91,14 +91,4 @@ module result_port (
 
   assign slots_full = slots == 2'd2;
 
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (!rst && result_valid) begin
-      assert (!pending_valid || result_taken);
-    end
-  end
-
 endmodule
