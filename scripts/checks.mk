@@ -160,10 +160,22 @@ stage-margins: $(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES) final,
 	  --miss 10 --tcl flow/common/margins.tcl | tee $(TIMING_DIR)/stage_margins.txt
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Utilization, keep-out, pin sides, macro orientation, chains and layers of
+# each level as placed, before the tree and repairs add cells.
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice/4_place.def \
+	  $(foreach lef,$(LEF_FILES_slice),--lef $(lef))
+	$(PYTHON) scripts/check_floorplan.py top $(BUILD)/pnr/top/4_place.def \
+	  $(foreach lef,$(sort $(LEF_FILES_top) $(SLICE_LEF)),--lef $(lef))
+
+# ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
-CHECKS := check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
+CHECKS := check-floorplan check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
           rc-correlate flat-timing
 
 # Every check runs, and the target fails when any of them did.
