@@ -2,15 +2,15 @@ name,figure,value
 mle_slice,bench_build_cycles,614
 mle_slice,bench_stream_cycles,8212
 mle_slice,bench_tail_cycles,21
-mle_slice,cell_area_um2,1786.41
+mle_slice,cell_area_um2,1758.51
 mle_slice,core_area_um2,8288.9
 mle_slice,die_area_um2,8689.21
 mle_slice,excepted_endpoints,0
 mle_slice,exceptions,2
-mle_slice,hold_slack_ns,0.011326
+mle_slice,hold_slack_ns,0.009872
 mle_slice,period_ns,0.943
-mle_slice,power_mw,34.6904
-mle_slice,setup_slack_ns,0.035697
+mle_slice,power_mw,34.6804
+mle_slice,setup_slack_ns,0.021575
 mle_slice,synth_cells,10879
 mle_slice,timed_endpoints,7548
-mle_slice,wire_length_um,74800.3
+mle_slice,wire_length_um,72949.2
