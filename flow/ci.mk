@@ -15,9 +15,22 @@ CONFIG_top   := signoff/chiffonier_mle.toml
 ci-tests:
 	$(PYTHON) -m pytest -q tests
 
-# Sources, bench and mutants of each level, from the RTL alone
+# Every bench run in the four-state simulator, beside sign-off's own
+# two-state runs
+bench-sim:
+	mkdir -p $(CI_DIR)/bench_sim
+	$(PYTHON) -c "import json; print('\n'.join(json.load(open('designs/chiffonier_mle.json'))['bench']['plusargs']))" \
+	| while read -r args; do \
+	    log=$(CI_DIR)/bench_sim/$$(echo "$$args" | tr -c 'a-z0-9' '_').log; \
+	    SIM_SEED=1 $(SIMULATE) tb/files.f chiffonier_mle_tb $$args +period_ns=0.943 > $$log 2>&1 \
+	      && tail -1 $$log | grep -qx 'BENCH PASS' \
+	      || { echo "bench run $$args failed, see $$log"; exit 1; }; \
+	    echo "$$args: BENCH PASS"; \
+	  done
+
+# Sources, bench, coverage and mutants of each level, from the RTL alone
 ci-function-%:
-	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench,mutants --out $(CI_DIR)/function_$*
+	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$*
 
 # The slice through placement: its constraints, taps, legality and supplies,
 # then its floorplan and scan targets. The top is judged on its netlist.
@@ -30,7 +43,7 @@ ci-layout: ci-flow
 ci-early-top: synth-top
 	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
 
-ci: ci-tests ci-function-slice ci-function-top ci-layout ci-early-top
+ci: ci-tests bench-sim ci-function-slice ci-function-top ci-layout ci-early-top
 
 # ------------------------------------------------------------------------------
 # Full sign-off
@@ -47,5 +60,5 @@ signoff-top: signoff-slice final-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
 
-.PHONY: ci ci-tests ci-layout ci-early-top signoff signoff-slice signoff-top \
+.PHONY: ci ci-tests bench-sim ci-layout ci-early-top signoff signoff-slice signoff-top \
         $(foreach level,$(LEVELS),ci-function-$(level))
