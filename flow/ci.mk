@@ -29,8 +29,9 @@ bench-sim:
 	  done
 
 # Sources, bench, coverage and mutants of each level, from the RTL alone
-ci-function-%:
-	$(SIGNOFF) run $(CONFIG_$*) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$*
+# Explicit rules, because make skips pattern rules for phony targets
+$(foreach level,$(LEVELS),$(eval ci-function-$(level): ; \
+  $(SIGNOFF) run $(CONFIG_$(level)) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$(level)))
 
 # The slice through placement: its constraints, taps, legality and supplies,
 # then its floorplan and scan targets. The top is judged on its netlist.
