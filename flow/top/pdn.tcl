@@ -16,23 +16,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Bump grid
 # ----------------------------------------------------------------------------
-# Each rail has a bump every 30 um in both directions, VSS offset from VDD
-# by half a pitch. M9 (vertical) and M8 (horizontal) carry two straps of
-# each net per pitch, one through every bump column or row of its net and
-# one 7.5 um beside it, so that a 10 um pad always lands on its own net.
-set bump_pitch  30.0
-set bump_offset [dict create VDD 15.0 VSS 0.0]
-set strap_width 1.6
+# Each rail has a bump every 30 um in both directions, VSS half a pitch from
+# VDD. The grid is placed by the channels: the VDD column lies a quarter
+# pitch west of the vertical channel's centre line and the VSS column a
+# quarter pitch east, so that M9 of both rails crosses that channel. In y
+# the centre channel is treated alike, so the two slice rows see the same
+# bump pattern, mirrored as the rows are.
+set bump_pitch 30.0
+set slices [insts_of_master mle_slice]
+set slice_boxes [lmap slice $slices {$slice getBBox}]
+set west_edge  [um [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMax}]]]
+set east_edge  [um [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box xMin}]]]
+set south_edge [um [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMax}]]]
+set north_edge [um [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMin}]]]
+set channel_x  [expr {($west_edge + $east_edge) / 2.0}]
+set channel_y  [expr {($south_edge + $north_edge) / 2.0}]
 
-set core [[block] getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_y0 [um [$core yMin]]
-
-# pdngen measures a strap's offset from the core edge to its centre line
-proc strap_offset {position origin pitch} {
-    set offset [expr {$position - $origin}]
-    return [expr {$offset - floor($offset / $pitch) * $pitch}]
+proc bump_phase {centre shift pitch} {
+    set position [expr {$centre + $shift}]
+    return [expr {$position - floor($position / $pitch) * $pitch}]
 }
+
+set quarter [expr {$bump_pitch / 4.0}]
+set bump_x [dict create \
+    VDD [bump_phase $channel_x -$quarter $bump_pitch] \
+    VSS [bump_phase $channel_x  $quarter $bump_pitch]]
+set bump_y [dict create \
+    VDD [bump_phase $channel_y -$quarter $bump_pitch] \
+    VSS [bump_phase $channel_y  $quarter $bump_pitch]]
+puts [format "bump columns from %.3f (VDD) and %.3f (VSS) um, rows from %.3f (VDD) and %.3f (VSS) um" \
+    [dict get $bump_x VDD] [dict get $bump_x VSS] [dict get $bump_y VDD] [dict get $bump_y VSS]]
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -40,28 +53,47 @@ proc strap_offset {position origin pitch} {
 # Cells and macros in the bands and channels use the slice's own M5 and M6
 # pattern. M6 joins M9 through stacked vias where they cross, as the slice
 # pins do, which leaves M7 to signals.
+set core [[block] getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 0.540
 
+# Three M9 straps of a rail lie under each of its 10 um pads, 4 um apart,
+# so the pad covers no other net. pdngen dropped straps 1.9 um from a
+# neighbour and kept them at 2.4 um, which leaves no room for a fourth one
+# between the pads. M8 has two straps of each rail per pitch, one through
+# each bump row and one 7.5 um above it.
+set strap_width 1.6
+set m9_straps {-4.0 0.0 4.0}
+set m8_straps {0.0 7.5}
 foreach net {VDD VSS} {
-    foreach shift {0.0 7.5} {
-        set position [expr {[dict get $bump_offset $net] + $shift}]
-        add_pdn_stripe -grid core -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
-            -offset [strap_offset $position $core_y0 $bump_pitch]
-        add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
-            -offset [strap_offset $position $core_x0 $bump_pitch]
+    foreach shift $m9_straps {
+        set offset [bump_phase [expr {[dict get $bump_x $net] - $core_x0}] $shift $bump_pitch]
+        add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width \
+            -pitch $bump_pitch -offset $offset
+    }
+    foreach shift $m8_straps {
+        set offset [bump_phase [expr {[dict get $bump_y $net] - $core_y0}] $shift $bump_pitch]
+        add_pdn_stripe -grid core -layer M8 -nets $net -width $strap_width \
+            -pitch $bump_pitch -offset $offset
     }
 }
 
-# V6 cuts need 45 nm and V8 cuts more than pdngen's default array gives,
-# so both stacks take a wider cut pitch.
+# The deck wants 45 nm between V6 cuts, where the default array leaves 34,
+# and M7 no wider than 0.64 um. The M6 to M9 stacks therefore take a
+# 0.34 um cut pitch across M7 and at most two columns, which keeps their M7
+# pads at 0.628 um under the wider M9 straps.
+set stack_pitch   {0.34 0.114}
+set stack_columns 2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -70,7 +102,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slice supply pins are M6 straps. M8 runs parallel to them and cannot
 # reach both mirrored rows, so M9 drops onto them wherever it crosses.
 define_pdn_grid -name slices -macro -cells mle_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
 
 # ----------------------------------------------------------------------------
 # Memories
@@ -90,9 +122,9 @@ pdngen
 # ----------------------------------------------------------------------------
 # Feed points
 # ----------------------------------------------------------------------------
-# Sign-off feeds each rail at its bumps. Every bump inside the die gives
-# three points on its M9 strap, at the centre and 4 um either side, all
-# under its 10 um pad.
+# Sign-off feeds each rail at its bumps. Every bump whose pad lies inside
+# the die gives nine points, on the three M9 straps under the pad, at its
+# centre row and 4 um above and below it.
 set die [[block] getDieArea]
 set die_width  [um [$die dx]]
 set die_height [um [$die dy]]
@@ -100,22 +132,25 @@ set sources [open [file join $out_dir power_sources.toml] w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
     set points {}
-    set start [dict get $bump_offset $net]
-    for {set x $start} {$x + 5.0 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    set bumps 0
+    for {set x [dict get $bump_x $net]} {$x + 5.0 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
         if {$x - 5.0 < 0} {
             continue
         }
-        for {set y $start} {$y + 5.0 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+        for {set y [dict get $bump_y $net]} {$y + 5.0 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
             if {$y - 5.0 < 0} {
                 continue
             }
-            foreach dy {-4.0 0.0 4.0} {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+            incr bumps
+            foreach dx {-4.0 0.0 4.0} {
+                foreach dy {-4.0 0.0 4.0} {
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+                }
             }
         }
     }
     puts $sources "sources.$net = \[[join $points {, }]\]"
-    puts "bump feed points on $net: [llength $points]"
+    puts "bumps on $net: $bumps, feed points: [llength $points]"
 }
 close $sources
 
