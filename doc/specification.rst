@@ -729,29 +729,39 @@ closes when each level closes at its own boundary.
 ------------------------
 
 Each layout stage (synthesis, placement, clock tree, global route) times
-setup against the clock period less a margin of its own. The margins are
-set from the correlation data, once it exists, so that no endpoint that
-meets its margined target after the clock tree misses by more than 10 ps at
-sign-off. No margin value is set yet. The plan for setting them is:
+setup against the clock period less a margin of its own, so that no
+endpoint that meets its margined target after the clock tree misses by more
+than 10 ps at sign-off. The margins were derived endpoint by endpoint from
+the shift between each stage's slack and the extracted sign-off slack of
+the same build, at SS in the functional mode. The margin of a stage is the
+largest shift among the endpoints within 200 ps of failing there, less the
+10 ps allowance, rounded up to 5 ps. The table gives the values in ps.
 
-#. Build both levels to sign-off with zero margins and record the setup
-   slack of every endpoint at each stage and with extracted parasitics.
-#. For each stage and level, take the 1,000 worst endpoints at sign-off and
-   the difference between their stage slack and their sign-off slack.
-#. Set the margin of the clock tree stage, and of global route after it,
-   to the largest difference at that stage less 10 ps. Set the margins of
-   synthesis and placement so that an endpoint meeting them also meets the
-   clock tree target.
-#. Rebuild with the margins and confirm the 10 ps bound over every
-   endpoint on the new data.
+======== =========== =========== =========== =============
+Level    Synthesis   Placement   Clock tree  Global route
+======== =========== =========== =========== =============
+slice    135         95          75          15
+top      100         60          45          10
+======== =========== =========== =========== =============
+
+Setup repair after placement, after the clock tree and after global
+routing leaves its stage's margin. The synthesis margins are dominated by
+the memory pins, whose wires synthesis does not see, and are not applied
+in synthesis. The run record "Setup margins by stage" gives the shift
+histograms, and ``make stage-margins`` derives the values again and fails
+when an endpoint escapes its margin.
 
 10.4 Parasitic correlation
 --------------------------
 
 The per-layer resistance and capacitance used before routing are fitted to
-OpenRCX extraction of this block. The estimated delay of each of the 1,000
-worst setup paths must lie within 5% of the extracted delay at both
-levels.
+OpenRCX extraction of this block, one set for each level, and every stage
+of the flow times with them. The estimated delay at global route of each of
+the 1,000 worst setup paths must lie within 5% of the extracted delay at
+both levels. On the routed layouts of the run record "RC correlation and
+flat timing" every path of the slice lay within 5% (worst -3.0%) and every
+path of the top as well (worst +4.7%). ``make rc-correlate`` repeats the
+comparison and fails on any path outside 5%.
 
 10.5 Cell use
 -------------
