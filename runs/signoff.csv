@@ -1,4 +1,20 @@
 name,figure,value
+chiffonier_mle,bench_build_cycles,614
+chiffonier_mle,bench_stream_cycles,8212
+chiffonier_mle,bench_tail_cycles,21
+chiffonier_mle,cell_area_um2,2650.13
+chiffonier_mle,core_area_um2,67529.4
+chiffonier_mle,die_area_um2,68673
+chiffonier_mle,excepted_endpoints,2594
+chiffonier_mle,exceptions,10
+chiffonier_mle,hold_slack_ns,0.009565
+chiffonier_mle,max_delays_ns,0.943
+chiffonier_mle,period_ns,0.943
+chiffonier_mle,power_mw,158.378
+chiffonier_mle,setup_slack_ns,0.04423
+chiffonier_mle,synth_cells,14061
+chiffonier_mle,timed_endpoints,15010
+chiffonier_mle,wire_length_um,180341
 mle_slice,bench_build_cycles,614
 mle_slice,bench_stream_cycles,8212
 mle_slice,bench_tail_cycles,21

@@ -19,7 +19,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MODELS = ["rtl/models/ICGx4_ASAP7_75t_R.sv", "rtl/models/fakeram7_256x32.sv", "rtl/models/fakeregfile_64x64.sv"]
+MODELS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "models").glob("*.sv"))
 
 
 def main():
