@@ -758,10 +758,14 @@ The per-layer resistance and capacitance used before routing are fitted to
 OpenRCX extraction of this block, one set for each level, and every stage
 of the flow times with them. The estimated delay at global route of each of
 the 1,000 worst setup paths must lie within 5% of the extracted delay at
-both levels. On the routed layouts of the run record "RC correlation and
-flat timing" every path of the slice lay within 5% (worst -3.0%) and every
-path of the top as well (worst +4.7%). ``make rc-correlate`` repeats the
-comparison and fails on any path outside 5%.
+both levels. With a fit weighted by net length, every path of the slice
+lies within 5% on a layout rebuilt with the fitted values (worst +4.5%).
+The top reaches 98.3% of its paths within 5% (worst +8.0%), and a refit on
+that layout does no better. The paths that miss are short port paths
+through a few long nets of the centre channel, which the router lays on
+other layers than global routing planned, with more vias. The run record
+"RC correlation and flat timing" gives the figures. ``make rc-correlate``
+repeats the comparison and fails on any path outside 5%.
 
 10.5 Cell use
 -------------

@@ -47,6 +47,13 @@ ci-early-top: synth-top
 ci: ci-tests bench-sim ci-function-slice ci-function-top ci-layout ci-early-top
 
 # ------------------------------------------------------------------------------
+# Picture for the README
+# ------------------------------------------------------------------------------
+
+picture: final-top
+	cp $(BUILD)/pnr/top/6_final.png doc/chiffonier_mle.png
+
+# ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
 
@@ -61,5 +68,5 @@ signoff-top: signoff-slice final-top
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
 
-.PHONY: ci ci-tests bench-sim ci-layout ci-early-top signoff signoff-slice signoff-top \
+.PHONY: ci ci-tests bench-sim picture ci-layout ci-early-top signoff signoff-slice signoff-top \
         $(foreach level,$(LEVELS),ci-function-$(level))

@@ -36,47 +36,45 @@ Command                     Result in ``build/timing/``
 ``make flat-timing``        ``flat/flat_<mode>.log``
 =========================== ================================================
 
-The databases used are listed below. Both are the flow's ``6_final`` after
-routing, filling and repair, built with the platform's wire values.
+The fit was made on the flow's ``6_final`` of both levels as built at the
+top's bump and via-stack grid (``flow/top/pdn.tcl`` as committed), saved
+from ``build/`` before the next top run replaced it. The layouts were then
+built again with the new table from the same commit in a separate build
+folder, and the correlation was run on that build.
 
 ========== ==================== ============== ============ ============
 Level      Database             Routing layers Nets fitted  Clock nets
 ========== ==================== ============== ============ ============
-mle_slice  ``pnr/slice/6_final`` M2 to M6      5,016        63
-top        ``pnr/top/6_final``   M2 to M7      11,125       174
+mle_slice  ``pnr/slice/6_final`` M2 to M6      4,729        63
+top        ``pnr/top/6_final``   M2 to M7      9,968        174
 ========== ==================== ============== ============ ============
 
-Every layout stage now sources ``flow/common/rc_table.tcl`` from
+Every layout stage sources ``flow/common/rc_table.tcl`` from
 ``set_wire_values`` in ``flow/common/setup.tcl``, after the platform's
-``setRC.tcl``. The table picks the values of the loaded block by its name.
+``setRC.tcl``, and the stage stamps count the table. The table picks the
+values of the loaded block by its name.
 
 2 Layer values
 ==============
 
-Each level keeps its own set of values. M1 carries no signal wire at
-either level and keeps the platform's value. The table gives the fitted
-values as scale factors on the platform's ``setRC.tcl``.
+Each net is weighted by its estimated length in the fit of its relative
+error (``--weight length``, the default). A long net carries more of a
+path's wire delay, and with one weight for each net the many short stubs set the
+values. The earlier factor of 0.905 on the top's C, set on the worst
+paths, is dropped. The fitted values are given below as scale factors on
+the platform's ``setRC.tcl``.
 
 ===== ======= ============= ============= ======= ============= =============
 Layer Slice   Slice R scale Slice C scale Top     Top R scale   Top C scale
       share                               share
 ===== ======= ============= ============= ======= ============= =============
-M2    10.5%   0.544         0.770         25.0%   0.491         0.684
-M3    29.4%   0.767         0.828         15.3%   0.729         0.774
-M4    18.7%   0.967         0.756         27.1%   0.980         0.696
-M5    22.1%   1.096         0.789         9.2%    1.043         0.719
-M6    19.3%   1.043         0.763         16.4%   1.198         0.733
-M7    --      --            --            7.1%    1.224         0.813
+M2    10.2%   0.783         0.750         23.8%   0.470         0.707
+M3    30.3%   0.759         0.953         17.8%   0.588         0.871
+M4    18.0%   1.049         0.712         26.9%   1.098         0.706
+M5    25.0%   1.083         0.801         10.5%   0.929         0.817
+M6    16.6%   1.031         0.757         13.8%   1.607         0.816
+M7    --      --            --            7.2%    1.202         0.937
 ===== ======= ============= ============= ======= ============= =============
-
-The net fit alone estimates the top's worst paths 2.0% slow at the median,
-although its nets are 3.8% low in capacitance at the median. The long nets
-that carry these paths are priced higher than extraction reads them. The
-top's C is therefore scaled by 0.905 after the net fit
-(``RC_PATH_SCALE`` in ``scripts/checks.mk``), which centres the path
-errors. Factors from 0.90 to about 0.91 passed, 0.93 left one path at
-+5.6%, and 0.96 and 0.98 left one and five paths out. The slice needs no
-such factor.
 
 Per net, the errors of the estimate against extraction are given below as
 median, mean of the absolute error and 95th percentile.
@@ -84,50 +82,69 @@ median, mean of the absolute error and 95th percentile.
 ========== ================ ======================= =======================
 Level      Values           C error                 R error
 ========== ================ ======================= =======================
-mle_slice  platform         +24.3%, 25.8%, 54.7%    +6.7%, 13.9%, 41.2%
-mle_slice  fitted           -2.5%, 10.8%, 27.4%     -1.9%, 10.6%, 26.5%
-top        platform         +20.6%, 23.8%, 54.9%    +7.6%, 19.2%, 57.6%
-top        fitted, x 0.905  -12.9%, 14.9%, 31.5%    -3.9%, 13.0%, 32.1%
+mle_slice  platform         +23.1%, 25.0%, 54.0%    +7.7%, 14.1%, 40.3%
+mle_slice  fitted           -0.0%, 11.7%, 30.4%     +1.7%, 10.7%, 29.5%
+top        platform         +22.1%, 25.2%, 58.2%    +8.4%, 19.4%, 58.7%
+top        fitted           -4.5%, 12.2%, 29.0%     -4.4%, 13.5%, 32.3%
 ========== ================ ======================= =======================
 
 3 Path delays
 =============
 
 A path's delay counts from the clock edge, launch tree included, or from
-the end of the input delay at a port. The same 1,000 paths of each level
-were timed under each set of values in the table below. The earlier table
-was fitted on a trial route of the top, not on the flow's layout.
+the end of the input delay at a port. The table below gives the 1,000
+worst paths of each level under each set of values. The first five rows
+are timed on the fitted layouts, the last two on the rebuilt ones.
 
-========== =========================== ========== ======== ======== =======
-Level      Values                      Within 5%  Lowest   Highest  Mean
-========== =========================== ========== ======== ======== =======
-mle_slice  platform                    83.2%      +1.39%   +7.97%   +3.71%
-mle_slice  earlier table               100.0%     -3.38%   +2.17%   +0.14%
-mle_slice  fitted                      100.0%     -3.01%   +2.27%   +0.26%
-top        platform                    9.2%       +1.56%   +18.40%  +7.28%
-top        earlier table               99.8%      -5.81%   +6.77%   +0.94%
-top        net fit alone               99.3%      -1.44%   +8.24%   +1.92%
-top        net fit, C x 0.905          100.0%     -4.63%   +4.67%   -0.07%
-========== =========================== ========== ======== ======== =======
+=========================== ========= ======== ======== ========= ========
+Values, layout              Level     Within   Lowest   Highest   Mean
+                                      5%
+=========================== ========= ======== ======== ========= ========
+old table (C x 0.905)       mle_slice 100.0%   -3.27%   --        +0.22%
+old table (C x 0.905)       top       97.9%    -9.28%   --        -0.57%
+net fit, one weight a net   top       99.2%    -6.65%   --        +1.12%
+length weight (new table)   mle_slice 100.0%   --       +3.06%    +0.71%
+length weight (new table)   top       99.5%    -5.57%   +4.99%    +1.24%
+new table, rebuilt          mle_slice 100.0%   --       +4.45%    +1.11%
+new table, rebuilt          top       98.3%    --       +8.03%    +2.00%
+=========================== ========= ======== ======== ========= ========
 
-Both levels meet the target with the fitted table. ``make rc-correlate``
-printed::
+Dashes mark the side that was not listed. On the rebuilt top, a refit on
+that layout itself still left 18 paths outside 5% (worst +7.51%, mean
++1.77%), so no set of per-layer values meets the target there.
 
-  slice    1000   100.0%   -3.01%  +0.26%  u_ctl.level_bit[6]$_DFFE_PP_/QN -> u_ctl.challenge[2]$_DFF_P_/D
-  top      1000   100.0%   +4.67%  -0.07%  u_wit_dist.slice_valid[1]$_DFF_P_/QN -> u_slice1/wit_valid
-           +4.67%     477.8 ps extracted     500.1 ps estimated  ...slice_valid[1]$_DFF_P_/QN -> u_slice1/wit_valid
-           -4.63%     100.6 ps extracted      95.9 ps estimated  scan_in[0] -> u_slice0/scan_in[0]
-  correlation PASS
+The top fails the target. ``make rc-correlate`` printed on the rebuilt
+layouts::
 
-The top's margin to the limit is small. Its worst path,
-``slice_valid[1]`` into ``u_slice1/wit_valid``, takes most of its error
-from the launch clock, whose tree the net fit estimated at 367.8 ps
-against 338.8 ps extracted. The per-net fit leaves clock nets out. A
-trial that fitted them in as well, at 20 and 100 times the weight of a
-signal net, left 58 and 256 top paths outside 5%, because the tree's wires
-with their wider spacing read less capacitance than signal wires on the
-same layers. The short paths from ``scan_in`` into the slices, of 95 to
-145 ps, have errors of either sign and cannot be centred by a factor.
+  slice    1000   100.0%   +4.45%  +1.11%  wit_chunk_end_q$_DFF_P_/QN -> u_bank[3].u_macro/ce_in
+  top      1000    98.3%   +8.03%  +2.00%  u_sequencer.chal[63]$_SDFFE_PP0P_/QN -> scan_out[17]
+           +7.11%     350.3 ps extracted     375.2 ps estimated  res_ready -> u_core_regs.result_count[6]$_SDFFE_PP0P_/D
+  FAIL top: 17 paths outside 5%
+  correlation FAIL
+
+3.1 Cause of the port-path misses
+---------------------------------
+
+The port's own net is not the cause. On the fitted top, ``res_ready``
+reads 3.17 fF and 734 ohm extracted against 3.60 fF and 842 ohm
+estimated, and port nets as a group are estimated high (C +5.8% at the
+median). The 31 ps of the ``res_ready`` paths come from three nets of
+about 100 um behind the port buffer (``net2168``, ``net2169``,
+``net2167``), which run along the centre channel at y = 106 um. The
+global route gave ``net2168`` 86 um on M6, and the detailed router laid
+it as 29 um on M2, 27 um on M4 and 31 um on M6 with 35 vias. Its
+extracted R is 2,320 ohm against 1,585 ohm estimated, and its wire delay
+20.3 ps against 11.5 ps. Vias alone take 519 ohm of it against 202 ohm in
+the estimate. The ``scan_in`` paths miss on the net into the slice pin
+(``net5045``), which the guides put on M5 and the router laid on M7 and M3
+with jogs round the grid's via stacks, at 10.6 fF against 6.9 fF.
+
+R of every routed net is reproduced to 0.1% from its routed lengths and
+via counts, so the misses are the router leaving the guides, not the layer
+values. Such a net is estimated short on one build and long on the next.
+On the rebuilt top the same ``res_ready`` paths are estimated 7% slow.
+The ports' paths of 100 to 380 ps carry one or two such nets and so cross
+5%, while the register paths of about 1 ns do not.
 
 4 Flat timing
 =============
@@ -172,12 +189,13 @@ earlier than that of the top's own registers. The 168 registers of ``ring_clk`` 
 5 Not checked
 =============
 
-The layouts that were fitted were built with the platform's wire values.
-The next build uses the table, and its repair will see different slack,
-so the correlation must be run again on that build. Hold paths and the FF
-corner were not correlated. Clock nets are left out of the fit. The FF
-Liberty of ``XOR2`` and ``XNOR2`` (RVT) lacks an arc that the SS view has,
-and the flat run warns that the arc is passed by (STA-1122), so hold
-through those cells at FF rests on the remaining arcs. An edit of
-``flow/common/rc_table.tcl`` alone does not redo any layout stage, because
-the stage stamps count ``setup.tcl`` but not the table.
+The top misses the target on the rebuilt layout, and per-layer values
+cannot meet it there. What is left is a per-net treatment of the nets that
+the detailed router moves off their guides, or guides that the router can
+keep in the centre channel and past the via stacks. Neither was tried.
+The flat timing above was run on the earlier layouts, not on the rebuilt
+ones. Hold paths and the FF corner were not correlated, and clock nets are
+left out of the fit. The FF Liberty of ``XOR2`` and ``XNOR2`` (RVT) lacks
+an arc that the SS view has, and the flat run warns that the arc is
+passed by (STA-1122), so hold through those cells at FF rests on the
+remaining arcs.

@@ -97,13 +97,8 @@ $(TIMING_DIR)/%/part_vias.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_layers.tcl
 	$(call pnr_run,$(call TIMING_ENV,$*) OUT_DIR=$(@D) IN_ODB=$(BUILD)/pnr/$*/6_final.odb, \
 	  scripts/rc_layers.tcl,$(@D)/layers.log)
 
-# The top's net fit estimates its worst paths about 2% slow, so its C is
-# scaled down by a factor set on those paths (runs/rc_correlation.rst).
-RC_PATH_SCALE ?= top=0.905
-
 rc-fit: $(foreach level,$(LEVELS),$(TIMING_DIR)/$(level)/extracted.spef $(TIMING_DIR)/$(level)/part_vias.spef)
 	$(PYTHON) scripts/rc_fit.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
-	  $(foreach scale,$(RC_PATH_SCALE),--path-scale $(scale)) \
 	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table flow/common/rc_table.tcl
 
 # Both levels flat, each slice copy with its own annotation

@@ -2,7 +2,7 @@
 # ============================================================================
 # rc_fit.py : per-layer wire R and C fitted to extraction
 # ============================================================================
-"""Usage: rc_fit.py --level NAME=DIR... --platform-rc SETRC.tcl --table OUT.tcl
+"""Usage: rc_fit.py --level NAME=DIR... --platform-rc SETRC.tcl --table OUT.tcl [--weight net|length]
 
 Each DIR holds extracted.spef, nets.tsv and the part_*.spef files of one
 routed level. The exit status is 1 on an input that cannot be read or fitted.
@@ -26,6 +26,10 @@ PART_FF_PER_UM = 1.0
 MIN_LENGTH_UM = 2.0
 MIN_LAYER_SHARE = 0.005
 MIN_NETS = 200
+
+# A long net carries more of a path's wire delay than a short one, so by
+# default each net counts by its estimated length.
+WEIGHTS = {"net": "one", "length": "its length"}
 SPEF_UNITS = {"F": 1e15, "PF": 1e3, "FF": 1.0, "OHM": 1.0, "KOHM": 1e3}
 
 
@@ -188,7 +192,7 @@ def error_stats(estimate, target):
     return (100 * np.median(error), 100 * np.mean(np.abs(error)), 100 * np.percentile(np.abs(error), 95))
 
 
-def fit(level, base, clock_weight=0.0):
+def fit(level, base, clock_weight=0.0, weight="length"):
     layers = sorted((layer for layer in base if layer in level.layers), key=layer_order)
     cap, res = level.lengths(layers)
     kinds, pins = level.kinds()
@@ -220,20 +224,13 @@ def fit(level, base, clock_weight=0.0):
     new_res = res_values.copy()
     new_cap = cap_values.copy()
     scale = np.where(clock, clock_weight, 1.0)[chosen]
+    if weight == "length":
+        scale = scale * cap[chosen][:, fitted].sum(axis=1)
     new_cap[fitted] = relative_fit(cap[chosen][:, fitted], data["c0"][chosen], data["cext"][chosen], scale)
     new_res[fitted] = 1e-3 * relative_fit(res[chosen][:, fitted], data["r0"][chosen], data["rext"][chosen], scale)
 
     return {"level": level, "layers": layers, "share": share, "fitted": fitted, "data": data,
-            "chosen": chosen, "base": (res_values, cap_values), "new": (new_res, new_cap)}
-
-
-def scale_capacitance(result, factor):
-    """Scale the fitted C of one level by a factor set on its path delays."""
-    res_values, cap_values = result["new"]
-    cap_values = cap_values.copy()
-    cap_values[result["fitted"]] *= factor
-    result["new"] = (res_values, cap_values)
-    result["path_scale"] = factor
+            "chosen": chosen, "weight": weight, "base": (res_values, cap_values), "new": (new_res, new_cap)}
 
 
 def layer_order(name):
@@ -269,8 +266,7 @@ def write_table(path, results):
     for result in results:
         res_values, cap_values = result["new"]
         lines.append(f"    {result['level'].design} {{")
-        if "path_scale" in result:
-            lines.append(f"        # C of the net fit times {result['path_scale']:g}, set on the worst setup paths")
+        lines.append(f"        # {result['chosen'].sum()} nets, each weighted by {WEIGHTS[result['weight']]}")
         for index, layer in enumerate(result["layers"]):
             note = "" if index in result["fitted"] else "  ;# no wire to fit, platform value"
             lines.append(f"        set_layer_rc -layer {layer:<3} -resistance {res_values[index]:.5E} "
@@ -290,8 +286,7 @@ def report(result):
     level = result["level"]
     res_base, cap_base = result["base"]
     res_new, cap_new = result["new"]
-    print(f"{level.name} ({level.design}), {result['chosen'].sum()} nets"
-          + (f", C times {result['path_scale']:g} on path delays" if "path_scale" in result else ""))
+    print(f"{level.name} ({level.design}), {result['chosen'].sum()} nets, each weighted by {WEIGHTS[result['weight']]}")
     print(f"  {'layer':<6} {'share':>6} {'r base':>10} {'r fit':>10} {'scale':>6} "
           f"{'c base':>10} {'c fit':>10} {'scale':>6}")
     for index, layer in enumerate(result["layers"]):
@@ -313,8 +308,8 @@ def main(argv=None):
     parser.add_argument("--level", action="append", required=True, metavar="NAME=DIR")
     parser.add_argument("--platform-rc", required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--path-scale", action="append", default=[], metavar="NAME=FACTOR",
-                        help="factor on a level's fitted C, set on its path delays")
+    parser.add_argument("--weight", choices=sorted(WEIGHTS), default="length",
+                        help="weight of a net in the fit of its relative error")
     parser.add_argument("--clock-weight", type=float, default=0.0,
                         help="weight of each clock net against a signal net, 0 leaves clocks out")
     args = parser.parse_args(argv)
@@ -327,17 +322,10 @@ def main(argv=None):
             name, folder = entry.split("=", 1)
             levels.append(Level(name, folder))
         base = read_platform_rc(args.platform_rc)
-        path_scale = {}
-        for entry in args.path_scale:
-            name, _, factor = entry.partition("=")
-            path_scale[name] = float(factor)
         results = []
         for level in levels:
             level.drop_unused(base)
-            result = fit(level, base, args.clock_weight)
-            if level.name in path_scale:
-                scale_capacitance(result, path_scale[level.name])
-            results.append(result)
+            results.append(fit(level, base, args.clock_weight, args.weight))
     except FitError as error:
         print(f"rc_fit: {error}", file=sys.stderr)
         return 1

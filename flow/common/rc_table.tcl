@@ -8,22 +8,23 @@
 
 switch -- [[[[ord::get_db] getChip] getBlock] getName] {
     mle_slice {
+        # 4729 nets, each weighted by its length
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.51464E-02 -capacitance 1.42063E-01
-        set_layer_rc -layer M3  -resistance 2.78755E-02 -capacitance 1.27422E-01
-        set_layer_rc -layer M4  -resistance 1.96300E-02 -capacitance 1.43134E-01
-        set_layer_rc -layer M5  -resistance 2.11494E-02 -capacitance 1.35424E-01
-        set_layer_rc -layer M6  -resistance 1.23716E-02 -capacitance 1.34442E-01
+        set_layer_rc -layer M2  -resistance 3.62178E-02 -capacitance 1.38453E-01
+        set_layer_rc -layer M3  -resistance 2.75672E-02 -capacitance 1.46752E-01
+        set_layer_rc -layer M4  -resistance 2.12954E-02 -capacitance 1.34927E-01
+        set_layer_rc -layer M5  -resistance 2.08950E-02 -capacitance 1.37439E-01
+        set_layer_rc -layer M6  -resistance 1.22351E-02 -capacitance 1.33267E-01
     }
     chiffonier_mle {
-        # C of the net fit times 0.905, set on the worst setup paths
+        # 9968 nets, each weighted by its length
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.26990E-02 -capacitance 1.26146E-01
-        set_layer_rc -layer M3  -resistance 2.64735E-02 -capacitance 1.19095E-01
-        set_layer_rc -layer M4  -resistance 1.98943E-02 -capacitance 1.31844E-01
-        set_layer_rc -layer M5  -resistance 2.01389E-02 -capacitance 1.23416E-01
-        set_layer_rc -layer M6  -resistance 1.42117E-02 -capacitance 1.29105E-01
-        set_layer_rc -layer M7  -resistance 1.53430E-02 -capacitance 1.19478E-01
+        set_layer_rc -layer M2  -resistance 2.17337E-02 -capacitance 1.30521E-01
+        set_layer_rc -layer M3  -resistance 2.13548E-02 -capacitance 1.34062E-01
+        set_layer_rc -layer M4  -resistance 2.23045E-02 -capacitance 1.33718E-01
+        set_layer_rc -layer M5  -resistance 1.79298E-02 -capacitance 1.40274E-01
+        set_layer_rc -layer M6  -resistance 1.90619E-02 -capacitance 1.43818E-01
+        set_layer_rc -layer M7  -resistance 1.50657E-02 -capacitance 1.37806E-01
     }
     default {
         puts "rc_table: no fitted values for this block, platform values stand"
