@@ -78,8 +78,7 @@ a rail. M7 still carries no strap.
 4 Results
 =========
 
-The table compares the failing sign-off with this build. M7 straps of both rails along each slice column's centre line,
-joined to the slice pins and to M8, were not tried.
+The table compares the failing sign-off with this build.
 
 =================================== =============== ===============
 Figure                              Before          After
@@ -131,5 +130,108 @@ The top's share of the IR budget (2 %) is still missed on both rails, by
 typical-only memory views, so it is an estimate. The deck ran on 148 of the
 die's 736 windows. The south slices' top edge still cuts a gcell, so the
 zero overflow has no margin. Only the six checks named above were run on
-this build. M7 straps of both rails along each slice column's centre line,
-joined to the slice pins and to M8, were not tried.
+this build. Section 6 takes up the lateral path on M6.
+
+6 Spines over the slices
+========================
+
+6.1 Cause
+---------
+
+The top had no M8 over the slices. The core grid's M8 straps stopped at
+the slice columns (x = 43.6 to 244.0 um) and crossed them only along the
+centre channel. A slice's current therefore reached M9 only along its
+0.288 um M6 pins. In the previous build each VDD pin of ``u_slice0``
+carried 1.42 mA from the centre line at x = 88.56 um to the stack at
+94.80 um, and at 0.38 ohm a square that segment alone drops 11.7 mV of the
+16.3 mV.
+
+6.2 Fix
+-------
+
+The bump grid and the M9 and M8 straps outside the slices are unchanged.
+Each slice now has a grid of its own, which adds the items below.
+
+* An M7 spine, 0.544 um wide, on the rail whose nearest M9 strap lies
+  farther from the slice's centre line (VDD over the west slices, VSS over
+  the east ones). It is joined to all 24 M6 pins of its rail and to the M8
+  straps of its rail.
+* M8 straps, 1.6 um wide, one in each 4.32 um pin period and alternating
+  between the rails, so each rail has 12 straps over a slice. They join
+  every M9 strap of their rail.
+
+The spine lies 0.41 um east of the west centre line (x = 88.968 um) and
+0.41 um west of the east one (x = 183.624 um). It must keep 1.17 um from
+the centre of the other rail's M9 strap, because pdngen removes the V6 and
+V7 cuts of a stack when another net comes near the stack's 1.6 um
+footprint. The M8 straps lie midway between two pin pairs, at 3.972 um
+above the bottom edge of an R0 slice and 4.668 um above that of an MX
+slice. One offset for both orientations left 0.78 um beside a pin, and
+pdngen then dropped every VSS stack of the MX slices (PDN-0179).
+
+Three other arrangements were built and dropped before sign-off:
+
+* Spines of both rails centred on the line, in the shared slice grid. No
+  M7 to M8 cut was made, because there was no M8 over the slices, and the
+  VSS spine under the VSS M9 strap took that strap's stacks. The near rail
+  went from 6.0 to 13.8 mV.
+* Spines in the core grid. pdngen cut them to the channels.
+* M8 straps over the slices without a spine. The stacks and the drop did
+  not change.
+
+Each arrangement was screened with OpenROAD's static analysis on the power
+grid stage, with the four slices at 34.69 mW each and the cells left out.
+It read 14.8 mV before and 7.2 mV after. Sign-off then judged the full
+build.
+
+6.3 Results
+-----------
+
+The build was rebuilt from its power grid stage and judged by sign-off with
+``--only ir,power,drc,grid,routing,slack``. That run named the slice's
+own sign-off report under its ``[[macro]]`` and still gave the slices no
+power (0.0 W in its IR script). The ir and power checks were therefore run
+again with ``power.macro_mw`` at 34.68 mW a slice, the figure of that
+report. Sign-off printed these lines and items::
+
+  PASS  ir           2 of 2 items passed, 448 s
+        drop/VDD: 1.2313 % (at most 2), 8.62 mV at u_slice0 (88.56, 168.324)
+        drop/VSS: 1.2317 % (at most 2), 8.62 mV at u_slice3 (184.032, 53.46)
+  PASS  drc          3 of 3 items passed, 974 s
+  PASS  grid         7 of 7 items passed, 267 s
+  PASS  routing      6 of 6 items passed, 302 s
+  PASS  slack        36 of 36 items passed, 152 s
+
+The table compares the build of section 4 with this one.
+
+=================================== =============== ===============
+Figure                              Before          After
+=================================== =============== ===============
+IR drop VDD                         2.34 %          1.23 %
+IR drop VSS                         2.33 %          1.23 %
+Worst slice drop, far rail          16.3 mV         8.6 mV
+Worst slice drop, near rail         7.8 mV          8.2 mV
+Worst cell drop (VDD, VSS)          8.06, 7.59 mV   7.05, 6.54 mV
+M7 over the slices                  none            4 spines
+M8 straps over a slice, per rail    0               12
+M7 signal wire                      8,901 um        9,313 um
+Global route overflow (tracks)      0               0
+Detailed route violations           0               0
+Setup slack, func SS (ps)           +44.2           +50.7
+Hold slack, func FF (ps)            +9.6            +1.7
+=================================== =============== ===============
+
+The four slices now read 7.0 to 8.6 mV on both rails, so neither rail
+depends on where a strap falls. With the slice's own 0.49 % in its last
+sign-off, the two levels sum to 1.72 %, within 3 %.
+
+6.4 Open and not checked
+------------------------
+
+The spines' V6 cuts add a rule class that is not judged, V6.M7.AUX.2
+(66 markers, all on the spines), because their 32 nm cuts are narrower
+than the 0.544 um spine. V7.M8.AUX.2 rose from 2,448 to 2,575 markers.
+Hold at FF fell to +1.7 ps in the rebuild, and the worst hold path was not
+traced to the new grid. The drop still rests on a slice power given by
+hand and on typical-only memory views. Antenna, LVS, electrical and the
+rest of sign-off were not run on this build.

@@ -52,7 +52,7 @@ puts [format "bump columns from %.3f (VDD) and %.3f (VSS) um, rows from %.3f (VD
 # ----------------------------------------------------------------------------
 # Cells and macros in the bands and channels use the slice's own M5 and M6
 # pattern. M6 joins M9 through stacked vias where they cross, as the slice
-# pins do, which leaves M7 to signals.
+# pins do, which leaves M7 to signals outside the slices.
 set core [[block] getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -99,10 +99,88 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------------
-# Slice supply pins are M6 straps. M8 runs parallel to them and cannot
-# reach both mirrored rows, so M9 drops onto them wherever it crosses.
-define_pdn_grid -name slices -macro -cells mle_slice -voltage_domains CORE
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
+# Slice supply pins are M6 straps, and M9 drops onto them wherever it
+# crosses. Sign-off draws a slice's current at its centre line, where one
+# rail has an M9 strap 0.76 um away and the other none within 6 um. That
+# rail gets an M7 spine on the centre line, joined to its M6 pins, and M8
+# straps over the slice carry the current across to the M9 straps.
+proc nearest_m9_strap {net x} {
+    set best {}
+    foreach shift $::m9_straps {
+        set phase [bump_phase [dict get $::bump_x $net] $shift $::bump_pitch]
+        set strap [expr {$phase + round(($x - $phase) / $::bump_pitch) * $::bump_pitch}]
+        if {$best eq {} || abs($strap - $x) < abs($best - $x)} {
+            set best $strap
+        }
+    }
+    return $best
+}
+
+# Pins of a net as {low high} from the slice's bottom edge, lowest first
+proc pin_spans {slice net} {
+    set master [$slice getMaster]
+    set height [um [$master getHeight]]
+    set spans {}
+    foreach mpin [[$master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set low  [um [$box yMin]]
+            set high [um [$box yMax]]
+            if {[$slice getOrient] eq "MX"} {
+                lassign [list [expr {$height - $high}] [expr {$height - $low}]] low high
+            }
+            lappend spans [list $low $high]
+        }
+    }
+    return [lsort -real -index 0 $spans]
+}
+
+set slice_width [um [[[lindex $slices 0] getMaster] getWidth]]
+set spine_width 0.544
+
+# pdngen drops the lower vias of a stack when another net comes near its
+# full 1.6 um footprint, not only its 0.63 um M7 pad, so the spine keeps
+# clear of the whole M9 strap of the other rail.
+set spine_clearance [expr {$strap_width / 2.0 + $spine_width / 2.0 + 0.1}]
+
+foreach slice $slices {
+    set name   [$slice getName]
+    set left   [um [[$slice getBBox] xMin]]
+    set centre [expr {$left + $slice_width / 2.0}]
+
+    set near_net VDD
+    set far_net  VSS
+    if {abs([nearest_m9_strap VDD $centre] - $centre) > abs([nearest_m9_strap VSS $centre] - $centre)} {
+        lassign {VSS VDD} near_net far_net
+    }
+    set near_strap [nearest_m9_strap $near_net $centre]
+    set spine_x $centre
+    if {abs($spine_x - $near_strap) < $spine_clearance} {
+        set side [expr {$centre >= $near_strap ? 1 : -1}]
+        set spine_x [expr {$near_strap + $side * $spine_clearance}]
+    }
+
+    # The M8 straps lie midway between pin pairs, clear of the stack pads.
+    # Mirrored slices have their pairs elsewhere, hence a grid per slice.
+    set vdd_pins [pin_spans $slice VDD]
+    lassign [lindex $vdd_pins 0] vdd_low vdd_high
+    lassign [lindex [pin_spans $slice VSS] 0] vss_low vss_high
+    set pin_pitch [expr {[lindex $vdd_pins 1 0] - $vdd_low}]
+    set pair_low  [expr {min($vdd_low, $vss_low)}]
+    set pair_high [expr {max($vdd_high, $vss_high)}]
+    set band [expr {($pair_high + $pair_low + $pin_pitch) / 2.0}]
+    puts [format "%s: %s spine at %.3f um, M8 from %.3f um above the slice" $name $far_net $spine_x $band]
+
+    define_pdn_grid -name $name -macro -instances "^${name}\$" -voltage_domains CORE
+    add_pdn_stripe -grid $name -layer M7 -nets $far_net -width $spine_width \
+        -pitch $slice_width -offset [expr {$spine_x - $left}] -number_of_straps 1
+    add_pdn_stripe -grid $name -layer M8 -width $strap_width \
+        -spacing [expr {$pin_pitch - $strap_width}] -pitch [expr {2 * $pin_pitch}] \
+        -offset $band -starts_with POWER
+    add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch $stack_pitch -max_columns $stack_columns
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch $stack_pitch -max_columns $stack_columns
+    add_pdn_connect -grid $name -layers {M7 M8} -cut_pitch $stack_pitch -max_columns $stack_columns
+    add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
+}
 
 # ----------------------------------------------------------------------------
 # Memories
