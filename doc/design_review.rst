@@ -124,7 +124,9 @@ command name them.
        the strap pitch, so one M8 pattern misses one row of slices.
      - medium
      - The top drops from M9 to the slice M6 pins through stacked vias
-       where they cross. The top bands carry their own M5 and M6 straps.
+       where they cross, and each slice gets a top grid of its own with M8
+       straps between its pin pairs and an M7 spine on one rail. The top
+       bands carry their own M5 and M6 straps.
      - Sign-off grid and macros at the top, and the M7 tracks taken,
        counted in the top floorplan run record.
    * - DR-10

@@ -593,8 +593,11 @@ signal wires run east (the clock and the shared ``scan_en`` counted once).
 The 11.88 um channel gives 247 horizontal tracks on M4 and 185 on M6, of
 which the M6 straps take about a fifth. The bus therefore also needs M2
 between the channel's cell rows, and the mouth of the channel is the most
-congested point of the top. This count is an estimate until the top is
-routed.
+congested point of the top. The slice's pins are grouped by destination
+(witness, scan and reset pins in the west part of its edge, command, sum
+and status pins in the east part), scan chains are ordered by nearest
+flop, and a soft blockage keeps placement out of the channel. Global
+routing then leaves no overflow.
 
 7 Power grid
 ============
@@ -612,19 +615,27 @@ run across their full width.
 -------
 
 The top feeds each rail at bump sites on a 30 um grid in both directions,
-with the VDD sites offset from the VSS sites by half a pitch (15 um). On
-the die of the first synthesis this gives 10 columns by 7 rows, 70 sites
-per rail. M9 (vertical) and M8 (horizontal) straps 1.6 um wide run through
-every bump column and row of their net, with a second strap of the net
-7.5 um beside each, so that a 10 um pad always lands on its own net. The
-straps cross the keep-out.
+with the VDD sites offset from the VSS sites by half a pitch (15 um), 70
+sites per rail on the current die. The grid is placed from the floorplan
+so that each 10 um pad lands on three M9 straps of its own net, 1.6 um
+wide and 4 um apart, with no strap of the other net under it. Sign-off
+feeds each bump at nine points on those three straps. M8 runs
+horizontally and M9 vertically, and both cross the keep-out.
 
-The bands and channels use the slice's M5 and M6 pattern, with four M5
-straps of each net over every macro. M6 and M8 both run horizontally, and
-the slice rows are mirrored, so no single M8 pattern meets the M6 pins of
-both slice rows. M9 therefore drops onto the slice M6 pins, and onto the
-band M6 straps, through stacked vias wherever they cross, which leaves M7
-free for signals.
+The bands and channels carry M5 and M6 straps, with four M5 straps of each
+net over every macro, and stacked vias from M6 to M9 with a cut pitch of
+0.34 by 0.114 um, which meets the V6 spacing rule and keeps the M7 landing
+pads within the M7 width rule.
+
+M6 and M8 both run horizontally, and the slice rows are mirrored, so one M8
+pattern cannot serve both slice rows. Each slice therefore gets a grid of
+its own, placed from its pin shapes and orientation. M8 straps 1.6 um wide
+run over the slice midway between its M6 pin pairs, 12 of each rail, and
+one M7 spine 0.544 um wide runs up the slice's centre line on the rail
+whose nearest M9 strap lies far from that line (VDD over the west slices,
+VSS over the east ones). The spine joins all 24 M6 pins of its rail. M9
+reaches the slice pins through the M8 straps and the stacked vias. The
+run record of the top's power grid gives the steps that led here.
 
 7.3 IR budget
 -------------
@@ -634,8 +645,9 @@ so the budget is split into 1.0% in the slice and 2.0% in the top. Each
 level is checked at its own share with the workload's power and the macro
 allowances of section 4, and a project script adds the two measured drops
 against 3%. These figures rest on the typical-only macro views and are
-estimates. At a bump pitch of 30 um the top drop is estimated at about
-1.2%, against 2.2% to 5.0% at 40 um.
+estimates. At a bump pitch of 30 um the top drop was estimated at about
+1.2%, against 2.2% to 5.0% at 40 um, and sign-off reads 1.23% on the grid
+above.
 
 8 Clock tree
 ============
