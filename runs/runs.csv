@@ -10,3 +10,5 @@ pnr_top,chiffonier_mle,routed,0.039,0.000,0.011,439,0,2857.5,pnr_top.rst
 pnr_margins,mle_slice,routed,0.022,0.000,0.010,0,0,1758.5,pnr_margins.rst
 pnr_margins,chiffonier_mle,global route,0.055,0.000,0.010,1,,2823.4,pnr_margins.rst
 pnr_margins,chiffonier_mle,routed,0.054,0.000,0.007,1,0,2630.3,pnr_margins.rst
+signoff_final,mle_slice,signed off,0.043,0.000,0.009,0,0,1775.7,signoff/mle_slice.txt
+signoff_final,chiffonier_mle,signed off,0.062,0.000,0.012,0,0,2650.1,signoff/chiffonier_mle.txt
