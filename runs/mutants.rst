@@ -1,0 +1,65 @@
+.. ============================================================================
+.. mutants.rst : surviving mutants of the full sign-off runs
+.. ============================================================================
+
+==========================
+Surviving mutants
+==========================
+
+1 Runs
+======
+
+The mutant check of the full sign-off passed at both levels on the RTL of
+commit ``7a42e48``: 26 or more of 30 mutants over all modules and 14 or
+more of 20 in control logic were caught. Each survivor was worked through
+by hand against the RTL. None changes a value that the ports show, so no
+test at the ports can catch it, and each stays listed here. A run of the
+bench at a 10 ns core clock with ``scan_mode`` set was added after an
+earlier draw, because it catches a mutant of the reset bypass that the
+other runs let through.
+
+2 Slice
+=======
+
+The slice is tested in place, so each mutant is in all four copies.
+
+====== =================================== ==========================================
+Number Mutant                              Why the ports cannot show it
+====== =================================== ==========================================
+5      ``read_en && read_side == side``    A bank is enabled for a read in cycles
+       stuck at 1 in ``bank_ce``           where it was not. A write in the same
+                                           cycle still carries its own write enable,
+                                           and no stage takes the extra read data,
+                                           because the lanes load bank data only on
+                                           their own read and beat strobes.
+21, 93 ``wit_valid && !building`` and      The same widening of the streaming read
+       ``!building`` stuck at 1 in         enable, during builds and gaps.
+       ``bank_ce``
+25     reset value of ``chunk_done``       One sum pulse leaves every slice in the
+       inverted                            first cycle after reset. The top has no
+                                           table open then, and its chunk counters
+                                           and accumulator start again with the
+                                           next table, so no result changes.
+====== =================================== ==========================================
+
+3 Top
+=====
+
+====== =================================== ==========================================
+Number Mutant                              Why the ports cannot show it
+====== =================================== ==========================================
+95     the core reset of ``wr_ack`` and    The write request synchronizer resets to
+       ``write_armed`` in ``core_regs``    1, so during a reset the mutant takes a
+       removed                             phantom write, which the registers' own
+                                           reset overrides, and it then waits for the
+                                           request to fall as the unmutated design
+                                           does.
+99     ``!core_in_reset`` stuck at 0 in    The ring node no longer marks its copy of
+       ``write_performed``                 the core registers stale after a write.
+                                           At the specified clock ratio, and at a
+                                           10 ns core clock, a fresh copy always
+                                           arrives between the write's four-phase
+                                           close and the next read, so a read never
+                                           meets the stale copy. The guard stays for
+                                           slower core clocks.
+====== =================================== ==========================================
