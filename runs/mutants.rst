@@ -12,8 +12,10 @@ Surviving mutants
 The mutant check of the full sign-off passed at both levels on the RTL of
 commit ``7a42e48``: 26 or more of 30 mutants over all modules and 14 or
 more of 20 in control logic were caught. Each survivor was worked through
-by hand against the RTL. None changes a value that the ports show, so no
-test at the ports can catch it, and each stays listed here. A run of the
+against the RTL, and none was found to change a value that the ports show,
+so each stays listed here. The reasons below are reasoning from the RTL.
+Only number 99 was also simulated, with the mutant written into the RTL by
+hand, in the bench's ring run at both clock ratios, where it passed. A run of the
 bench at a 10 ns core clock with ``scan_mode`` set was added after an
 earlier draw, because it catches a mutant of the reset bypass that the
 other runs let through.
