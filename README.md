@@ -16,7 +16,7 @@ The picture is the routed top, drawn by `make picture` from the final DEF.
 
 Both levels pass the full sign-off: `signoff` gives SIGNOFF PASS for
 `mle_slice` (27 checks) and for `chiffonier_mle` (29 checks, its levels
-check on the slice's run), on the layouts built by commit `5307f5c` and
+check on the slice's run), on the layouts built from commit `ae7b8f7` and
 recorded in commit `62679c6`. The project's own checks pass except one, so
 the design is not yet signed off as a whole:
 
