@@ -47,7 +47,8 @@ Other figures to know about:
   reads whose data no stage takes, a chunk-sum pulse after reset that the
   top drops, a phantom write during reset that the registers' own reset
   overrides, and the ring node's stale-copy guard, which cannot act at the
-  specified clock ratio. No test at the ports can show them.
+  specified clock ratio. By reasoning from the RTL, none of them shows at
+  the ports.
 * `LANES = 1` is not supported: one lane per slice misses both the build
   and the streaming limits. The RTL stops at elaboration for any value
   but 2.
