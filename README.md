@@ -28,6 +28,11 @@ the design is not yet signed off as a whole:
   `signoff/pending`, and the run record "RC correlation and flat timing"
   in `runs/` gives the cause and the attempts.
 
+`make signoff` in a fresh clone of commit `365845d` rebuilt both levels
+from the RTL in 22 minutes and gave the same verdicts, with every recorded
+figure within 2% of `runs/signoff.csv`, and the same single miss among the
+own checks (`runs/signoff/clean_checkout.txt`).
+
 The RTL is frozen at commit `7a42e48`. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
 Coverage has been part of CI since then.
