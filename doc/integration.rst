@@ -36,10 +36,10 @@ SDC                 constraints of the ``func`` and          top, slice
                     ``shift`` modes
 =================== ======================================== =================
 
-At this revision the build writes only the slice's LEF and slow-corner
-Liberty, which the top uses in its own flow. ``make abstract-slice`` writes
-them to ``build/abstract/slice/`` (``mle_slice.lef`` and
-``mle_slice_ss.lib``). The other views are not yet produced by the build.
+``make handoff`` writes every view of both levels to
+``build/handoff/<design>/``: the GDS, the LEF, Liberty for the SS, TT and FF
+corners (each written in a session of its own), the netlist, the SPEF and
+the SDC.
 
 The constraints of each level are ``constraints/<design>_func.sdc`` and
 ``constraints/<design>_shift.sdc``, which read ``environment.sdc`` and, at
@@ -55,9 +55,9 @@ into every arc of the view.
 2 Outline and pins
 ==================
 
-The die is a 1.4:1 rectangle of about 310 x 221 um, derived from the first
-synthesis of the slice. It will follow later syntheses, and the LEF of the
-final build gives the exact outline. The ports sit on three edges, as the
+The die is a 1.4:1 rectangle of 310.176 x 221.400 um, sized from the
+synthesized area of the slice. The LEF of the build gives the exact
+outline. The ports sit on three edges, as the
 table below gives. None is on the north edge.
 
 =========================================== ======== ======= =========== =========================
@@ -92,23 +92,21 @@ every port      shift       5 ns
 
 The block has one supply net and one ground net, ``VDD`` and ``VSS``, with
 no power domains or switches. Its supply pins are the M9 straps. The block
-expects to be fed at bump sites on a 30 um grid for each rail, with the
-sites of ``VSS`` on multiples of 30 um and those of ``VDD`` offset by half
-a pitch (15 um) in both directions, in die coordinates. Each site sits
-under a 10 um pad.
-
-M9 (vertical) and M8 (horizontal) straps 1.6 um wide run through every
-bump column and row of their net, with a second strap of the net 7.5 um
-beside each, so a pad placed on the grid always lands on its own net. The
-straps also cross the keep-out. The top's power grid stage writes the
-feed points that sign-off uses, three per site on the M9 strap, beside its
+expects to be fed at bump sites on a 30 um grid for each rail, 70 sites per
+rail, each under a 10 um pad. In die coordinates the ``VDD`` sites are at
+x = 8.796 + 30i um and y = 13.2 + 30j um, and the ``VSS`` sites half a pitch
+away, at x = 23.796 + 30i um and y = 28.2 + 30j um. Each pad covers three
+M9 straps of its own net, 1.6 um wide and 4 um apart, and no strap of the
+other net. M8 and M9 straps also cross the keep-out. The top's power grid
+stage writes the feed points that sign-off uses, nine per site, beside its
 database as ``power_sources.toml``.
 
 The static IR drop is at most 3% per rail, shared as 1.0% in each slice
 and 2.0% in the top. These figures are computed with the workload's power
 plus 2.5 mW for each 256x32 SRAM and 1.5 mW for each 64x64 register file,
-and rest on typical-only macro views, so they are estimates. A bump grid
-coarser than 30 um does not hold the top's share.
+and rest on typical-only macro views, so they are estimates. Sign-off
+reads 0.46% in the slice and 1.23% in the top. A bump grid coarser than
+30 um was estimated not to hold the top's share.
 
 4 Clocks and resets
 ===================
@@ -179,9 +177,9 @@ pattern generation.
 
 The northeast corner of the block is kept free for the chip's process and
 thermal monitor. It spans the whole width of the east band from the north
-edge down, with an area of at least one tenth of the die, about
-84 x 82 um at the first synthesis. The block places no cells there and routes no
-signals on M1 to M7 there. Only its M8 and M9 supply straps cross the
+edge down, with an area of at least one tenth of the die: 84.24 x 81.54 um
+from (225.94, 139.86) to the corner. The block places no cells there and
+routes no signals on M1 to M7 there. Only its M8 and M9 supply straps cross the
 region. The region touches the north and east edges of the block, so the
 monitor's own wiring can leave it on M1 to M7 across those edges without
 crossing the block's logic.
@@ -189,13 +187,10 @@ crossing the block's logic.
 8 Estimates
 ===========
 
-The figures below rest on plan estimates or on typical-only macro views
-and will be replaced by measured ones:
+The figures below rest on typical-only macro views or on the slice's
+abstract timing view:
 
-* the die size, the band widths and the keep-out size, from the first
-  synthesis of the slice,
 * every Liberty timing figure of the block and of the slice, from the
-  typical-only SRAM views and, at the top, the slice's abstract timing
-  view,
+  typical-only SRAM views and, at the top, the slice's timing views,
 * the power and the static IR drop, from the typical-only SRAM views and
   the fixed allowances per macro.
