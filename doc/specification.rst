@@ -106,8 +106,11 @@ Reset synchronizers     ``reset_sync``   one per domain, bypassed in scan mode
 
 Each slice contains the units in the table below. The sizing parameter
 ``LANES`` (multiply lanes per slice) is 2, and the top instantiates the
-slice without overriding it. The RTL also supports one lane. A third lane
-cannot be fed evenly from an eight-element beat and is not supported.
+slice without overriding it. The RTL supports two lanes only and stops at
+elaboration for any other value. One lane misses both the build and the
+streaming limits, and a third lane cannot be fed evenly from an
+eight-element beat. The run record "Lane count of the partition" gives the
+figures.
 
 ======================= ================ ========================================
 Unit                    Module           Function
@@ -342,8 +345,13 @@ and 1.10 on the typical-only macros.
 The functional mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The
 scan shift mode ``shift`` holds both at 1 and runs both clocks at 10 ns.
 In ``shift`` every clock gate is forced on through its test enable, and
-each reset synchronizer is bypassed so that the domain's reset follows its
-pin.
+each reset synchronizer is bypassed so that the domain's logic follows its
+reset pin. The ready and valid outputs keep the synchronizer's timing in
+every mode, so the pin never reaches an output port through the bypass. The
+bypass mux is an AND-OR kit cell inside the ``reset_sync`` wrapper, so that
+case analysis on ``scan_mode`` blocks the pin structurally in ``func``.
+Synthesis had otherwise folded the mux into a consensus term that let the
+raw reset reach every synchronous reset in the crossing analysis.
 
 5.3 Resets
 ----------
