@@ -146,6 +146,71 @@ On the rebuilt top the same ``res_ready`` paths are estimated 7% slow.
 The ports' paths of 100 to 380 ps carry one or two such nets and so cross
 5%, while the register paths of about 1 ns do not.
 
+3.2 Wire length limit at the top
+--------------------------------
+
+On the signed-off layouts the top had four paths outside 5%, all short
+paths from or to a port. The scan paths into the slices are chains of
+slew buffers whose nets run 40 to 55 um (5 to 11 fF), and the detailed
+router lays such nets off their guides. A limit on the wire length of
+the top's nets at placement was tried, so that cell delay would carry a
+larger share of these paths. ``repair_design`` in the top's placement
+took ``-max_wire_length 40``. At about 0.02 kohm and 0.14 fF per micron a
+40 um wire adds some 5.6 fF and 2 ps of RC. The slice kept its own flow
+and layout. At placement the repair found 941 long wires and inserted
+2,091 buffers in 925 nets, and the setup repair after legalization removed
+1,381 buffers again. ``make rc-correlate`` printed::
+
+  top      1000    97.4%   -9.49%  +1.86%  cmd_data[52] -> u_sequencer.cmd_q_index[4]$_DFFE_PP_/D
+           -9.49%     249.5 ps extracted     225.8 ps estimated  cmd_data[52] -> u_sequencer.cmd_q_index[4]$_DFFE_PP_/D
+           -9.41%     296.8 ps extracted     268.9 ps estimated  res_ready -> u_result_port.slots[0]$_SDFF_PP0_/D
+  FAIL top: 26 paths outside 5%
+
+The table below compares the top before and after the limit.
+
+========================== ============== ==============
+Figure                     No limit       40 um limit
+========================== ============== ==============
+Paths within 5%            99.6%          97.4%
+Paths outside 5%           4              26
+Worst deviation            +8.32%         -9.49%
+Mean deviation             +1.83%         +1.86%
+Long wires at placement    101            941
+Global route overflow      0              0
+Setup WNS at global route  61.1 ps        72.4 ps
+Router violations          0              0
+========================== ============== ==============
+
+The slice read 100.0% within 5% (worst +4.45%) on both. Flat timing
+passed on the new layouts, with setup WNS of 43.1 ps and hold WNS of
+25.1 ps in functional mode at SS, and hold WNS of 9.5 ps at FF.
+
+The attempt failed, and the limit was taken out of the flow again. The
+misses moved from the scan paths to the ``cmd_data`` and ``res_ready``
+port paths, now estimated 9% fast. Seven nets of the two worst paths run
+along the centre channel between y = 100 and 111 um, and extraction gives
+each of them 17% to 31% more capacitance than the estimate. The one net
+that leaves the channel (``net2161``) is within 6%. The table below lists
+the channel nets of the ``res_ready`` path.
+
+=========== ============== ============== ====== ===================
+Net         Extracted (fF) Estimated (fF) Vias   Routed length (um)
+=========== ============== ============== ====== ===================
+net4234     5.59           4.76           11     46 (M2 36, M6 9)
+_05420_     10.26          7.99           25     58 (M2 13, M4 43)
+net6158     13.41          10.69          18     75 (M2 52, M4 22)
+net6160     17.41          13.42          30     77 (M2 20, M4 14, M6 41)
+=========== ============== ============== ====== ===================
+
+The error has the same sign and a similar size on all seven, which points
+to the coupling of the crowded channel tracks rather than to single
+detours.
+Note also that ``net6158`` and ``net6160`` are longer than the limit,
+because the setup repair removed their buffers again. A per-layer table
+cannot follow a density effect of this kind. Pin placement closer to the
+port logic, and a limit held through the setup repair, were not tried.
+The table was not refitted on the new layout.
+
 4 Flat timing
 =============
 

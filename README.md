@@ -22,9 +22,10 @@ the design is not yet signed off as a whole:
 
 * Open: the RC correlation at the top. 996 of its 1,000 worst setup paths
   lie within 5% of extraction (worst +8.3%), against every one. The misses
-  are short port paths through long nets of the centre channel that
-  detailed routing moves off the layers that global routing planned. The
-  slice meets the target (worst +4.5%). The row stands in
+  are short port and scan paths through long nets of the crowded centre
+  channel, whose routed layers and coupling differ from the per-layer
+  estimate by up to a third. Four fits and a wire-length limit were tried.
+  The slice meets the target (worst +4.5%). The row stands in
   `signoff/pending`, and the run record "RC correlation and flat timing"
   in `runs/` gives the cause and the attempts.
 
