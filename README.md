@@ -73,13 +73,13 @@ the full runs recorded in `runs/signoff.csv` and `runs/signoff/`.
 | Scan shift mode | 100 MHz | setup +4.5 ns slice, +278 ps top, hold as above | full sign-off |
 | Port budgets: witness, command, result, ring | 425, 380, 330, 5,000 ps | met at every corner, port skew 3.7 ps | top sign-off (sdc, slack, clocks) |
 | SLVT share | ≤ 28% of cells | slice 5.9%, top 8.2%, chip 6.6% | `make checks` (`check-slvt`) |
-| Starting utilization of the slice | 54% | 53.8% at floorplan, 55.7% placed | `make checks` (`check-floorplan`) |
+| Starting utilization of the slice | 54% | 53.8% at floorplan, 55.9% placed | `make checks` (`check-floorplan`) |
 | Channels between slices | ≤ 12 um | 11.664 um and 11.880 um | `make checks` (`check-keepout`) |
 | Keep-out at the northeast corner | ≥ 1/10 of the die, no cells or signal wires | 10.0%, none inside, only M8 and M9 straps | `make checks` |
 | Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | slice 0.46%, top 1.23%, sum 1.69% (estimate) | full sign-off (ir); `make checks` (`check-ir`) |
 | Clock cells | x4 drive and up | weakest ICGx4 and BUFx4 | `make checks` (`check-clock-cells`) |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice 100% (worst +4.5%), **top 99.6% (worst +8.3%)** | `make checks` (`rc-correlate`); open |
-| Stage margins: no endpoint meeting its margin after CTS misses by more than 10 ps | 10 ps | margins 75/15 ps (slice), 45/10 ps (top) after CTS and global route | run record "Setup margins by stage" |
+| Stage margins: no endpoint meeting its margin after CTS misses by more than 10 ps | 10 ps | margins 75/15 ps (slice), 45/10 ps (top) after CTS and global route, derived on one build; no endpoint misses at sign-off at all, so the bound is not yet tested by a miss | run record "Setup margins by stage" |
 | Build of both tables | ≤ 800 cycles | 614 (617 at h = 8) | bench `workload`, `heights` |
 | 2^16-entry table, first beat to result | ≤ 8,216 cycles | 8,212 | bench `workload` |
 | Tail, last beat to result | ≤ 24 cycles | 21 | bench `workload`, `backpressure` |
