@@ -81,3 +81,8 @@ max = 8216
 [[goal]]
 figure = "bench_tail_cycles"
 max = 24
+
+# Outline at RTL freeze: the 1.4:1 die around four 54% slices and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 68700

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the 54% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 8700
