@@ -23,7 +23,9 @@ PORT_DRIVER = "BUFx4_ASAP7_75t_R"
 CLOCK_MIN_DRIVE = 4.0
 
 HOLD_CELL = re.compile(r"^HB\dxp67_")
-BELOW_UNIT = re.compile(r"x(p\d+|1p\d+)_")
+# Drive strengths below one are written xp<digits> (xp33, xp5, xp67);
+# x1p5 is a drive of 1.5 and stays in the set.
+BELOW_UNIT = re.compile(r"xp\d+[A-Za-z]*_")
 
 # Flops and gates that synthesis and repair must leave alone
 BARRED = [
