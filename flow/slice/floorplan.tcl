@@ -16,26 +16,26 @@ source [file join $flow_dir scan swap.tcl]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds cells and banks at the start utilization, 1:1.25 wide to
-# tall. Its height is a multiple of 2.16 um (eight rows, 45 M4 tracks), so
-# that a bank row whose top lies within a row of the core edge sits on the
-# row grid with its M4 pins on track.
+# The outline is fixed at the RTL freeze (specification, floorplan): the
+# core that held the frozen netlist's cells and banks at 54% utilization,
+# 1:1.25 wide to tall, its width a multiple of eight sites and its height a
+# multiple of 2.16 um (eight rows, 45 M4 tracks), so that a bank row whose
+# top lies within a row of the core edge sits on the row grid with its M4
+# pins on track. A change of synthesis or repair now shows as a change of
+# utilization, never of the outline.
 set site_width   0.054
 set row_height   0.27
 set bank_grid    2.16
 set core_margin  1.08
-set utilization  [expr {[env_or UTILIZATION 54] / 100.0}]
-set aspect       [env_or ASPECT 1.25]
+set core_width   81.648
+set core_height  101.520
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set die_height   [expr {$core_height + 2 * $core_margin}]
 
 lassign [area_by_class] cell_area macro_area
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap_up [expr {sqrt($core_area / $aspect)}] [expr {8 * $site_width}]]
-set core_height [snap_up [expr {$core_area / $core_width}] $bank_grid]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-puts [format "cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "cells %.1f um2, banks %.1f um2, core %.3f x %.3f um (%.1f%% used), die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan \
     -site      asap7sc7p5t \

@@ -38,10 +38,18 @@ set array_height [expr {2 * $slice_height + $channel_y}]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The array fills the height of the core, and the die is 1.4 times as wide
-# as it is tall.
-set die_height [snap_up [expr {$array_height + 2 * $core_margin}] $row_height]
-set die_width  [snap_up [expr {1.4 * $die_height}] $x_grid]
+# The outline is fixed at the RTL freeze (specification, floorplan): the
+# array filled the height of the core, and the die is 1.4 times as wide as
+# it is tall, from the frozen slice of 83.808 x 103.680 um.
+set die_height 221.400
+set die_width  310.176
+if {abs($slice_width - 83.808) > 0.001 || abs($slice_height - 103.680) > 0.001} {
+    error [format "slice is %.3f x %.3f um, the frozen outline holds 83.808 x 103.680 um" \
+        $slice_width $slice_height]
+}
+if {$array_height + 2 * $core_margin > $die_height} {
+    error "the slice array does not fit the frozen outline"
+}
 set die_area   [expr {$die_width * $die_height}]
 set band_total [expr {$die_width - $array_width}]
 
