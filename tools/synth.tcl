@@ -59,6 +59,26 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Synthesis repairs to the setup margin of its stage: the margin is added to
+# each clock's setup uncertainty from the constraints. SYNTH_SETUP_MARGIN, in
+# ps, overrides the value from the margins file.
+source $::env(SYNTH_MARGINS)
+set synth_margin [dict get $setup_margin $top synth]
+if {[info exists ::env(SYNTH_SETUP_MARGIN)] && $::env(SYNTH_SETUP_MARGIN) ne ""} {
+  set synth_margin $::env(SYNTH_SETUP_MARGIN)
+}
+set sdc_file [open $::env(SYNTH_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![regexp -line "^set_clock_uncertainty\\s+-setup\\s+(\\S+)\\s+\\\[get_clocks\\s+$name\\\]" $sdc_text -> base]} {
+    error "the constraints set no setup uncertainty for clock $name"
+  }
+  set_clock_uncertainty -setup [expr {$base + $synth_margin}] $clock
+  puts "synthesis setup margin: $name uncertainty $base + $synth_margin ps"
+}
+
 # The clock gate wrappers instantiate kit cells directly. Their test enable
 # can be tied low by the slice's scan_en, which must not let the gate go.
 foreach gate [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"] {

@@ -32,6 +32,8 @@ define synth_run
 	SYNTH_RTL='$(RTL_FILES)' \
 	SYNTH_SDC='$(SDC_$(1))' \
 	SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+	SYNTH_MARGINS='$(MARGIN_FILES)' \
+	SYNTH_SETUP_MARGIN='$(SYNTH_SETUP_MARGIN)' \
 	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(2)/synth.log
