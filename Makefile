@@ -131,8 +131,8 @@ SYNTH_DIR = $(BUILD)/synth/$(1)
 $(STAMPS)/%/synth.sha: $(DONT_USE_FILE) FORCE
 	@$(STAMP) $@ \
 	  --text "$(TOOL_VERSIONS)" \
-	  --text "$(SYNTH_LIBS_$*) $(LEF_FILES_$*) $(SYNTH_EFFORT) $(BLACKBOX_$*)" \
-	  tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_$*) $(SDC_COMMON) \
+	  --text "$(SYNTH_LIBS_$*) $(LEF_FILES_$*) $(SYNTH_EFFORT) $(BLACKBOX_$*) $(SYNTH_SETUP_MARGIN)" \
+	  tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_$*) $(SDC_COMMON) $(MARGIN_FILES) \
 	  $(DONT_USE_FILE) $(filter $(BUILD)/%,$(SYNTH_LIBS_$*) $(LEF_FILES_$*))
 
 $(BUILD)/synth/%/synth.v: $(STAMPS)/%/synth.sha
