@@ -154,6 +154,12 @@ stage-margins: $(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES) final,
 	$(PYTHON) scripts/stage_margins.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
 	  --miss 10 --tcl flow/common/margins.tcl | tee $(TIMING_DIR)/stage_margins.txt
 
+# The committed margins judged on this build, which may differ from the one
+# they were derived on
+check-margins: $(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES) final,$(TIMING_DIR)/$(level)/slack_$(stage).tsv))
+	$(PYTHON) scripts/stage_margins.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
+	  --miss 10 --check flow/common/margins.tcl | tee $(TIMING_DIR)/check_margins.txt
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -171,7 +177,7 @@ check-floorplan:
 # ------------------------------------------------------------------------------
 
 CHECKS := check-floorplan check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
-          rc-correlate flat-timing
+          rc-correlate flat-timing check-margins
 
 # Every check runs, and the target fails when any of them did.
 checks:

@@ -2,15 +2,19 @@
 # ============================================================================
 # stage_margins.py : setup margin of each stage from endpoint slack
 # ============================================================================
-"""Usage: stage_margins.py --level NAME=DIR... [--miss PS] [--band PS] [--tcl OUT]
+"""Usage: stage_margins.py --level NAME=DIR... [--miss PS] [--band PS] [--tcl OUT | --check FILE]
 
 Each DIR holds slack_<stage>.tsv for every stage and slack_final.tsv, as
 written by stage_slack.tcl. The exit status is 1 on a missing or empty file.
+With --check, the margins of FILE are judged on these builds instead of
+being derived: the largest shift among endpoints within the band of their
+margined target must not exceed margin plus the allowed miss.
 """
 
 import argparse
 import csv
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -102,6 +106,72 @@ def bin_label(index):
     return f"{low:g} to {high:g}"
 
 
+def read_margins(path):
+    """Margins of each design and stage from a settings file of write_tcl."""
+    path = Path(path)
+    if not path.is_file():
+        raise SlackError(f"{path}: no such file")
+    margins = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"^dict set setup_margin\s+(\S+)\s+\[dict create ([^\]]*)\]\s*$", line)
+        if match:
+            values = match.group(2).split()
+            margins[match.group(1)] = {values[i]: float(values[i + 1]) for i in range(0, len(values) - 1, 2)}
+        elif line.startswith("dict set setup_margin"):
+            raise SlackError(f"{path}: cannot read '{line}'")
+    if not margins:
+        raise SlackError(f"{path}: no margin")
+    return margins
+
+
+def check(stage_slack, final_slack, margin, miss, band):
+    """Largest shift among endpoints within the band of the margined target."""
+    common = sorted(set(stage_slack) & set(final_slack))
+    if not common:
+        raise SlackError("no endpoint in common with sign-off")
+    shifts = {name: stage_slack[name] - final_slack[name] for name in common}
+    near = [name for name in common if stage_slack[name] < margin + band]
+    worst = max(near, key=shifts.get) if near else None
+    escapes = [name for name in common
+               if stage_slack[name] >= margin and final_slack[name] < -miss]
+    return {"common": common, "near": len(near), "worst": worst,
+            "shift": shifts[worst] if worst else -math.inf, "escapes": escapes}
+
+
+def run_check(args):
+    try:
+        margins = read_margins(args.check)
+    except SlackError as error:
+        print(f"stage_margins: {error}", file=sys.stderr)
+        return 1
+    failed = False
+    print(f"{'level':<7} {'stage':<13} {'near':>6} {'shift':>8} {'margin':>7} {'limit':>7}  {'escapes':>7}  verdict  worst endpoint")
+    for entry in args.level:
+        level, _, folder = entry.partition("=")
+        design = DESIGNS.get(level, level)
+        try:
+            final_slack = read_slack(Path(folder) / "slack_final.tsv")
+            if design not in margins:
+                raise SlackError(f"{args.check} holds no margins of {design}")
+            for stage in STAGES:
+                if stage not in margins[design]:
+                    raise SlackError(f"{args.check} holds no {stage} margin of {design}")
+                margin = margins[design][stage]
+                result = check(read_slack(Path(folder) / f"slack_{stage}.tsv"), final_slack,
+                               margin, args.miss, args.band)
+                limit = margin + args.miss
+                good = result["shift"] <= limit and not result["escapes"]
+                failed |= not good
+                print(f"{level:<7} {STAGE_NAMES[stage]:<13} {result['near']:>6} {result['shift']:8.1f} "
+                      f"{margin:7g} {limit:7g}  {len(result['escapes']):>7}  {'pass' if good else 'FAIL':<7}  "
+                      f"{result['worst'] or '-'}")
+        except SlackError as error:
+            print(f"stage_margins: {level}: {error}", file=sys.stderr)
+            return 1
+    print("stage margins check " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -126,7 +196,10 @@ def main(argv=None):
     parser.add_argument("--miss", type=float, default=10.0, help="allowed miss at sign-off, ps")
     parser.add_argument("--band", type=float, default=200.0, help="stage slack under which shifts count, ps")
     parser.add_argument("--tcl", help="settings file to write")
+    parser.add_argument("--check", help="settings file whose margins are judged")
     args = parser.parse_args(argv)
+    if args.check:
+        return run_check(args)
 
     margins = {}
     failed = False

@@ -57,3 +57,41 @@ def test_missing_stage_fails(tmp_path):
     result = run("--level", f"slice={folder}")
     assert result.returncode == 1
     assert "slack_groute.tsv: no such file" in result.stderr
+
+
+def margins_file(path, slice_values):
+    path.write_text("set setup_margin [dict create]\n"
+                    f"dict set setup_margin mle_slice       [dict create {slice_values}]\n")
+    return path
+
+
+def test_check_passes_within_margin(tmp_path):
+    final = {"a/D": 20.0, "b/D": 5.0}
+    cts = {"a/D": 80.0, "b/D": 30.0}
+    folder = level(tmp_path / "slice", final, {"cts": cts})
+    margins = margins_file(tmp_path / "margins.tcl", "synth 0 place 0 cts 50 groute 0")
+    result = run("--level", f"slice={folder}", "--check", str(margins))
+    assert result.returncode == 0, result.stdout + result.stderr
+    row = next(line for line in result.stdout.splitlines() if line.startswith("slice   CTS"))
+    assert row.split()[2:6] == ["2", "60.0", "50", "60"]
+    assert "stage margins check PASS" in result.stdout
+
+
+def test_check_fails_on_shift_over_margin(tmp_path):
+    # a/D lies within 200 ps of its target and shifts 70 ps against 50 + 10
+    final = {"a/D": 20.0}
+    cts = {"a/D": 90.0}
+    folder = level(tmp_path / "slice", final, {"cts": cts})
+    margins = margins_file(tmp_path / "margins.tcl", "synth 0 place 0 cts 50 groute 0")
+    result = run("--level", f"slice={folder}", "--check", str(margins))
+    assert result.returncode == 1
+    assert "stage margins check FAIL" in result.stdout
+
+
+def test_check_fails_on_unreadable_margins(tmp_path):
+    folder = level(tmp_path / "slice", {"a/D": 1.0}, {})
+    margins = tmp_path / "margins.tcl"
+    margins.write_text("dict set setup_margin mle_slice [dict create synth\n")
+    result = run("--level", f"slice={folder}", "--check", str(margins))
+    assert result.returncode == 1
+    assert "cannot read" in result.stderr
