@@ -152,7 +152,7 @@ $(TIMING_DIR)/%/slack_final.tsv: $(TIMING_DIR)/%/extracted.spef $(BUILD)/pnr/%/6
 
 stage-margins: $(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES) final,$(TIMING_DIR)/$(level)/slack_$(stage).tsv))
 	$(PYTHON) scripts/stage_margins.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
-	  --miss 10 --tcl flow/common/margins.tcl | tee $(TIMING_DIR)/stage_margins.txt
+	  --miss 10 --applied flow/common/margins.tcl --tcl flow/common/margins.tcl | tee $(TIMING_DIR)/stage_margins.txt
 
 # The committed margins judged on this build, which may differ from the one
 # they were derived on

@@ -60,20 +60,21 @@ def round_up(value):
 # ----------------------------------------------------------------------------
 # Margin of one stage
 # ----------------------------------------------------------------------------
-def derive(stage_slack, final_slack, miss, band):
+def derive(stage_slack, final_slack, miss, band, applied=0.0):
     """Shifts, the margin and its check for one stage of one level.
 
     The shift of an endpoint is its stage slack less its sign-off slack. The
     margin covers the largest shift among endpoints whose stage slack lies
-    under the band, less the allowed miss. It is then checked on every
-    endpoint: one that meets the margin at the stage must not miss by more
-    than the allowed miss at sign-off.
+    within the band of the target that the build repaired to (the applied
+    margin), less the allowed miss. It is then checked on every endpoint:
+    one that meets the margin at the stage must not miss by more than the
+    allowed miss at sign-off.
     """
     common = sorted(set(stage_slack) & set(final_slack))
     if not common:
         raise SlackError("no endpoint in common with sign-off")
     shifts = {name: stage_slack[name] - final_slack[name] for name in common}
-    banded = [name for name in common if stage_slack[name] < band]
+    banded = [name for name in common if stage_slack[name] < applied + band]
     worst = max(banded, key=shifts.get) if banded else max(common, key=shifts.get)
     margin = round_up(max(shifts[worst] - miss, 0.0))
     escapes = [name for name in common
@@ -197,9 +198,17 @@ def main(argv=None):
     parser.add_argument("--band", type=float, default=200.0, help="stage slack under which shifts count, ps")
     parser.add_argument("--tcl", help="settings file to write")
     parser.add_argument("--check", help="settings file whose margins are judged")
+    parser.add_argument("--applied", help="settings file of the margins that the build repaired to")
     args = parser.parse_args(argv)
     if args.check:
         return run_check(args)
+    applied = {}
+    if args.applied:
+        try:
+            applied = read_margins(args.applied)
+        except SlackError as error:
+            print(f"stage_margins: {error}", file=sys.stderr)
+            return 1
 
     margins = {}
     failed = False
@@ -207,8 +216,9 @@ def main(argv=None):
         level, _, folder = entry.partition("=")
         try:
             final_slack = read_slack(Path(folder) / "slack_final.tsv")
+            targets = applied.get(DESIGNS.get(level, level), {})
             results = {stage: derive(read_slack(Path(folder) / f"slack_{stage}.tsv"), final_slack,
-                                     args.miss, args.band)
+                                     args.miss, args.band, targets.get(stage, 0.0))
                        for stage in STAGES}
         except SlackError as error:
             print(f"stage_margins: {level}: {error}", file=sys.stderr)
@@ -225,6 +235,9 @@ def main(argv=None):
         margins[level] = {}
         for stage in STAGES:
             result = results[stage]
+            # A margin never falls below the one that the build repaired to,
+            # so that the margins only move one way from build to build.
+            result["margin"] = max(result["margin"], targets.get(stage, 0.0))
             shifts = result["shifts"]
             worst = result["worst"]
             largest = result["largest"]
