@@ -110,3 +110,8 @@ report_worst_slack             > $report_dir/worst_slack.txt
 report_check_types             > $report_dir/electrical.txt
 report_self_check              > $report_dir/self_check.txt
 report_memories                > $report_dir/memories.txt
+
+# Every endpoint's slack as synthesis estimates it, with its margin in the
+# uncertainty, for the stage margin analysis
+report_checks -path_count 1000000 -format end > $report_dir/endpoints.txt
+puts "synthesis setup margin in endpoint slack: $synth_margin ps"

@@ -39,6 +39,12 @@ define synth_run
 	grep -h 'FLOW-040\|PROOF-001' $(2)/synth.log
 endef
 
+# Each endpoint's slack as synthesis estimated it, without its margin:
+# $(1) synthesis folder, $(2) table
+define synth_endpoint_slack
+	$(PYTHON) tools/endpoint_slack.py $(1) $(2)
+endef
+
 # Reference for the equivalence check: $(1) level, $(2) output file,
 # $(3) output ports the netlist lacks
 define synth_reference
