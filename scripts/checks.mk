@@ -113,19 +113,15 @@ flat-timing: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/top/extracted.spef
 # Endpoint slack at each stage against the extracted final layout. The
 # prerequisites are files that no rule makes, written beside each stage's
 # result, so that a stale result is timed as it stands and never rebuilt.
-STAGE_INPUT_synth  = $(BUILD)/synth/$(1)/synth.v
 STAGE_INPUT_place  = $(BUILD)/pnr/$(1)/4_place.odb
 STAGE_INPUT_cts    = $(BUILD)/pnr/$(1)/5_cts.odb
 STAGE_INPUT_groute = $(BUILD)/pnr/$(1)/6_1_groute.odb
-STAGE_WIRES_synth  := none
 STAGE_WIRES_place  := placement
 STAGE_WIRES_cts    := placement
 STAGE_WIRES_groute := global_routing
-STAGE_STAMP_synth   = $(BUILD)/synth/$(1)/registers.tsv
 STAGE_STAMP_place   = $(BUILD)/pnr/$(1)/4_place.def
 STAGE_STAMP_cts     = $(BUILD)/pnr/$(1)/5_cts.def
 STAGE_STAMP_groute  = $(BUILD)/pnr/$(1)/6_1_groute.def
-STAGE_CLOCKS_synth := ideal
 STAGE_CLOCKS_place := ideal
 MARGIN_STAGES      := synth place cts groute
 
@@ -141,7 +137,12 @@ $(TIMING_DIR)/$(1)/slack_$(2).tsv: $(call STAGE_STAMP_$(2),$(1)) scripts/stage_s
 	  STAGE_SLACK=$$@,scripts/stage_slack.tcl,$$(@D)/slack_$(2).log)
 endef
 
-$(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES),$(eval $(call stage_slack_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(MARGIN_STAGES)),$(eval $(call stage_slack_rule,$(level),$(stage)))))
+
+# Synthesis is judged by its own estimate, the one that its repair sees
+$(TIMING_DIR)/%/slack_synth.tsv: $(BUILD)/synth/%/registers.tsv
+	mkdir -p $(@D)
+	$(call synth_endpoint_slack,$(BUILD)/synth/$*,$@)
 
 # Sign-off's view: the final layout in OpenROAD with the reference extraction
 $(TIMING_DIR)/%/slack_final.tsv: $(TIMING_DIR)/%/extracted.spef $(BUILD)/pnr/%/6_final.def scripts/stage_slack.tcl
