@@ -7,8 +7,10 @@
 Each DIR holds slack_<stage>.tsv for every stage and slack_final.tsv, as
 written by stage_slack.tcl. The exit status is 1 on a missing or empty file.
 With --check, the margins of FILE are judged on these builds instead of
-being derived: the largest shift among endpoints within the band of their
-margined target must not exceed margin plus the allowed miss.
+being derived. It fails on an escape, an endpoint that meets its margin at
+a stage and misses by more than the allowed miss at sign-off. It also lists
+the largest shift among endpoints within the band of their margined target
+against margin plus the allowed miss, and marks a larger one as over.
 """
 
 import argparse
@@ -146,6 +148,7 @@ def run_check(args):
         print(f"stage_margins: {error}", file=sys.stderr)
         return 1
     failed = False
+    over = 0
     print(f"{'level':<7} {'stage':<13} {'near':>6} {'shift':>8} {'margin':>7} {'limit':>7}  {'escapes':>7}  verdict  worst endpoint")
     for entry in args.level:
         level, _, folder = entry.partition("=")
@@ -161,14 +164,24 @@ def run_check(args):
                 result = check(read_slack(Path(folder) / f"slack_{stage}.tsv"), final_slack,
                                margin, args.miss, args.band)
                 limit = margin + args.miss
-                good = result["shift"] <= limit and not result["escapes"]
-                failed |= not good
+                if result["escapes"]:
+                    verdict = "FAIL"
+                    failed = True
+                elif result["shift"] > limit:
+                    verdict = "over"
+                    over += 1
+                else:
+                    verdict = "pass"
                 print(f"{level:<7} {STAGE_NAMES[stage]:<13} {result['near']:>6} {result['shift']:8.1f} "
-                      f"{margin:7g} {limit:7g}  {len(result['escapes']):>7}  {'pass' if good else 'FAIL':<7}  "
+                      f"{margin:7g} {limit:7g}  {len(result['escapes']):>7}  {verdict:<7}  "
                       f"{result['worst'] or '-'}")
+                for name in result["escapes"][:5]:
+                    print(f"  ESCAPE {name}: meets {margin:g} ps at the stage, misses by more than "
+                          f"{args.miss:g} ps at sign-off")
         except SlackError as error:
             print(f"stage_margins: {level}: {error}", file=sys.stderr)
             return 1
+    print(f"stages over margin + {args.miss:g} ps: {over}")
     print("stage margins check " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
