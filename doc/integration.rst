@@ -56,7 +56,7 @@ into every arc of the view.
 ==================
 
 The die is a 1.4:1 rectangle of 310.176 x 221.400 um, sized from the
-synthesized area of the slice. The LEF of the build gives the exact
+synthesized area of the slice and fixed since the RTL freeze. The LEF of the build gives the exact
 outline. The ports sit on three edges, as the
 table below gives. None is on the north edge.
 
@@ -69,9 +69,12 @@ Ports                                       Edge     Layer   Count       Neighbo
 ``ring_*``, ``scan_*``                      south    M5      80          register ring, test
 =========================================== ======== ======= =========== =========================
 
-The east ports lie below the keep-out. The south ports lie within the
-west band, below the ring node, within 49 um of the southwest corner. Pins are at least
-two tracks apart.
+The east ports lie below the keep-out. The ring ports, ``scan_en``,
+``scan_mode`` and chain 19 lie within the west band, below the ring node.
+The other scan ports stand in the three free spans of the south edge,
+below the west band, the column gap and the east band, each pair nearest
+to its chain (specification, section 6.3). The LEF of the build gives
+each pin's place. Pins are at least two tracks apart.
 
 Each input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and each output
 against a load of 5 fF. The budgets that the chip must meet outside the

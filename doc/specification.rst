@@ -475,8 +475,12 @@ The table below derives the outline twice. The first column uses the
 planning estimate of 24,000 cells of 0.14 um2. The second uses the first
 synthesis of the slice, which has 10,879 cells (1,700 of them flops) and
 1,530.5 um2 of cells, 1,654.4 um2 after the scan swap. The second column
-is the current outline. Both are recomputed by the floorplan stage from
-the netlist it reads.
+is the outline frozen with the RTL. From the freeze on, the floorplan
+stage places a core of exactly 81.648 x 101.520 um inside a die of
+83.808 x 103.680 um (8,689.2 um2), whatever netlist it reads, so that a
+change of synthesis or repair shows as a change of utilization and never
+moves the banks, the pins or the top's array. The die area is bounded at
+8,700 um2 by the outline goal of the sign-off limits.
 
 =================================== ================= =================
 Quantity                            Planning estimate First synthesis
@@ -535,8 +539,12 @@ channel eastward into the band below it. That room sets the least width of
 the east band, and the west band takes the rest up to 51 um.
 
 The table below derives the top outline from each slice outline of
-section 6.1. The second column is the current outline. It rests on the
-first synthesis of the slice and will follow its later syntheses.
+section 6.1. The second column is the outline frozen with the RTL. From the
+freeze on, the floorplan stage places a die of exactly 310.176 x 221.400 um
+(68,673 um2) and stops when the slice's view has another size. The bands,
+channels and keep-out follow from these fixed dimensions, so they stay
+where the table puts them. The die area is bounded at 68,700 um2 by the
+outline goal of the sign-off limits.
 
 =================================== ================= =================
 Quantity                            Planning estimate First synthesis
@@ -586,9 +594,21 @@ Ports                          Edge       Remark
 ``core_clk``, ``core_rst_n``              transcript unit
 ``res_*``                      east       below the keep-out, to the sumcheck
                                           engine
-``ring_*``, ``scan_*``         south      within the west band, beside the
-                                          ring node
+``ring_*``, ``scan_en``,       south      within the west band, beside the
+``scan_mode``, chain 19                   ring node
+``scan_in``, ``scan_out`` of   south      in the free span of the edge nearest
+chains 0 to 18                            to the chain's first flops (west
+                                          band, column gap or east band)
 ============================== ========== =====================================
+
+The south edge is free in three spans, below the west band, below the
+column gap between the slices and below the east band. A slice chain's
+ports take the span below its slice's scan pins, so chains 0 to 3 and 8
+to 11 stand at the east end of the west band and chains 4 to 7 and 12 to
+15 below the column gap. The top's chains 16, 17 and 18 take the west, gap
+and east spans. With all scan ports in the west band, the scan nets to the
+east slices ran the length of the centre channel and were laid off their
+global-route guides (run record "RC correlation and flat timing").
 
 Ports on the west and east edges are on M4 and those on the south edge on
 M5, at least two tracks apart. The top routes signals on M1 to M7. M8 and
