@@ -50,8 +50,15 @@ ci: ci-tests bench-sim ci-function-slice ci-function-top ci-layout ci-early-top
 # Picture for the README
 # ------------------------------------------------------------------------------
 
-picture: final-top
-	cp $(BUILD)/pnr/top/6_final.png doc/chiffonier_mle.png
+# Each picture gets a caption file with the commit that it was drawn from.
+# The state of the work tree is read before the pictures are copied.
+picture: final-slice final-top
+	commit=$$(git rev-parse HEAD) && \
+	state=$$(git status --porcelain --untracked-files=no | grep -q . && echo "with local changes" || echo clean) && \
+	$(foreach level,$(LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(DESIGN_$(level)).png && \
+	  echo "$(DESIGN_$(level)): routed layout drawn by make picture from pnr/$(level)/6_final.def at $(RESOLUTION_$(level)) um a pixel, commit $$commit, work tree $$state" \
+	  > doc/$(DESIGN_$(level)).txt && ) true
+	cat $(foreach level,$(LEVELS),doc/$(DESIGN_$(level)).txt)
 
 # ------------------------------------------------------------------------------
 # Full sign-off

@@ -19,8 +19,15 @@ foreach lef [env_or EXTRA_LEFS ""] {
 }
 read_def [env_required DEF]
 
+# The supply grid, signal wires and fillers are left out, so that macros,
+# slices, placed cells, channels and the keep-out stay visible. The image
+# only draws instances taller than a pixel or so, which at the top needs
+# about 0.25 um a pixel.
 save_image \
     -resolution     [env_or RESOLUTION 0.1] \
     -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     [env_required IMAGE]
