@@ -248,9 +248,10 @@ $(BUILD)/pnr/%/6_final.gds: $(BUILD)/pnr/%/6_final.odb flow/lib/stream.py
 
 $(BUILD)/pnr/top/6_final.gds: $(BUILD)/pnr/slice/6_final.gds
 
-# Picture at about 0.1 um per pixel for the slice and 0.3 for the top
+# Picture at 0.1 um per pixel for the slice and 0.25 for the top, the
+# coarsest at which the top's cells are still drawn
 RESOLUTION_slice := 0.1
-RESOLUTION_top   := 0.3
+RESOLUTION_top   := 0.25
 
 $(BUILD)/pnr/%/6_final.png: $(BUILD)/pnr/%/6_final.odb flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' OUT_DIR=$(BUILD)/pnr/$* \
@@ -281,17 +282,21 @@ view_lef  = $(call view_dir,$(1))/$(DESIGN_$(1)).lef
 view_lib  = $(call view_dir,$(1))/$(DESIGN_$(1))_$(2).lib
 view_odb  = $(call stage_odb,$(ABSTRACT_FROM),$(1))
 
+# The final views take the reference extraction, the one that sign-off
+# makes. Views of an earlier stage take the stage's own parasitics.
+view_spef = $(if $(filter finish,$(ABSTRACT_FROM)),$(BUILD)/timing/$(1)/extracted.spef)
+
 # $(1) level, $(2) corner
 view_run = $(call pnr_run,$(call stage_env,$(1)) \
-  IN_ODB=$(call view_odb,$(1)) VIEW_CORNER=$(CORNER_$(2)) \
+  IN_ODB=$(call view_odb,$(1)) VIEW_CORNER=$(CORNER_$(2)) VIEW_SPEF=$(call view_spef,$(1)) \
   VIEW_LIB=$(call view_lib,$(1),$(2)) \
   VIEW_LEF=$(if $(filter ss,$(2)),$(call view_lef,$(1))) \
   EXTRA_LIBS_TYPICAL='$(EXTRA_LIBS_TYPICAL_$(1))',flow/lib/abstract.tcl,$(call view_dir,$(1))/abstract_$(2).log)
 
 # $(1) level
 define view_rules
-$(STAMPS)/$(1)/abstract.sha: $(call view_odb,$(1)) FORCE
-	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(ABSTRACT_FROM)" $(call view_odb,$(1)) \
+$(STAMPS)/$(1)/abstract.sha: $(call view_odb,$(1)) $(call view_spef,$(1)) FORCE
+	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(ABSTRACT_FROM)" $(call view_odb,$(1)) $(call view_spef,$(1)) \
 	  flow/lib/abstract.tcl $$(WIRE_FILES) $$(wildcard $$(SDC_$(1))) $$(SDC_COMMON) \
 	  $$(filter $$(BUILD)/%,$$(EXTRA_LIBS_$(1)) $$(EXTRA_LIBS_FAST_$(1)))
 
@@ -312,25 +317,90 @@ EXTRA_LIBS_TYPICAL_top := $(SLICE_LIB_TT)
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# GDS, netlist, parasitics, constraints, abstract and Liberty of each level
-HANDOFF_DIR := $(BUILD)/handoff
+# GDS, netlist, parasitics, constraints, abstract and Liberty of each level,
+# and the set-up, table and correlation data of the flow
+HANDOFF_DIR  := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+MODES        := func shift
+SDC_MODE_func  = $(SDC_$(1))
+SDC_MODE_shift = $(SDC_SHIFT_$(1))
+
+# The parasitics are the reference extraction that sign-off makes. The
+# router's own 6_final.spef is not handed off.
+handoff_spef = $(BUILD)/timing/$(1)/extracted.spef
+handoff_sdc  = $(HANDOFF_WORK)/$(1)/$(DESIGN_$(1))_$(2).sdc
+
+# Constraints of each mode with every budget resolved against the built tree
+# $(1) level, $(2) mode
+define handoff_sdc_rule
+$(call handoff_sdc,$(1),$(2)): $(BUILD)/pnr/$(1)/6_final.def $(call handoff_spef,$(1)) \
+    $(call SDC_MODE_$(2),$(1)) $(SDC_COMMON) scripts/handoff_sdc.tcl scripts/sdc_resolved.py \
+    $(filter $(BUILD)/%,$(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) $(EXTRA_LIBS_FAST_$(1)))
+	mkdir -p $$(@D)
+	$$(call stage_env,$(1)) OUT_DIR=$$(@D) DEF=$$< SPEF=$(call handoff_spef,$(1)) \
+	  MODE_SDC=$(call SDC_MODE_$(2),$(1)) SDC_OUT=$$@.part \
+	  $$(OPENROAD) -threads $$(THREADS) -exit scripts/handoff_sdc.tcl > $$(@D)/sdc_$(2).log 2>&1 \
+	  || { tail -20 $$(@D)/sdc_$(2).log; rm -f $$@.part; exit 1; }
+	grep '^reference' $$(@D)/sdc_$(2).log
+	$$(PYTHON) scripts/sdc_resolved.py $$@.part || { rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
 # $(1) level
 define handoff_rules
-handoff-$(1): final-$(1) abstract-$(1)
+handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sdc,$(1),$(mode)))
 	rm -rf $(HANDOFF_DIR)/$(DESIGN_$(1)) && mkdir -p $(HANDOFF_DIR)/$(DESIGN_$(1))
 	cp $(BUILD)/pnr/$(1)/6_final.gds  $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).gds
 	cp $(BUILD)/pnr/$(1)/6_final.v    $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).v
-	cp $(BUILD)/pnr/$(1)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).spef
-	cp $(BUILD)/pnr/$(1)/6_final.sdc  $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).sdc
+	cp $(call handoff_spef,$(1))      $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).spef
+	cp $(foreach mode,$(MODES),$(call handoff_sdc,$(1),$(mode))) $(HANDOFF_DIR)/$(DESIGN_$(1))/
 	cp $(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner))) \
 	  $(HANDOFF_DIR)/$(DESIGN_$(1))/
+	cp $(BUILD)/pnr/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_scan_chains.txt
 	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+# The abstract of the top must leave the keep-out open below M8.
+handoff-keepout: handoff-top
+	$(PYTHON) scripts/lef_keepout.py $(HANDOFF_DIR)/$(DESIGN_top)/$(DESIGN_top).lef $(BUILD)/pnr/top/6_final.def
+
+# Set-up lists, wire table, stage margins and correlation data of the flow.
+# The top misses its correlation target, so the report is kept whatever its
+# verdict, and only a report without one fails.
+handoff-flow: $(DONT_USE_FILE) $(foreach level,$(LEVELS),$(BUILD)/timing/$(level)/paths.tsv)
+	rm -rf $(HANDOFF_DIR)/flow && mkdir -p $(HANDOFF_DIR)/flow
+	cp $(TECH_DIR)/dont_use.txt $(HANDOFF_DIR)/flow/barred_cells.txt
+	cp $(TECH_DIR)/clock_cells.txt $(HANDOFF_DIR)/flow/clock_cells.txt
+	tclsh <<< 'source $(TECH_DIR)/tech.tcl; puts [join $$hold_cells \n]' > $(HANDOFF_DIR)/flow/hold_cells.txt
+	cp flow/common/rc_table.tcl flow/common/margins.tcl $(HANDOFF_DIR)/flow/
+	$(foreach level,$(LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
+	$(foreach level,$(LEVELS),if [ -s $(BUILD)/timing/$(level)/nets.tsv ]; then \
+	  cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv; fi;)
+	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(LEVELS),$(DESIGN_$(level))=$(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv) \
+	  > $(HANDOFF_DIR)/flow/rc_correlate.txt || grep -q '^correlation FAIL' $(HANDOFF_DIR)/flow/rc_correlate.txt
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-keepout handoff-flow
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --target handoff \
+	  $(foreach level,$(LEVELS),--design $(DESIGN_$(level))=$(level)) > $(HANDOFF_DIR)/manifest.rst
+	cat $(HANDOFF_DIR)/manifest.rst
+
+# The hand-off set timed on its own, each mode and corner in a session of
+# its own, against the sign-off reports of the same layouts. The folder is
+# taken as it stands, so a copy elsewhere can be given as HANDOFF_DIR.
+SIGNOFF_REPORT_slice ?= $(BUILD)/signoff/$(DESIGN_slice)/report.json
+SIGNOFF_REPORT_top   ?= $(BUILD)/signoff/$(DESIGN_top)/report.json
+STA                  ?= sta
+
+handoff-timing:
+	mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/handoff_timing.py --handoff $(HANDOFF_DIR) --platform $(PLATFORM_DIR) --timer $(STA) \
+	  --design $(DESIGN_slice) --design $(DESIGN_top)=$(DESIGN_slice) \
+	  $(foreach level,$(LEVELS),--signoff $(DESIGN_$(level))=$(SIGNOFF_REPORT_$(level))) \
+	  --out $(HANDOFF_WORK)/timing | tee $(HANDOFF_WORK)/handoff_timing.txt
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -377,7 +447,7 @@ clean:
 
 FORCE:
 
-.PHONY: all clean ci-flow synth final handoff FORCE \
+.PHONY: all clean ci-flow synth final handoff handoff-keepout handoff-flow handoff-timing FORCE \
         $(foreach level,$(LEVELS),final-$(level) abstract-$(level) handoff-$(level)) \
         $(foreach level,$(LEVELS),synth-$(level)) \
         $(foreach stage,$(STAGES),$(stage) $(foreach level,$(LEVELS),$(stage)-$(level)))

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py : list of the hand-off set with its commit
+# ============================================================================
+"""Usage: handoff_manifest.py DIR --design NAME=LEVEL... [--target TARGET]
+
+Writes to stdout a manifest of every file below DIR in reStructuredText,
+with the commit of the work tree, whether it was clean, and the make target
+behind each file. The exit status is 1 when an expected file is missing or
+a file has no entry.
+"""
+
+import argparse
+import hashlib
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNER_TEXT = {"ss": "SS, 0.63 V, 100 C", "tt": "TT", "ff": "FF"}
+
+
+def design_files(name, level):
+    """{relative path: (content, make target)} of one design's folder."""
+    files = {
+        f"{name}/{name}.gds": ("final layout, fakeram macros as empty cells", f"final-{level}"),
+        f"{name}/{name}.v": ("final netlist without fillers", f"finish-{level}"),
+        f"{name}/{name}.spef": ("reference extraction of the final layout, as sign-off extracts",
+                                f"handoff-{level}"),
+        f"{name}/{name}_scan_chains.txt": ("scan chains: chain, clock, position and flop", f"place-{level}"),
+        f"{name}/{name}.lef": ("abstract with pins and blocked layers"
+                               + (", keep-out open below M8" if level == "top" else ""), f"abstract-{level}"),
+    }
+    for mode in ("func", "shift"):
+        files[f"{name}/{name}_{mode}.sdc"] = (f"{mode} mode constraints, every value resolved", f"handoff-{level}")
+    for corner, text in CORNER_TEXT.items():
+        files[f"{name}/{name}_{corner}.lib"] = (f"timing view at {text}", f"abstract-{level}")
+    return files
+
+
+def flow_files(names):
+    files = {
+        "flow/barred_cells.txt": ("cells that synthesis and repair may not use, under their reasons",
+                                  "build/tech/dont_use.txt"),
+        "flow/hold_cells.txt": ("hold buffers that repair may use", "build/tech/dont_use.txt"),
+        "flow/clock_cells.txt": ("clock buffers, inverters and gates of x4 and up", "build/tech/dont_use.txt"),
+        "flow/rc_table.tcl": ("per-layer wire R and C fitted to extraction", "rc-fit"),
+        "flow/margins.tcl": ("setup margins by design and stage", "stage-margins"),
+        "flow/rc_correlate.txt": ("estimated against extracted delay, verdict of both levels", "handoff-flow"),
+    }
+    for name in names:
+        files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
+                                              "rc-correlate")
+    optional = {f"flow/rc_fit_nets_{name}.tsv": (f"nets of the per-layer fit of {name}, its input", "rc-fit")
+                for name in names}
+    return files, optional
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with path.open("rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()[:16]
+
+
+def table(rows, heads):
+    widths = [max(len(str(row[index])) for row in rows + [heads]) for index in range(len(heads))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(head.ljust(width) for head, width in zip(heads, widths)).rstrip(), rule]
+    lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("--design", action="append", required=True, metavar="NAME=LEVEL")
+    parser.add_argument("--target", default="handoff")
+    args = parser.parse_args(argv)
+
+    expected, names = {}, []
+    for entry in args.design:
+        name, _, level = entry.partition("=")
+        names.append(name)
+        expected.update(design_files(name, level))
+    flow, optional = flow_files(names)
+    expected.update(flow)
+
+    present = {str(path.relative_to(args.folder)) for path in args.folder.rglob("*")
+               if path.is_file() and path.name != "manifest.rst"}
+    missing = sorted(set(expected) - present)
+    unknown = sorted(present - set(expected) - set(optional))
+    for path in missing:
+        print(f"handoff_manifest: missing {path}", file=sys.stderr)
+    for path in unknown:
+        print(f"handoff_manifest: no entry for {path}", file=sys.stderr)
+    if missing or unknown:
+        return 1
+
+    try:
+        commit = git("rev-parse", "HEAD").strip()
+        changed = [line for line in git("status", "--porcelain", "--untracked-files=no").splitlines() if line]
+    except RuntimeError as error:
+        print(f"handoff_manifest: {error}", file=sys.stderr)
+        return 1
+    state = "clean" if not changed else f"not clean, {len(changed)} tracked files changed"
+
+    entries = {**expected, **{path: text for path, text in optional.items() if path in present}}
+    rows = [(f"``{path}``", text, f"``{target}``", digest(args.folder / path))
+            for path, (text, target) in sorted(entries.items())]
+    absent = [path for path in sorted(optional) if path not in present]
+
+    lines = ["=================", "Hand-off manifest", "=================", "",
+             f"The set was written by ``make {args.target}`` from commit ``{commit}``, work tree {state}.",
+             "Each file is listed with the make target that made it and the first 16 hex digits of its",
+             "SHA-256.", ""]
+    lines += table(rows, ["File", "Content", "Made by", "SHA-256"])
+    if absent:
+        lines += ["", "The per-layer fit's inputs were not in the build, because ``make rc-fit`` was not run",
+                  "on it: " + ", ".join(f"``{path}``" for path in absent) + ". The fit prints its errors",
+                  "and writes no file of them."]
+    else:
+        lines += ["", "The per-layer fit prints its errors and writes no file of them."]
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
