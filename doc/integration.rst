@@ -18,39 +18,66 @@ and the design in the Chiffonier-MLE specification.
 =======
 
 The chip team receives the views in the table below for the top and, for
-reference, for the partition.
+reference, for the partition. ``make handoff`` writes them to
+``build/handoff/<design>/``, and every file is named after its design.
 
-=================== ======================================== =================
-View                Content                                  Levels
-=================== ======================================== =================
-GDS                 merged layout with the kit's cells and   top, slice
-                    macros
-LEF                 outline, pins, obstructions and supply   top, slice
-                    pins
-Liberty             timing view at the slow corner (SS,      top, slice
-                    0.63 V, 100 C) and the fast corner (FF)
-Netlist             final Verilog netlist with scan chains   top, slice
-SPEF                parasitics extracted from the final      top, slice
-                    layout
-SDC                 constraints of the ``func`` and          top, slice
-                    ``shift`` modes
-=================== ======================================== =================
+=========================== ================================================ =================================
+File                        Content                                          Made from
+=========================== ================================================ =================================
+``<design>.gds``            merged layout with the kit's cells, fakeram      final DEF, in KLayout
+                            macros as empty cells
+``<design>.lef``            outline, pins, supply pins and obstructions      final database, one session
+``<design>_ss.lib``         timing view at SS, 0.63 V, 100 C                 final database and SPEF, one
+                                                                             session for each corner
+``<design>_tt.lib``         timing view at TT                                the same
+``<design>_ff.lib``         timing view at FF                                the same
+``<design>.v``              final netlist with scan chains, without fillers  final database
+``<design>.spef``           parasitics of the final layout                   final DEF, OpenRCX with the
+                                                                             kit's rules and via resistance
+``<design>_func.sdc``       constraints of the functional mode               final DEF, SPEF and the mode's
+                                                                             constraints, in OpenROAD
+``<design>_shift.sdc``      constraints of the scan shift mode               the same
+``<design>_scan_chains.txt`` every scan flop with chain, clock and position  scan stitch at placement
+=========================== ================================================ =================================
 
-``make handoff`` writes every view of both levels to
-``build/handoff/<design>/``: the GDS, the LEF, Liberty for the SS, TT and FF
-corners (each written in a session of its own), the netlist, the SPEF and
-the SDC.
+The SPEF is the extraction that the sign-off timing uses. The timing views
+are written without a driving cell on the inputs, to keep a driver from
+being counted into every arc of the view. The Liberty views of the slice
+and of the top rest on the typical-only SRAM views, so their timing is an
+estimate.
 
-The constraints of each level are ``constraints/<design>_func.sdc`` and
-``constraints/<design>_shift.sdc``, which read ``environment.sdc`` and, at
-the top, ``crossings.sdc`` beside them. They take the mean register clock
-arrival from the SDC procedures of the sign-off installation, so they are
-read where those are installed.
+The views reproduce the sign-off timing. Loaded alone into OpenSTA, with
+the kit's Liberty and, at the top, the slice's views of the hand-off, they
+give the setup and hold WNS of sign-off within 0.2 ps at SS and FF in both
+modes (run record "Hand-off views against sign-off timing").
+``make handoff-timing`` repeats that comparison on a hand-off folder.
 
-The Liberty views of the slice and of the top rest on the typical-only
-SRAM views, so their timing is an estimate. The slice views are written
-without a driving cell on the inputs, to keep a driver from being counted
-into every arc of the view.
+1.1 Constraints
+---------------
+
+The constraints of each mode are written out with every value resolved.
+They hold plain SDC commands with literal values and source no other file,
+so they read in any tool that reads SDC. Times are in ps and capacitances
+in fF, the units of the kit's Liberty. The clocks are propagated.
+
+Each port budget counts from the mean clock arrival at the registers of
+its clock. The written file gives that reference as the clock pin of one
+register (``-reference_pin``), whose arrival lies within 0.2 ps of the mean
+at SS and at FF. The budgets of section 2 are therefore delays outside the
+block measured from that register's clock edge, and the chip must time the
+block's ports against the same edge. The reference registers of the
+layout in the run record are listed below.
+
+=========== ================================================== ==============
+Clock       Reference pin                                      Level
+=========== ================================================== ==============
+core_clk    ``u_wit_dist.first_data[250]$_DFF_P_/CLK``         top
+ring_clk    ``u_ring_node.copy[35]$_DFFE_PP_/CLK``             top
+core_clk    ``u_ctl.challenges[0][22]$_DFFE_PP_/CLK``          slice
+=========== ================================================== ==============
+
+The pins change with every new layout, and the file of the same hand-off
+names the right ones.
 
 2 Outline and pins
 ==================
@@ -173,7 +200,9 @@ Chains          Clock        Content
 The scan flops drive only their inverted output, so every stage of a chain
 inverts. The flow writes a chain file for each level that lists every flop
 with its chain, clock, position and instance name, for the chip's test
-pattern generation.
+pattern generation. The hand-off holds it as ``<design>_scan_chains.txt``.
+Each chain's ports stand on the south edge in the free span nearest to its
+first flops (section 2).
 
 7 Keep-out
 ==========
@@ -181,11 +210,18 @@ pattern generation.
 The northeast corner of the block is kept free for the chip's process and
 thermal monitor. It spans the whole width of the east band from the north
 edge down, with an area of at least one tenth of the die: 84.24 x 81.54 um
-from (225.94, 139.86) to the corner. The block places no cells there and
-routes no signals on M1 to M7 there. Only its M8 and M9 supply straps cross the
-region. The region touches the north and east edges of the block, so the
-monitor's own wiring can leave it on M1 to M7 across those edges without
-crossing the block's logic.
+from (225.936, 139.86) to the corner. The block places no cells there and
+routes no signals on M1 to M7 there. Only its M8 and M9 supply straps cross
+the region.
+
+The chip places the monitor inside the region and routes its wires there
+on M1 to M7. The region touches the north and east edges of the block, so
+the monitor's wiring can leave it across those edges without crossing the
+block's logic.
+
+The LEF leaves the region open on every layer below M8, the threshold
+implant layers included, and obstructs only the straps on M8 and M9 there.
+Everywhere else in the block every layer that it uses is obstructed.
 
 8 Estimates
 ===========
@@ -197,3 +233,32 @@ abstract timing view:
   typical-only SRAM views and, at the top, the slice's timing views,
 * the power and the static IR drop, from the typical-only SRAM views and
   the fixed allowances per macro.
+
+9 Hand-off manifest
+===================
+
+``build/handoff/manifest.rst`` lists every file of the hand-off with its
+content, the make target that made it and the start of its SHA-256. It
+names the commit that the set was built from and whether the work tree was
+clean. Besides the views, ``build/handoff/flow/`` holds the data of the
+flow's bring-up that the table below lists.
+
+============================= =================================================
+File                          Content
+============================= =================================================
+``barred_cells.txt``          kit cells that synthesis and repair may not use,
+                              under their reasons
+``hold_cells.txt``            hold buffers that repair may use
+``clock_cells.txt``           clock buffers, inverters and gates of x4 and up
+``rc_table.tcl``              per-layer wire R and C fitted to extraction
+``margins.tcl``               setup margins by design and stage
+``rc_paths_<design>.tsv``     the 1,000 worst setup paths of each level, with
+                              estimated and extracted delay and slack
+``rc_correlate.txt``          the comparison of both levels, with its verdict
+``rc_fit_nets_<design>.tsv``  nets of the per-layer fit, where the build ran
+                              the fit
+============================= =================================================
+
+The correlation report is kept whatever its verdict. At the top it reads
+FAIL, since 15 of the 1,000 paths lie outside 5% on the build of the run
+record.
