@@ -482,6 +482,13 @@ change of synthesis or repair shows as a change of utilization and never
 moves the banks, the pins or the top's array. The die area is bounded at
 8,700 um2 by the outline goal of the sign-off limits.
 
+The plan counted 24,000 cells a slice and about 111,000 placed cells for
+the unit. The slice has two lanes, the only count that gives the 38 SRAMs
+and takes a beat's eight elements one per lane (run record "Lane count of
+the partition"). Its planned size is therefore 11,845 cells after
+synthesis and about 12,900 placed. With the top's own 20,200 placed cells
+the unit is planned at about 71,800 placed cells and 38 SRAMs.
+
 =================================== ================= =================
 Quantity                            Planning estimate First synthesis
 =================================== ================= =================
@@ -768,28 +775,32 @@ closes when each level closes at its own boundary.
 10.3 Stage setup margins
 ------------------------
 
-Each layout stage (synthesis, placement, clock tree, global route) times
-setup against the clock period less a margin of its own, so that no
-endpoint that meets its margined target after the clock tree misses by more
-than 10 ps at sign-off. The margins were derived endpoint by endpoint from
-the shift between each stage's slack and the extracted sign-off slack of
-the same build, at SS in the functional mode. The margin of a stage is the
-largest shift among the endpoints within 200 ps of failing there, less the
-10 ps allowance, rounded up to 5 ps. The table gives the values in ps.
+Each layout stage (synthesis, placement, clock tree, global route) repairs
+setup to a margin of its own, so that no endpoint that meets its margined
+target after the clock tree misses by more than 10 ps at sign-off. A
+margin is derived endpoint by endpoint from the shift between the stage's
+slack and the extracted sign-off slack of the same build, at SS in the
+functional mode. The margin of a stage is the largest shift among the
+endpoints within 200 ps of the stage's target, less the 10 ps allowance,
+rounded up to 5 ps, and never below the margin that the build used. The
+table gives the values in ps.
 
 ======== =========== =========== =========== =============
 Level    Synthesis   Placement   Clock tree  Global route
 ======== =========== =========== =========== =============
-slice    135         95          75          15
-top      100         60          45          10
+slice    205         105         75          15
+top      175         70          45          10
 ======== =========== =========== =========== =============
 
-Setup repair after placement, after the clock tree and after global
-routing leaves its stage's margin. The synthesis margins are dominated by
-the memory pins, whose wires synthesis does not see, and are not applied
-in synthesis. The run record "Setup margins by stage" gives the shift
-histograms, and ``make stage-margins`` derives the values again and fails
-when an endpoint escapes its margin.
+Synthesis adds its margin to the setup uncertainty of each clock, and the
+repairs after placement, after the clock tree and after global routing
+leave their stage's margin. The margins cover setup in the functional mode
+at SS. The stages before the clock tree time with ideal clocks, so their
+shifts include the early clock of the clock gates and banks after the
+tree, and raising the margins to cover them did not converge. The run
+record "Setup margins by stage" gives the derivation, the check on a
+second build and the cost in area. ``make check-margins`` fails when an
+endpoint escapes its margin.
 
 10.4 Parasitic correlation
 --------------------------
@@ -798,14 +809,15 @@ The per-layer resistance and capacitance used before routing are fitted to
 OpenRCX extraction of this block, one set for each level, and every stage
 of the flow times with them. The estimated delay at global route of each of
 the 1,000 worst setup paths must lie within 5% of the extracted delay at
-both levels. With a fit weighted by net length, every path of the slice
-lies within 5% on a layout rebuilt with the fitted values (worst +4.5%).
-The top reaches 98.3% of its paths within 5% (worst +8.0%), and a refit on
-that layout does no better. The paths that miss are short port paths
-through a few long nets of the centre channel, which the router lays on
-other layers than global routing planned, with more vias. The run record
-"RC correlation and flat timing" gives the figures. ``make rc-correlate``
-repeats the comparison and fails on any path outside 5%.
+both levels. Every path of the slice lies within 5% (worst +3.84%). The
+top misses by a few paths. Its misses are short port and scan paths with
+one or two long nets whose layers the detailed router picks on its own
+for about half of their length, so that no per-layer value follows them.
+Placing the scan ports by chain cut the scan-path misses, while less
+global-route capacity in the channel, a grid without stacks there and a
+wire-length rule kept through the repairs did not act on the cause. The
+run record "RC correlation and flat timing" gives the figures. ``make
+rc-correlate`` repeats the comparison and fails on any path outside 5%.
 
 10.5 Cell use
 -------------

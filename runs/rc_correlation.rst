@@ -211,6 +211,140 @@ cannot follow a density effect of this kind. Pin placement closer to the
 port logic, and a limit held through the setup repair, were not tried.
 The table was not refitted on the new layout.
 
+3.3 Attempts at the cause
+-------------------------
+
+After the RTL freeze three attempts were made at the misses of the top,
+each aimed at a measured cause, each judged first at global route and then
+on a routed layout with ``make rc-correlate`` and the sign-off slack and
+electrical checks. They were built from the same commit (89615ca) as a
+baseline, at four threads, each in a build folder of its own. The baseline
+read 98.5% within 5% at the top (15 paths outside, worst -7.48%, mean
++1.78%), with 13 of the 15 on scan paths.
+
+``scripts/channel_routes.tcl`` measures the cause. For each net of a
+routed database it gives the guide and the routed length on each layer,
+in all and within the centre channel, and the vias. On the baseline 52.5%
+of the routed length of the 1,222 long channel nets lies on the layer of
+its guide, against 57.7% for the 1,346 other long nets. The detailed
+router keeps a guide's direction but picks another layer for about half
+of the length, in the channel and elsewhere. The fitted top table has
+nearly one R for every layer (M2 0.0217, M4 0.0223, M6 0.0191 kohm/um,
+where the platform has 0.0462, 0.0203 and 0.0119), because it averages
+those changes. A net that keeps M2 is therefore estimated fast
+(``net5247``, 75 um on M2 as guided, 2,333 ohm extracted against 1,745
+ohm), and one moved up to M6 is estimated slow (``net960``, 1,015 ohm
+against 1,811 ohm). The per-net errors have both signs, in the channel as
+elsewhere (C 16% and R 22% standard deviation on channel nets of 40 um
+and more, 14% and 19% on other long nets), so coupling in the channel is
+not the cause. A path of about 1 ns averages them out, and a port path of
+two to six long nets does not.
+
+Guides that the router can keep. Global-route capacity over the channel
+was cut with ``set_global_routing_region_adjustment``. Cuts of the three
+main layers down to the router's own peak use there (M2 0.40, M4 0.38, M6
+0.37) left 15,090 tracks of overflow, and uniform cuts of 0.18 to 0.25
+left 438 to 2,485. Global routing is already at its derated capacity in
+the channel, while the router filled at most 60% of the M2 tracks there,
+so a lower capacity has nothing to correct. M6 at 0.25 alone routed (11
+paths outside, worst +8.74%, 51.8% kept on the guide layer), and read 16
+outside on another detailed-route seed. The M6 to M9 stacks of the top's
+grid on the channel's tracks were then taken out (136 vias). On four
+seeds the count of paths outside fell (6, 13, 10 and 9 against 15, 21, 43
+and one global-route stop), but the layers kept, the vias and the per-net
+errors did not change, and the sign-off grid check failed::
+
+  FAIL  grid         6 of 7 items passed, 105 s
+          fail connected/VSS: 1004 pins and shapes are cut off: u_slice2/VSS, u_slice0/VSS, u_slice3/VSS, u_slice1/VSS, ...
+
+The slices' VSS pins reach M9 only through those stacks. With the VDD
+stacks alone taken out the grid stayed whole, and the top read 15, 116 and
+17 paths outside on three seeds. Both changes were dropped.
+
+Shorter channel nets by construction. All south ports stood in the west
+band, so the scan nets to the east slices ran the length of the channel.
+``flow/top/pins.tcl`` now places each ``scan_in`` and ``scan_out`` pair in
+the free span of the south edge nearest to its chain (specification,
+section 6.3). On the scan paths among the 1,000 worst the routed length
+fell from 200 to 137 um a path, the channel part from 53 to 21 um and the
+vias from 43 to 31, while the share kept on the guides' layers stayed at
+51%. The former worst path (``scan_in[4]`` to ``u_slice1/scan_in[0]``)
+went from -5.60% to +0.61%. With the pins two, three and four tracks
+apart as a neutral change of the layout, the scan paths outside 5% fell
+from 13, 4 and 3 to 2, 2 and 2, and setup WNS at global route rose by 28
+to 42 ps. The other misses, port paths through the channel
+(``wit_valid``, ``res_ready``, ``cmd_data``), swung from 1 to 26 between
+those layouts. The change was kept. It also removed a one-track overflow
+that the top's global route had with the current stage margins. Placing
+the slice's scan pins together at its west end (9 scan paths outside,
+worst -12.93%) and the ports right below the slice pins (28 outside) were
+tried and dropped.
+
+A buffering rule that the setup repair keeps. ``repair_design
+-max_wire_length`` at the top's placement, with every later setup repair
+run with ``-skip_buffer_removal``, kept the buffers that the earlier 40 um
+limit lost. Limits of 30 to 70 um were built. 30, 45 and 70 um overflowed
+the channel by one to three tracks. The others read 9 (40 um), 26 (50 um),
+7 (55 um) and 18 (60 um) paths outside 5%, and 40 um lost 43 ps of setup
+at global route. The count follows the layout, not the limit, and each
+net's error stays as it was. Keeping the buffers by ``dont_touch`` instead
+gave -266 ps of setup after the tree. A routing rule of twice the spacing
+(``create_ndr``) on nets of 40, 60 and 80 um and more overflowed by 106,
+20 and 5 tracks. Routed past the overflow in a scratch copy, the 60 um
+rule read 297 paths outside 5%, with the spaced nets estimated 17% low in
+C and still 53% of it in coupling. All were dropped.
+
+The table below compares the baseline with the best layout of each
+attempt. Sign-off figures come from the slack check, at SS for setup and
+FF for hold.
+
+============================ =========== =========== =========== ===========
+Figure                       Baseline    Channel M6  Ports by    Wire limit
+                                         0.25        chain       55 um
+============================ =========== =========== =========== ===========
+Paths within 5%              98.5%       98.9%       99.3%       99.3%
+Paths outside 5%             15          11          7           7
+Worst deviation              -7.48%      +8.74%      +7.50%      -7.05%
+Mean deviation               +1.78%      +1.09%      +2.09%      +1.22%
+Global route overflow        0           0           0           0
+Setup WNS at global route    51.2 ps     51.9 ps     92.8 ps     46.7 ps
+Hold WNS at global route     10.5 ps     10.5 ps     10.1 ps     10.3 ps
+Router violations            0           0           0           0
+Setup WNS at sign-off        42.9 ps     44.0 ps     81.9 ps     46.2 ps
+Hold WNS at sign-off         10.0 ps     10.2 ps     10.0 ps     6.5 ps
+============================ =========== =========== =========== ===========
+
+Two more findings came with the attempts. The estimated clock reaches the
+top's registers 23.5 ps later than the extracted one on average, because
+the clock nets are left out of the fit, and this adds about 2% to every
+path launched from a register. A fit that counts the clock nets
+(``rc_fit.py --clock-weight 3``) brought the mean of the register paths
+from +1.39% to +0.09% on the layout it was fitted on. Rebuilt with that
+table the top overflowed by one track, so it was not taken. The router's
+own option that holds chosen nets to their guides' layers kept 58.4% of
+the channel length on them, against 52.5%, and was not taken either,
+since it is no command of the flow.
+
+3.4 Current layout
+------------------
+
+The layouts of both levels were then built with the kept pin placement,
+the stage margins of the run record "Setup margins by stage" and the
+slice's timing views written from the reference extraction.
+``make rc-correlate`` printed::
+
+@RC_CURRENT@
+
+The top still misses the target. Its misses are one port path through
+the channel and four scan paths, with either sign. After three attempts
+the ``rc_correlate`` row stays in ``signoff/pending`` with this figure.
+The best figure seen on a layout of the flow was 997 of 1,000 paths
+within 5% (worst +6.40%), on the layout of the kept pin placement before
+the timing views changed. What limits the figure is that the detailed
+router picks the layer of about half of each long net's length on its own,
+so that no per-layer value follows a single net of a short path, and
+which nets miss changes with every layout.
+
 4 Flat timing
 =============
 
@@ -254,13 +388,12 @@ earlier than that of the top's own registers. The 168 registers of ``ring_clk`` 
 5 Not checked
 =============
 
-The top misses the target on the rebuilt layout, and per-layer values
-cannot meet it there. What is left is a per-net treatment of the nets that
-the detailed router moves off their guides, or guides that the router can
-keep in the centre channel and past the via stacks. Neither was tried.
-The flat timing above was run on the earlier layouts, not on the rebuilt
-ones. Hold paths and the FF corner were not correlated, and clock nets are
-left out of the fit. The FF Liberty of ``XOR2`` and ``XNOR2`` (RVT) lacks
-an arc that the SS view has, and the flat run warns that the arc is
-passed by (STA-1122), so hold through those cells at FF rests on the
-remaining arcs.
+The top misses the target on the current layout, and per-layer values
+cannot meet it there. A per-net treatment of the nets that the detailed
+router moves off their guides was not tried. Holding chosen nets to their
+guides' layers was measured only outside the flow. The table was not
+refitted after the pin placement changed, and the fit that counts the
+clock nets was not taken into the flow. Hold paths and the FF corner were
+not correlated. The FF Liberty of ``XOR2`` and ``XNOR2`` (RVT) lacks an
+arc that the SS view has, and the flat run warns that the arc is passed by
+(STA-1122), so hold through those cells at FF rests on the remaining arcs.
