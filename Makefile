@@ -371,15 +371,17 @@ handoff-keepout: handoff-top
 # Set-up lists, wire table, stage margins and correlation data of the flow.
 # The top misses its correlation target, so the report is kept whatever its
 # verdict, and only a report without one fails.
-handoff-flow: $(DONT_USE_FILE) $(foreach level,$(LEVELS),$(BUILD)/timing/$(level)/paths.tsv)
+handoff-flow: $(DONT_USE_FILE) $(foreach level,$(LEVELS),$(BUILD)/timing/$(level)/paths.tsv $(BUILD)/timing/$(level)/part_vias.spef)
 	rm -rf $(HANDOFF_DIR)/flow && mkdir -p $(HANDOFF_DIR)/flow
 	cp $(TECH_DIR)/dont_use.txt $(HANDOFF_DIR)/flow/barred_cells.txt
 	cp $(TECH_DIR)/clock_cells.txt $(HANDOFF_DIR)/flow/clock_cells.txt
 	tclsh <<< 'source $(TECH_DIR)/tech.tcl; puts [join $$hold_cells \n]' > $(HANDOFF_DIR)/flow/hold_cells.txt
 	cp flow/common/rc_table.tcl flow/common/margins.tcl $(HANDOFF_DIR)/flow/
 	$(foreach level,$(LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
-	$(foreach level,$(LEVELS),if [ -s $(BUILD)/timing/$(level)/nets.tsv ]; then \
-	  cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv; fi;)
+	$(foreach level,$(LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)
+	$(PYTHON) scripts/rc_fit.py $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/timing/$(level)) \
+	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table $(HANDOFF_DIR)/flow/rc_table_refit.tcl \
+	  > $(HANDOFF_DIR)/flow/rc_fit.txt
 	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(LEVELS),$(DESIGN_$(level))=$(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv) \
 	  > $(HANDOFF_DIR)/flow/rc_correlate.txt || grep -q '^correlation FAIL' $(HANDOFF_DIR)/flow/rc_correlate.txt
 

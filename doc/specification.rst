@@ -503,6 +503,15 @@ Utilization after rounding          53.2%             53.8%
 End and inner bank channels         3.63, 7.26 um     1.85, 3.69 um
 =================================== ================= =================
 
+The figure shows the routed slice without its supply grid and signal
+wires, drawn by ``make picture`` (caption in ``doc/mle_slice.txt``).
+
+.. figure:: mle_slice.png
+   :width: 60%
+
+   Routed ``mle_slice``: the bank row along the north edge, the lanes'
+   cells below it, pins on the south edge.
+
 The banks stand in one row along the north edge, away from the pins, in
 back-to-back pairs. Lane 0 takes the west four and lane 1 the east four.
 The pins of a bank are on its west edge, so the west bank of a pair is

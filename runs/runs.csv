@@ -12,3 +12,11 @@ pnr_margins,chiffonier_mle,global route,0.055,0.000,0.010,1,,2823.4,pnr_margins.
 pnr_margins,chiffonier_mle,routed,0.054,0.000,0.007,1,0,2630.3,pnr_margins.rst
 signoff_final,mle_slice,signed off,0.043,0.000,0.009,0,0,1775.7,signoff/mle_slice.txt
 signoff_final,chiffonier_mle,signed off,0.062,0.000,0.012,0,0,2650.1,signoff/chiffonier_mle.txt
+margins_first,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,stage_margins.rst
+margins_first,chiffonier_mle,global route,0.060,0.000,0.010,1,,2900.2,stage_margins.rst
+margins_raised,mle_slice,routed,0.025,0.000,,0,,,stage_margins.rst
+rc_channel_m6,chiffonier_mle,routed,0.044,0.000,0.010,0,0,,rc_correlation.rst
+rc_stacks_out,chiffonier_mle,routed,0.058,0.000,0.011,0,0,,rc_correlation.rst
+rc_ports_by_chain,chiffonier_mle,routed,0.082,0.000,0.010,0,0,,rc_correlation.rst
+rc_wire_limit_55,chiffonier_mle,routed,0.046,0.000,0.007,0,0,,rc_correlation.rst
+rc_wire_limit_40,chiffonier_mle,routed,0.033,0.000,0.011,0,0,,rc_correlation.rst

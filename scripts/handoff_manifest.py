@@ -44,16 +44,19 @@ def flow_files(names):
                                   "build/tech/dont_use.txt"),
         "flow/hold_cells.txt": ("hold buffers that repair may use", "build/tech/dont_use.txt"),
         "flow/clock_cells.txt": ("clock buffers, inverters and gates of x4 and up", "build/tech/dont_use.txt"),
-        "flow/rc_table.tcl": ("per-layer wire R and C fitted to extraction", "rc-fit"),
+        "flow/rc_table.tcl": ("per-layer wire R and C of the flow, fitted on an earlier layout", "rc-fit"),
+        "flow/rc_table_refit.tcl": ("the same fit made again on this layout, for comparison", "handoff-flow"),
+        "flow/rc_fit.txt": ("errors per net and layer values of the fit on this layout", "handoff-flow"),
         "flow/margins.tcl": ("setup margins by design and stage", "stage-margins"),
         "flow/rc_correlate.txt": ("estimated against extracted delay, verdict of both levels", "handoff-flow"),
     }
     for name in names:
         files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
                                               "rc-correlate")
-    optional = {f"flow/rc_fit_nets_{name}.tsv": (f"nets of the per-layer fit of {name}, its input", "rc-fit")
-                for name in names}
-    return files, optional
+    for name in names:
+        files[f"flow/rc_fit_nets_{name}.tsv"] = (f"nets of the per-layer fit of {name}, its input",
+                                                 "handoff-flow")
+    return files, {}
 
 
 def git(*arguments):
@@ -117,19 +120,15 @@ def main(argv=None):
     entries = {**expected, **{path: text for path, text in optional.items() if path in present}}
     rows = [(f"``{path}``", text, f"``{target}``", digest(args.folder / path))
             for path, (text, target) in sorted(entries.items())]
-    absent = [path for path in sorted(optional) if path not in present]
 
     lines = ["=================", "Hand-off manifest", "=================", "",
              f"The set was written by ``make {args.target}`` from commit ``{commit}``, work tree {state}.",
              "Each file is listed with the make target that made it and the first 16 hex digits of its",
              "SHA-256.", ""]
     lines += table(rows, ["File", "Content", "Made by", "SHA-256"])
-    if absent:
-        lines += ["", "The per-layer fit's inputs were not in the build, because ``make rc-fit`` was not run",
-                  "on it: " + ", ".join(f"``{path}``" for path in absent) + ". The fit prints its errors",
-                  "and writes no file of them."]
-    else:
-        lines += ["", "The per-layer fit prints its errors and writes no file of them."]
+    lines += ["", "The flow's table ``rc_table.tcl`` was fitted on an earlier layout (run record \"RC",
+              "correlation and flat timing\"). The fit's inputs and errors listed here come from the same",
+              "fit made again on the layout of this hand-off, whose table the flow does not use."]
     print("\n".join(lines))
     return 0
 
