@@ -833,3 +833,14 @@ rc-correlate`` repeats the comparison and fails on any path outside 5%.
 
 Cells below unit drive are not used, except for hold repair. At most 28%
 of the cells may be SLVT.
+
+The technology set-up (``flow/tech/setup.py``) bars a cell below unit
+drive by the kit's name for such drives, ``xp`` and a fraction (``xp33``,
+``xp5``, ``xp67``), and keeps the hold buffers ``HB1xp67`` to ``HB4xp67``.
+It wrote 171 such cells over the three flavors, read one by one. Cells of
+drive 1.5 (``NAND2x1p5``, ``NOR2x1p5``) are at unit drive or above and
+stay in use. An earlier pattern also barred those two under the same
+reason, and was corrected. Other cells are barred only with their own
+reason: flops without a scan twin, flops with asynchronous set and reset,
+the scan flops, which the flow swaps in, and the clock gates, which stand
+in their wrappers.
