@@ -48,7 +48,7 @@ estimate.
 
 The views reproduce the sign-off timing. Loaded alone into OpenSTA, with
 the kit's Liberty and, at the top, the slice's views of the hand-off, they
-give the setup and hold WNS of sign-off within 0.2 ps at SS and FF in both
+give the setup and hold WNS of sign-off within 0.4 ps at SS and FF in both
 modes (run record "Hand-off views against sign-off timing").
 ``make handoff-timing`` repeats that comparison on a hand-off folder.
 
@@ -62,19 +62,19 @@ in fF, the units of the kit's Liberty. The clocks are propagated.
 
 Each port budget counts from the mean clock arrival at the registers of
 its clock. The written file gives that reference as the clock pin of one
-register (``-reference_pin``), whose arrival lies within 0.2 ps of the mean
+register (``-reference_pin``), whose arrival lies within 0.7 ps of the mean
 at SS and at FF. The budgets of section 2 are therefore delays outside the
 block measured from that register's clock edge, and the chip must time the
 block's ports against the same edge. The reference registers of the
-layout in the run record are listed below.
+release build are listed below.
 
-=========== ================================================== ==============
-Clock       Reference pin                                      Level
-=========== ================================================== ==============
-core_clk    ``u_wit_dist.first_data[250]$_DFF_P_/CLK``         top
-ring_clk    ``u_ring_node.copy[35]$_DFFE_PP_/CLK``             top
-core_clk    ``u_ctl.challenges[0][22]$_DFFE_PP_/CLK``          slice
-=========== ================================================== ==============
+=========== ===================================================== =======
+Clock       Reference pin                                         Level
+=========== ===================================================== =======
+core_clk    ``u_reduce_tree.in_sum[65]$_DFF_P_/CLK``              top
+ring_clk    ``u_ring_node.stage_word[0][10]$_DFFE_PP_/CLK``       top
+core_clk    ``g_lane[1].u_lane.entry_delay[4][11]$_DFFE_PP_/CLK`` slice
+=========== ===================================================== =======
 
 The pins change with every new layout, and the file of the same hand-off
 names the right ones.
@@ -250,15 +250,17 @@ File                          Content
                               under their reasons
 ``hold_cells.txt``            hold buffers that repair may use
 ``clock_cells.txt``           clock buffers, inverters and gates of x4 and up
-``rc_table.tcl``              per-layer wire R and C fitted to extraction
+``rc_table.tcl``              per-layer wire R and C of the flow, fitted to
+                              extraction of an earlier layout
+``rc_table_refit.tcl``        the same fit made again on the hand-off layout
+``rc_fit.txt``                per-layer values and per-net errors of that fit
 ``margins.tcl``               setup margins by design and stage
 ``rc_paths_<design>.tsv``     the 1,000 worst setup paths of each level, with
                               estimated and extracted delay and slack
 ``rc_correlate.txt``          the comparison of both levels, with its verdict
-``rc_fit_nets_<design>.tsv``  nets of the per-layer fit, where the build ran
-                              the fit
+``rc_fit_nets_<design>.tsv``  nets of the fit made on the hand-off layout,
+                              its input
 ============================= =================================================
 
 The correlation report is kept whatever its verdict. At the top it reads
-FAIL, since 15 of the 1,000 paths lie outside 5% on the build of the run
-record.
+FAIL, since 5 of the 1,000 paths lie outside 5% on the release build.

@@ -132,17 +132,49 @@ Outside the keep-out every layer still covers the rest of the die, which
 the script checks as well. ``make handoff`` runs the check on the hand-off
 LEF.
 
-6 Not checked
+6 Views of the final layouts
+============================
+
+After this run the Liberty views of the final layouts were changed to be
+written from the reference extraction, like the hand-off SPEF, and the
+layouts of both levels were rebuilt with the stage margins and the scan
+port placement of the later run records. ``make handoff`` and ``make
+handoff-timing`` were run on those layouts, the ones of the clean-checkout
+run in ``runs/signoff/clean_checkout.txt``, against their full sign-off.
+The table gives the figures in ps.
+
+=============== ====== ====== ========= ========= ======= ======== ======== =======
+Design          Mode   Corner Sign-off  Hand-off  Diff    Sign-off Hand-off Diff
+                              setup     setup             hold     hold
+=============== ====== ====== ========= ========= ======= ======== ======== =======
+mle_slice       func   SS        29.332    29.332  +0.000   27.082   27.082  +0.000
+mle_slice       func   FF       423.853   424.028  +0.175   10.696   10.696  -0.000
+mle_slice       shift  SS      4518.368  4518.125  -0.243   27.082   27.082  +0.000
+mle_slice       shift  FF      4719.859  4719.683  -0.176   10.696   10.696  -0.000
+chiffonier_mle  func   SS        70.849    70.849  +0.000   26.719   26.719  +0.000
+chiffonier_mle  func   FF       270.319   269.926  -0.393    9.390    9.335  -0.055
+chiffonier_mle  shift  SS       247.871   247.871  +0.000   26.719   26.719  +0.000
+chiffonier_mle  shift  FF       550.300   550.300  +0.000    9.390    9.335  -0.055
+=============== ====== ====== ========= ========= ======= ======== ======== =======
+
+Every figure lies within 0.4 ps of sign-off. The largest difference (top,
+functional mode at FF, setup -0.39 ps) is again on a port path, whose
+reference register lies 0.6 ps from the mean arrival at the top:
+
+.. code-block:: text
+
+   reference core_clk slow mean  247.255 ps, pin  246.646 ps, -0.609 ps  u_reduce_tree.in_sum[65]$_DFF_P_/CLK
+   reference core_clk fast mean  154.826 ps, pin  155.387 ps, +0.561 ps  u_reduce_tree.in_sum[65]$_DFF_P_/CLK
+
+The release run repeats both targets in a fresh clone (release note,
+section 2).
+
+7 Not checked
 =============
 
 * TT was not compared, because the slack check of sign-off was run at all
   three corners but the hand-off timing times SS and FF alone.
-* The Liberty views of both levels are still written from the router's
-  SPEF (``flow/lib/abstract.tcl`` reads ``6_final.spef``). The top's
-  sign-off uses the same slice views, so the comparison above is not
-  touched by it, but how far the views lie from the slice's own timing on
-  the reference extraction was not measured. Changing the views redoes
-  every layout stage of the top.
+* TT of the final views was not compared either.
 * The hand-off LEF was not read back into a placer or router. Only its
   obstruction shapes were checked.
 * The GDS, netlist and scan chain files were copied as they were and not

@@ -333,10 +333,29 @@ the stage margins of the run record "Setup margins by stage" and the
 slice's timing views written from the reference extraction.
 ``make rc-correlate`` printed::
 
-@RC_CURRENT@
+  level   paths   within    worst    mean  worst path
+  slice    1000   100.0%   +3.84%  +0.95%  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[0].u_macro/wd_in[21]
+           +3.84%     817.9 ps extracted     849.3 ps estimated  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[0].u_macro/wd_in[21]
+           +3.44%     773.9 ps extracted     800.6 ps estimated  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[2].u_macro/wd_in[21]
+           +3.27%     769.2 ps extracted     794.4 ps estimated  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[3].u_macro/wd_in[19]
+           +3.25%     789.7 ps extracted     815.4 ps estimated  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[5].u_macro/addr_in[4]
+           +3.23%     750.4 ps extracted     774.6 ps estimated  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[0].u_macro/wd_in[29]
+  top      1000    99.5%  -13.90%  +0.28%  cmd_data[29] -> u_sequencer.cmd_q_word[29]$_DFFE_PP_/D
+          -13.90%     227.0 ps extracted     195.4 ps estimated  cmd_data[29] -> u_sequencer.cmd_q_word[29]$_DFFE_PP_/D
+           +7.69%     482.4 ps extracted     519.5 ps estimated  u_high_table.u_mont_mul.partial[3][28]$_DFF_P_/QN -> scan_out[18]
+           +6.16%     467.7 ps extracted     496.5 ps estimated  u_sequencer.chal[266]$_SDFFE_PP0P_/QN -> scan_out[17]
+           -6.04%     102.1 ps extracted      95.9 ps estimated  scan_in[10] -> u_slice2/scan_in[2]
+           +5.36%      96.5 ps extracted     101.6 ps estimated  scan_in[1] -> u_slice0/scan_in[1]
+  FAIL top: 5 paths outside 5%
+  correlation FAIL
 
-The top still misses the target. Its misses are one port path through
-the channel and four scan paths, with either sign. After three attempts
+The top still misses the target. Its misses are one command port path
+and four scan paths, with either sign. On the worst, ``cmd_data[29]`` runs
+through three buffers in the west band to the sequencer, and each of its
+three nets reads 22% to 29% more capacitance extracted than estimated
+(5.8, 10.0 and 8.7 fF against 4.5, 7.8 and 7.0 fF). The layouts of the
+clean-checkout run in ``runs/signoff/clean_checkout.txt`` gave the same
+lines. After three attempts
 the ``rc_correlate`` row stays in ``signoff/pending`` with this figure.
 The best figure seen on a layout of the flow was 997 of 1,000 paths
 within 5% (worst +6.40%), on the layout of the kept pin placement before
@@ -351,20 +370,20 @@ which nets miss changes with every layout.
 ``make flat-timing`` links both final netlists at the top, reads the
 OpenRCX SPEF of each level (the slice's once for each of ``u_slice0`` to
 ``u_slice3``) and times both modes at SS and FF with propagated clocks and
-the top's constraints. It fails on any negative setup or hold slack. It
-printed the lines below.
+the top's constraints. It fails on any negative setup or hold slack. On
+the layouts of the clean-checkout run it printed the lines below.
 
 ============= ========== ========== ========== ==========
 Mode, corner  Setup WNS  Setup TNS  Hold WNS   Hold TNS
 ============= ========== ========== ========== ==========
-func, SS      35.4       0.0        26.8       0.0
-func, FF      245.8      0.0        6.0        0.0
-shift, SS     276.1      0.0        26.8       0.0
-shift, FF     581.4      0.0        6.0        0.0
+func, SS      29.0       0.0        26.7       0.0
+func, FF      264.3      0.0        9.2        0.0
+shift, SS     244.3      0.0        26.7       0.0
+shift, FF     550.0      0.0        9.2        0.0
 ============= ========== ========== ========== ==========
 
-The worst setup path lies inside ``u_slice3`` (``u_mont_mul.y[0]`` to
-``write_low_data[29]``), as in the slice's own sign-off.
+The worst setup path lies inside ``u_slice3`` (``u_mont_mul.a_q[18]`` to
+``partial[2][17]``), as in the slice's own sign-off (29.3 ps).
 
 Sign-off counts the clock of one level's registers only. The flat run
 therefore also reports the late arrival at the clock pin of every
@@ -374,16 +393,20 @@ gives ``core_clk`` in functional mode. Shift mode reads the same.
 ========== ========= ======= ======== ======== ======== ========
 Corner     Registers Count   Min      Max      Mean     Skew
 ========== ========= ======= ======== ======== ======== ========
-SS         all       9,932   295.2    342.4    312.3    47.2
-SS         top       3,132   324.6    342.4    334.1    17.7
-SS         u_slice0  1,700   300.7    309.6    304.9    8.9
-SS         u_slice3  1,700   295.2    304.1    299.4    8.9
-FF         all       9,932   187.0    213.4    198.1    26.4
-FF         top       3,132   200.5    213.4    206.8    12.9
+SS         all       9,932   255.6    291.8    273.3    36.3
+SS         top       3,132   255.6    291.8    265.9    36.3
+SS         u_slice0  1,700   272.3    278.7    275.1    6.4
+SS         u_slice1  1,700   275.7    282.1    278.6    6.4
+FF         all       9,932   159.2    195.6    171.2    36.4
+FF         top       3,132   159.2    195.6    165.9    36.4
 ========== ========= ======= ======== ======== ======== ========
 
-At SS the mean arrival of each slice copy's registers is 29 to 35 ps
-earlier than that of the top's own registers. The 168 registers of ``ring_clk`` arrive between 95.9 and 97.7 ps at SS.
+The spread of all registers is the spread of the top's own, 36.3 ps at
+SS, against 17.7 ps on the layouts before the closure runs. The slices'
+registers lie within it, their mean 9 to 13 ps later than the top's, and
+inside the 30 ps between the levels that the slice port budgets allow for
+(specification, section 8). The 168 registers of ``ring_clk`` arrive
+between 90.1 and 92.1 ps at SS.
 
 5 Not checked
 =============
