@@ -46,8 +46,10 @@ The figures below come from ``make signoff`` in a fresh clone of commit
 f9339dc with an empty ``build/`` (``runs/signoff/clean_checkout.txt``),
 whose build inputs equal those of this release, and from ``make handoff``
 and ``make handoff-timing`` on the same layouts. The release run repeats
-them in a fresh clone of the release commit and is recorded in
-``runs/signoff/release.txt``.
+them in a fresh clone of the release commit (04e7e6a) and is recorded in
+``runs/signoff/release.txt``. It took 22 minutes for ``make signoff`` and
+gave the same figures, correlation lines and hand-off timing, to the
+last digit.
 
 =========================================== ==================== ====================
 Figure                                      ``mle_slice``        ``chiffonier_mle``
@@ -85,8 +87,12 @@ The one row of ``signoff/pending`` is open.
   long nets of a short port or scan path. Three attempts at the cause
   were made and recorded (run record "RC correlation and flat timing").
 
-``signoff run --release`` is run on both levels in the release run, and
-its verdicts are recorded in ``runs/signoff/release.txt``.
+``signoff run --release`` was run on both levels in the release run. It
+gave SIGNOFF PASS for ``mle_slice`` (28 checks) and for
+``chiffonier_mle`` (29 checks) and listed nothing as open, because its
+release bars judge its own checks, and the ``rc_correlate`` row is one of
+the project's own. That row stays open, ``make checks`` fails on it, and
+the design is therefore not signed off as a whole.
 
 4 Known limits
 ==============

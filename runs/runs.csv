@@ -22,3 +22,5 @@ rc_wire_limit_55,chiffonier_mle,routed,0.046,0.000,0.007,0,0,,rc_correlation.rst
 rc_wire_limit_40,chiffonier_mle,routed,0.033,0.000,0.011,0,0,,rc_correlation.rst
 signoff_closure,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/clean_checkout.txt
 signoff_closure,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/clean_checkout.txt
+release_1_0,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/release.txt
+release_1_0,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/release.txt

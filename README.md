@@ -33,6 +33,11 @@ in the full sign-off, and every own check passes but one:
 The figures below come from `make signoff` in a fresh clone of commit
 `f9339dc` with an empty `build/` (20 minutes), recorded in
 `runs/signoff.csv`, `runs/signoff/` and `runs/signoff/clean_checkout.txt`.
+The release run, `make signoff`, `make handoff` and `make handoff-timing`
+in a fresh clone of the release commit `04e7e6a` (tag `v1.0`), gave the
+same figures to the last digit (`runs/signoff/release.txt`).
+`signoff run --release` passes at both levels and lists nothing as open,
+since the open row is one of the project's own checks.
 The RTL is frozen at commit `7a42e48`, and the outline of both levels at
 the dimensions of the specification, section 6.
 
