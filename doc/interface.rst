@@ -296,7 +296,8 @@ ADDR    Name          Acc   Reset  Fields
 0x02    ERR_CLEAR     WO    --     a 1 in bit k clears STATUS bit 8+k,
                                    reads as 0
 0x04    STATUS        RO    0x0    see below
-0x05    RESULT_COUNT  RO    0x0    bits 15:0, results transferred, wraps
+0x05    RESULT_COUNT  RO    0x0    bits 15:0, results transferred, wraps;
+                                   counts a transfer one cycle after it
 0x06    SESSION       RO    0x0    bits 15:0 tables not yet started in the
                                    open session, bits 19:16 its h
 0x10    NODE          RO    --     bit 0 CORE_IN_RESET, as the ring sees it

@@ -263,7 +263,10 @@ register each.
 -----------------
 
 The result port has two slots, the port register and one pending
-register. The sequencer holds the last beat of a table in the skid buffer
+register. ``res_ready`` reaches only the registers of the result port,
+which is placed at the result pins (section 6). The transfer reaches
+RESULT_COUNT one cycle later through a register of the result port. The
+sequencer holds the last beat of a table in the skid buffer
 until a slot is free for that table's result. ``wit_ready`` falls as soon
 as a beat is held back, whatever the buffer count, and stays low until the
 buffer is empty. Up to two beats arrive after it falls, because it is

@@ -30,15 +30,16 @@ module result_port (
   logic        port_load;
   logic        port_from_pending;
   logic        pending_load;
+  logic        port_taken;
 
-  assign incoming     = {result_range, result};
-  assign result_taken = res_valid && res_ready;
+  assign incoming   = {result_range, result};
+  assign port_taken = res_valid && res_ready;
 
   // A result goes to the port when the port is free or freed now and nothing
   // is pending, otherwise behind the port. Reservation keeps both from being
   // taken when a result arrives.
-  assign port_from_pending = result_taken && pending_valid;
-  assign port_load         = result_valid && (!res_valid || result_taken) && !pending_valid;
+  assign port_from_pending = port_taken && pending_valid;
+  assign port_load         = result_valid && (!res_valid || port_taken) && !pending_valid;
   assign pending_load      = result_valid && !port_load;
 
   always_ff @(posedge clk) begin
@@ -48,7 +49,7 @@ module result_port (
     end else begin
       if (port_from_pending || port_load) begin
         res_valid <= 1'b1;
-      end else if (result_taken) begin
+      end else if (port_taken) begin
         res_valid <= 1'b0;
       end
 
@@ -85,7 +86,17 @@ module result_port (
     if (rst) begin
       slots <= '0;
     end else begin
-      slots <= slots + {1'b0, reserve} - {1'b0, result_taken};
+      slots <= slots + {1'b0, reserve} - {1'b0, port_taken};
+    end
+  end
+
+  // res_ready reaches only the registers of this unit, which sit at the
+  // port's edge. The result count elsewhere takes the transfer a cycle late.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_taken <= 1'b0;
+    end else begin
+      result_taken <= port_taken;
     end
   end
 
