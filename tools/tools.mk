@@ -76,7 +76,7 @@ endef
 # Where the reference holds x (an index past an end, a constant x, a case
 # without default), any value of the netlist passes there.
 # $(1) level, $(2) real work folder, $(3) constants map, $(4) hints folder
-define eq_run
+define eq_job
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/in/ref.v.findings; then \
 	  golden_x=dont_care; \
@@ -93,8 +93,21 @@ define eq_run
 	    -e 's|@THREADS@|$(THREADS)|' \
 	    -e 's|,\]|]|g' \
 	    tools/eqcheck.yaml.in > $(2)/job.yaml
+endef
+
+define eq_run
+	$(call eq_job,$(1),$(2),$(3),$(4))
 	cd $(2) && $(EQ_TOOL) --config job.yaml > check.log 2>&1; \
 	  status=$$?; grep -h 'Verdict' $(2)/check.log; exit $$status
+endef
+
+# The same job where a difference must be found: only exit 1 (not
+# equivalent) passes, so no answer or a refused job fails.
+define eq_run_differs
+	$(call eq_job,$(1),$(2),$(3),$(4))
+	cd $(2) && $(EQ_TOOL) --config job.yaml > check.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' $(2)/check.log; \
+	  if [ $$status -ne 1 ]; then echo "expected a difference, exit $$status"; exit 1; fi
 endef
 
 # The checker's own name for the targets of the Makefile
