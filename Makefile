@@ -432,11 +432,26 @@ equiv-place-%: $(BUILD)/pnr/%/4_place.v
 	cp -r $(BUILD)/synth/$*/stages $(call EQ_PLACE_DIR,$*)/in/stages
 	$(call eq_run,$*,$(call EQ_PLACE_DIR,$*),scan_en: 0,'in/stages')
 
+# The functional mode times no setup through the scan ports. The placed
+# netlist with scan_en held low equals the RTL, which reads no scan input
+# below the slices' ports, so no scan input reaches a register or an output
+# there. With scan_en free the same check must find the chains.
+EQ_SCAN_FREE_DIR = $(realpath $(BUILD))/equiv/$(1)/scan_free
+
+equiv-scan-free-%: $(BUILD)/pnr/%/4_place.v
+	rm -rf $(call EQ_SCAN_FREE_DIR,$*) && mkdir -p $(call EQ_SCAN_FREE_DIR,$*)/in
+	$(call synth_reference,$*,$(call EQ_SCAN_FREE_DIR,$*)/in/ref.v,scan_out)
+	$(PYTHON) flow/lib/strip_ports.py $< $(DESIGN_$*) scan_out > $(call EQ_SCAN_FREE_DIR,$*)/in/net.v
+	cp -r $(BUILD)/synth/$*/stages $(call EQ_SCAN_FREE_DIR,$*)/in/stages
+	$(call eq_run_differs,$*,$(call EQ_SCAN_FREE_DIR,$*),,'in/stages')
+
+scan-idle: $(foreach level,$(LEVELS),equiv-place-$(level) equiv-scan-free-$(level))
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci-flow: place-slice equiv-place-slice
+ci-flow: place-slice equiv-place-slice equiv-scan-free-slice
 
 # ------------------------------------------------------------------------------
 # Housekeeping
@@ -449,7 +464,7 @@ clean:
 
 FORCE:
 
-.PHONY: all clean ci-flow synth final handoff handoff-keepout handoff-flow handoff-timing FORCE \
+.PHONY: scan-idle all clean ci-flow synth final handoff handoff-keepout handoff-flow handoff-timing FORCE \
         $(foreach level,$(LEVELS),final-$(level) abstract-$(level) handoff-$(level)) \
         $(foreach level,$(LEVELS),synth-$(level)) \
         $(foreach stage,$(STAGES),$(stage) $(foreach level,$(LEVELS),$(stage)-$(level)))

@@ -58,8 +58,9 @@ set_output_delay {*}$core -max 330 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {res_valid res_data[*]}]
 
 # scan
-# The scan ports carry no data while scan_en is low. They get the witness
-# budget, and their shift timing is checked in shift mode.
+# The scan ports carry no data while scan_en is low. They keep the witness
+# budget for their hold checks, and their shift timing is checked in shift
+# mode.
 set_input_delay  {*}$core -max 425 [get_ports $core_scan_in]
 set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
 set_output_delay {*}$core -max 425 [get_ports $core_scan_out]
@@ -82,6 +83,17 @@ set_input_delay  {*}$ring -max 425 [get_ports "scan_in\[$ring_chain\]"]
 set_input_delay  {*}$ring -min 0   [get_ports "scan_in\[$ring_chain\]"]
 set_output_delay {*}$ring -max 425 [get_ports "scan_out\[$ring_chain\]"]
 set_output_delay {*}$ring -min 0   [get_ports "scan_out\[$ring_chain\]"]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# Setup through the scan ports is false in this mode. With scan_en and
+# scan_mode low no scan input reaches a register or an output, which the
+# equivalence of the placed netlists with scan_en held low shows (make
+# scan-idle), and scan_out is read only while shifting. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Crossings and resets

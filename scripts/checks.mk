@@ -178,7 +178,7 @@ check-floorplan:
 # ------------------------------------------------------------------------------
 
 CHECKS := check-floorplan check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
-          rc-correlate flat-timing check-margins
+          scan-idle rc-correlate flat-timing check-margins
 
 # Every check runs, and the target fails when any of them did.
 checks:
