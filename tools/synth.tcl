@@ -79,6 +79,21 @@ foreach clock [all_clocks] {
   puts "synthesis setup margin: $name uncertainty $base + $synth_margin ps"
 }
 
+# Clock gates take the latency that the last built tree gave them against
+# the registers, as the placement stage does. Any network latency ends the
+# tool's own estimate of the tree, so every clock then arrives as given.
+if {[info exists ::env(SYNTH_GATE_LATENCY)] && $::env(SYNTH_GATE_LATENCY) ne ""} {
+  source $::env(SYNTH_GATE_LATENCY)
+  foreach {pin latency} $clock_gate_latency {
+    set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $found] != 1} {
+      error "$::env(SYNTH_GATE_LATENCY): no pin $pin in the design"
+    }
+    set_clock_latency $latency $found
+  }
+  puts "synthesis clock gate latency: [expr {[llength $clock_gate_latency] / 2}] pins"
+}
+
 # The clock gate wrappers instantiate kit cells directly. Their test enable
 # can be tied low by the slice's scan_en, which must not let the gate go.
 foreach gate [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"] {

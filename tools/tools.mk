@@ -34,6 +34,7 @@ define synth_run
 	SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
 	SYNTH_MARGINS='$(MARGIN_FILES)' \
 	SYNTH_SETUP_MARGIN='$(SYNTH_SETUP_MARGIN)' \
+	SYNTH_GATE_LATENCY='$(GATE_LATENCY_$(1))' \
 	$(SYNTH_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(2)/synth.log
