@@ -41,13 +41,27 @@ BLACKBOX_top      := mle_slice
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) \
              $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# A check build can time the core clock at another period. CLOCK_PERIOD=<ps>
+# copies the constraints into the build folder with that period, so such a
+# build belongs in a folder of its own. The committed constraints keep 943 ps.
+CLOCK_PERIOD ?=
+ifneq ($(CLOCK_PERIOD),)
+  SDC_DIR := $(BUILD)/constraints
+  $(shell mkdir -p $(SDC_DIR) && for sdc in constraints/*.sdc; do \
+    sed -E 's/^(create_clock -name core_clk -period) 943 /\1 $(CLOCK_PERIOD) /' $$sdc > $(SDC_DIR)/part.sdc; \
+    cmp -s $(SDC_DIR)/part.sdc $(SDC_DIR)/$${sdc##*/} || mv $(SDC_DIR)/part.sdc $(SDC_DIR)/$${sdc##*/}; \
+    rm -f $(SDC_DIR)/part.sdc; done)
+else
+  SDC_DIR := constraints
+endif
+
 SDC_HELPER_DIR := /opt/signoff
-SDC_slice      := constraints/mle_slice_func.sdc
-SDC_top        := constraints/chiffonier_mle_func.sdc
-SDC_SHIFT_slice := constraints/mle_slice_shift.sdc
-SDC_SHIFT_top   := constraints/chiffonier_mle_shift.sdc
+SDC_slice      := $(SDC_DIR)/mle_slice_func.sdc
+SDC_top        := $(SDC_DIR)/chiffonier_mle_func.sdc
+SDC_SHIFT_slice := $(SDC_DIR)/mle_slice_shift.sdc
+SDC_SHIFT_top   := $(SDC_DIR)/chiffonier_mle_shift.sdc
 SDC_COMMON     := $(filter-out $(SDC_slice) $(SDC_top) $(SDC_SHIFT_slice) $(SDC_SHIFT_top), \
-                    $(wildcard constraints/*.sdc constraints/*.tcl))
+                    $(wildcard $(SDC_DIR)/*.sdc $(SDC_DIR)/*.tcl))
 
 # ------------------------------------------------------------------------------
 # Kit views
@@ -132,7 +146,7 @@ $(STAMPS)/%/synth.sha: $(DONT_USE_FILE) FORCE
 	@$(STAMP) $@ \
 	  --text "$(TOOL_VERSIONS)" \
 	  --text "$(SYNTH_LIBS_$*) $(LEF_FILES_$*) $(SYNTH_EFFORT) $(BLACKBOX_$*) $(SYNTH_SETUP_MARGIN)" \
-	  tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_$*) $(SDC_COMMON) $(MARGIN_FILES) \
+	  tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_$*) $(SDC_COMMON) $(MARGIN_FILES) $(GATE_LATENCY_$*) \
 	  $(DONT_USE_FILE) $(filter $(BUILD)/%,$(SYNTH_LIBS_$*) $(LEF_FILES_$*))
 
 $(BUILD)/synth/%/synth.v: $(STAMPS)/%/synth.sha
@@ -175,6 +189,8 @@ PREVIOUS_finish := route
 # margins are data files of the common scripts, so they count here too.
 WIRE_FILES        := flow/common/setup.tcl flow/common/rc_table.tcl
 MARGIN_FILES      := flow/common/margins.tcl
+GATE_LATENCY_slice := flow/slice/clock_gate_latency.tcl
+GATE_LATENCY_top   := flow/top/clock_gate_latency.tcl
 SCRIPTS_floorplan := $(WIRE_FILES) flow/scan/swap.tcl
 SCRIPTS_pins      := $(WIRE_FILES)
 SCRIPTS_pdn       := $(WIRE_FILES)
@@ -197,7 +213,7 @@ EXTRA_LIBS_FAST_top := $(SLICE_LIB_FF)
 stage_env = \
   PLATFORM_DIR='$(PLATFORM_DIR)' THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) \
   OUT_DIR=$(call PNR_DIR,$(1)) NETLIST=$(BUILD)/synth/$(1)/synth.v \
-  SDC=$(wildcard $(SDC_$(1))) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+  SDC=$(wildcard $(SDC_$(1))) SDC_HELPER_DIR=$(SDC_HELPER_DIR) GATE_LATENCY=$(GATE_LATENCY_$(1)) \
   EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
   EXTRA_LIBS_SLOW='$(EXTRA_LIBS_$(1))' EXTRA_LIBS_FAST='$(EXTRA_LIBS_FAST_$(1))' \
   SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt
@@ -207,7 +223,8 @@ define stage_rules
 $(STAMPS)/$(2)/$(1).sha: $(call stage_input,$(1),$(2)) FORCE
 	@$$(STAMP) $$@ \
 	  --text "$$(TOOL_VERSIONS) $$(THREADS) $$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))" \
-	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl $(SCRIPTS_$(1)) \
+	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl $(SCRIPTS_$(1)) $(if $(filter place,$(1)),$(GATE_LATENCY_$(2))) \
+	  $(if $(filter cts route,$(1)),flow/$(2)/routing.tcl) \
 	  $$(wildcard $$(SDC_$(2))) $$(SDC_COMMON) $$(wildcard $$(TECH_DIR)/*) \
 	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2)))
 

@@ -800,19 +800,25 @@ table gives the values in ps.
 ======== =========== =========== =========== =============
 Level    Synthesis   Placement   Clock tree  Global route
 ======== =========== =========== =========== =============
-slice    205         105         75          15
+slice    210         170         110         15
 top      175         70          45          10
 ======== =========== =========== =========== =============
 
 Synthesis adds its margin to the setup uncertainty of each clock, and the
 repairs after placement, after the clock tree and after global routing
 leave their stage's margin. The margins cover setup in the functional mode
-at SS. The stages before the clock tree time with ideal clocks, so their
-shifts include the early clock of the clock gates and banks after the
-tree, and raising the margins to cover them did not converge. The run
-record "Setup margins by stage" gives the derivation, the check on a
-second build and the cost in area. ``make check-margins`` fails when an
-endpoint escapes its margin.
+at SS. Synthesis and placement time with ideal clocks, and each clock
+gate's clock pin then takes the latency, relative to the registers' mean,
+that the last built tree gave it (``flow/<level>/clock_gate_latency.tcl``,
+written by ``make gate-latency``). The clock tree stage repairs hold on
+global routes, so that the padding of memory inputs is made before its
+slack is taken. The repairs also size cells on paths that meet, and spend
+slack down to their own margin, so the largest shift near the target
+exceeds margin + 10 ps at some stages and grows when the margins are
+raised. The margins therefore rest on the escape check: ``make
+check-margins`` fails when an endpoint meets its margin at a stage and
+misses by more than 10 ps at sign-off. The run record "Setup margins by
+stage" gives the derivation, the checks and a build at a shorter period.
 
 10.4 Parasitic correlation
 --------------------------

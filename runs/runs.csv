@@ -24,3 +24,8 @@ signoff_closure,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/clean_
 signoff_closure,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/clean_checkout.txt
 release_1_0,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/release.txt
 release_1_0,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/release.txt
+margins_gates_a,mle_slice,routed,0.024,0.000,,0,,,stage_margins.rst
+margins_gates_a,chiffonier_mle,routed,0.113,0.000,,0,,,stage_margins.rst
+margins_derived_b,mle_slice,routed,0.052,0.000,0.011,0,,,stage_margins.rst
+margins_derived_b,chiffonier_mle,routed,0.112,0.000,0.011,0,,,stage_margins.rst
+margins_period_580,mle_slice,routed,-0.018,-0.116,0.009,0,,,stage_margins.rst

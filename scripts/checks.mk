@@ -68,7 +68,8 @@ check-xcheck:
 
 TIMING_DIR   := $(BUILD)/timing
 TIMING_ENV    = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_DIR=$(TECH_DIR) \
-                SDC=$(SDC_$(1)) EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))'
+                SDC=$(SDC_$(1)) EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
+                GATE_LATENCY=$(GATE_LATENCY_$(1))
 
 # Reference extraction, as sign-off extracts
 $(TIMING_DIR)/%/extracted.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_extract.tcl
@@ -128,7 +129,8 @@ MARGIN_STAGES      := synth place cts groute
 # $(1) level, $(2) stage
 define stage_slack_rule
 $(TIMING_DIR)/$(1)/slack_$(2).tsv: $(call STAGE_STAMP_$(2),$(1)) scripts/stage_slack.tcl \
-                                    flow/common/setup.tcl flow/common/rc_table.tcl
+                                    flow/common/setup.tcl flow/common/rc_table.tcl \
+                                    $(if $(STAGE_CLOCKS_$(2)),$(GATE_LATENCY_$(1)))
 	mkdir -p $$(@D)
 	test -s $(call STAGE_INPUT_$(2),$(1))
 	$$(call pnr_run,$$(call TIMING_ENV,$(1)) OUT_DIR=$$(@D) \
@@ -154,6 +156,16 @@ $(TIMING_DIR)/%/slack_final.tsv: $(TIMING_DIR)/%/extracted.spef $(BUILD)/pnr/%/6
 stage-margins: $(foreach level,$(LEVELS),$(foreach stage,$(MARGIN_STAGES) final,$(TIMING_DIR)/$(level)/slack_$(stage).tsv))
 	$(PYTHON) scripts/stage_margins.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
 	  --miss 10 --applied flow/common/margins.tcl --tcl flow/common/margins.tcl | tee $(TIMING_DIR)/stage_margins.txt
+
+# Latency of each clock gate against the registers, from the extracted
+# final layout, for the stages that time with ideal clocks
+gate-latency: $(foreach level,$(LEVELS),$(TIMING_DIR)/$(level)/extracted.spef)
+	$(foreach level,$(LEVELS),$(call TIMING_ENV,$(level)) OUT_DIR=$(TIMING_DIR)/$(level) \
+	  GATE_LAYOUT=$(BUILD)/pnr/$(level)/6_final.def GATE_PARASITICS=$(TIMING_DIR)/$(level)/extracted.spef \
+	  GATE_LATENCY_OUT=$(GATE_LATENCY_$(level)) \
+	  $(OPENROAD) -threads $(THREADS) -exit scripts/gate_latency.tcl > $(TIMING_DIR)/$(level)/gate_latency.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/$(level)/gate_latency.log; exit 1; }; \
+	  grep '^gate latency' $(TIMING_DIR)/$(level)/gate_latency.log;)
 
 # The committed margins judged on this build, which may differ from the one
 # they were derived on
@@ -189,4 +201,4 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CHECKS)"
 
-.PHONY: checks $(CHECKS) rc-fit stage-margins $(foreach level,$(LEVELS),check-netlist-$(level))
+.PHONY: checks $(CHECKS) rc-fit stage-margins gate-latency $(foreach level,$(LEVELS),check-netlist-$(level))

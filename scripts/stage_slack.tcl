@@ -36,6 +36,8 @@ if {$clocks eq "propagated"} {
 read_sdc [env_required SDC]
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
+} else {
+    apply_clock_gate_latency
 }
 
 # ----------------------------------------------------------------------------

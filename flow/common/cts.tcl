@@ -54,6 +54,16 @@ proc constrain_after_tree {} {
     set_propagated_clock [all_clocks]
 }
 
+# Global routing adjustments of the level, from its routing.tcl
+proc set_route_adjustments {signal_layers} {
+    set_global_routing_layer_adjustment $signal_layers $::route_adjustment
+    if {[info exists ::route_layer_adjustments]} {
+        foreach {layer adjustment} $::route_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+    }
+}
+
 proc build_clock_tree {signal_layers clock_layers} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -81,6 +91,14 @@ proc build_clock_tree {signal_layers clock_layers} {
 
     # Repair
     repair_timing -setup -setup_margin [setup_margin cts]
+
+    # Hold is repaired on global routes, as the routing stage times it, so
+    # that the padding it needs is made here and shows in this stage's setup
+    # slack. On placement wires the memory inputs met the hold margin, and
+    # the routing stage's repair padded them, taking up to 100 ps of setup.
+    set_route_adjustments $signal_layers
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
     repair_timing -hold  -hold_margin  $::cts_hold_margin
     detailed_placement
     check_placement -verbose

@@ -46,6 +46,10 @@ proc keep_port_buffers {} {
 proc place_cells {signal_layers clock_layers has_timing} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
+    if {$has_timing} {
+        apply_clock_gate_latency
+    }
+
     set density [placement_density]
     puts "placement density $density"
 

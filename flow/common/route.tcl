@@ -28,12 +28,7 @@ proc route_design {signal_layers clock_layers} {
 
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_wire_rc -clock -layer M5
-    set_global_routing_layer_adjustment $signal_layers $::route_adjustment
-    if {[info exists ::route_layer_adjustments]} {
-        foreach {layer adjustment} $::route_layer_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-    }
+    set_route_adjustments $signal_layers
 
     # Global route
     set congestion [file join $reports 6_1_congestion.rpt]

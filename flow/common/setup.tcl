@@ -133,6 +133,35 @@ proc setup_margin {stage} {
     return $margin
 }
 
+# Before the tree the clocks are ideal, while the tree reaches each clock
+# gate well ahead of the registers. Until then every gate's clock pin takes
+# the latency that a built tree gave it, relative to the registers' mean.
+# The timer keeps a pin's latency even on a propagated clock, so it is set
+# only in sessions that never build or read a tree.
+proc apply_clock_gate_latency {} {
+    set latency_file [env_or GATE_LATENCY ""]
+    if {$latency_file eq ""} {
+        puts "clock gate latency: none given"
+        return
+    }
+    foreach clock [all_clocks] {
+        if {[$clock is_propagated]} {
+            error "clock gate latency is for ideal clocks, and [get_name $clock] is propagated"
+        }
+    }
+    namespace eval ::gates [list source $latency_file]
+    set count 0
+    foreach {pin latency} $::gates::clock_gate_latency {
+        set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        if {[llength $found] != 1} {
+            error "$latency_file: no pin $pin in the design"
+        }
+        set_clock_latency $latency $found
+        incr count
+    }
+    puts "clock gate latency: $count gate clock pins from $latency_file"
+}
+
 proc save_stage {stage} {
     write_db  [file join $::out_dir $stage.odb]
     write_def [file join $::out_dir $stage.def]

@@ -3,6 +3,7 @@
 # ============================================================================
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common cts.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 load_stage_corners 4_place
 

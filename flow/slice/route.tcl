@@ -4,11 +4,11 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common cts.tcl]
 source [file join [file dirname [info script]] .. common route.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set route_adjustment     0.25
 set route_hold_margin    10
 set route_least_slack    -30
 set route_repair_design  1
