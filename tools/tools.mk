@@ -61,6 +61,10 @@ endef
 # Place and route
 # ------------------------------------------------------------------------------
 
+# The routing stage sources this hook, whose own commands hold the top's long
+# nets to the layers of their guides.
+ROUTE_HOOK   := tools/route_hold.tcl
+
 # The router takes OpenROAD's command line. $(1) environment, $(2) script,
 # $(3) log
 define pnr_run
