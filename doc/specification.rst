@@ -646,6 +646,60 @@ and status pins in the east part), scan chains are ordered by nearest
 flop, and a soft blockage keeps placement out of the channel. Global
 routing then leaves no overflow.
 
+6.4 Interface registers
+-----------------------
+
+The first register behind every core input of the top and the last
+register in front of every core output stand in a strip along the edge of
+their port, so that the delay of a port path does not depend on where the
+logic inside the unit is placed. The placement stage finds these registers
+in the timing graph of the functional mode: every register that an input
+of ``wit_``, ``cmd_`` or ``res_`` reaches first, and every register that
+starts a path to one of their outputs. Macro, slice and clock gate pins
+are not taken, and neither is a register that serves two interfaces (the
+core reset synchronizer, which gates both ``wit_ready`` and
+``cmd_ready``). The scan ports carry no data in the functional mode and
+the ring ports run at 100 MHz, so neither has a strip.
+
+The strips follow the pins that the pin stage placed. Pins of ports that
+reach a member and lie within 10 um of each other form a cluster, and the
+strip of a cluster spans its pins and 2 um beyond, rounded out to whole
+rows. The command bits that no opcode defines reach no register, so their
+pins in the corners of the west edge get no strip. Where the clusters of
+two interfaces overlap on one edge, the one with fewer pins takes a strip
+right behind the other's. The registers fill their strips to half, because
+the hold buffers that repair puts on the port paths join the group of
+their register and bring it to about 60% after global routing. The depth
+is counted in whole columns of the interface's widest register, plus the
+tap cell at the core edge. Each interface is one exclusive region with a
+group of the same name (``fence_wit``, ``fence_cmd``, ``fence_res``), so no
+other cell is placed in a strip. The placement stage stops when a strip
+meets a macro or the keep-out.
+
+The table below gives the strips on the current netlist. They move with
+the pins, and the placement log prints them.
+
+========= ===== ========= ============================== ======== =========
+Interface Edge  Registers Strips, y (um)                 Depth    Register
+                                                         (um)     share
+========= ===== ========= ============================== ======== =========
+``wit_``  west  293       50.76-63.18, 80.73-91.26,      4.158    49%
+                          119.07-130.68, 141.75-157.14;
+                          105.57-109.89 behind ``cmd_``
+``cmd_``  west  44        103.95-116.64                  2.808    47%
+``res_``  east  69        86.94-101.52                   4.158    43%
+========= ===== ========= ============================== ======== =========
+
+The witness registers are the 256 port data registers, the port's valid
+and ready registers and 35 registers of the sequencer that count the
+accepted beats and tables. The command registers all belong to the sequencer (the command
+word, index and opcode, its valid bit, ``cmd_ready`` and the build wait).
+The result registers are the port and pending words, their valid bits,
+the slot count and the registered transfer. ``make check-fences`` fails
+when a group is empty or one of its cells lies outside its region after
+placement, the tree, global routing or finishing, and prints the largest
+distance from a register to a pin of its own ports.
+
 7 Power grid
 ============
 
