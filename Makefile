@@ -196,8 +196,11 @@ SCRIPTS_pins      := $(WIRE_FILES)
 SCRIPTS_pdn       := $(WIRE_FILES)
 SCRIPTS_place     := $(WIRE_FILES) $(MARGIN_FILES) flow/common/place.tcl flow/scan/stitch.tcl
 SCRIPTS_cts       := $(WIRE_FILES) $(MARGIN_FILES) flow/common/cts.tcl
-SCRIPTS_route     := $(WIRE_FILES) $(MARGIN_FILES) flow/common/cts.tcl flow/common/route.tcl
+SCRIPTS_route     := $(WIRE_FILES) $(MARGIN_FILES) flow/common/cts.tcl flow/common/route.tcl $(ROUTE_HOOK)
 SCRIPTS_finish    := $(WIRE_FILES) flow/common/cts.tcl flow/common/finish.tcl
+
+# Scripts of one level's stage alone
+SCRIPTS_place_top := flow/common/interfaces.tcl
 
 PNR_DIR     = $(BUILD)/pnr/$(1)
 stage_odb   = $(call PNR_DIR,$(2))/$(FILE_$(1)).odb
@@ -216,14 +219,14 @@ stage_env = \
   SDC=$(wildcard $(SDC_$(1))) SDC_HELPER_DIR=$(SDC_HELPER_DIR) GATE_LATENCY=$(GATE_LATENCY_$(1)) \
   EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
   EXTRA_LIBS_SLOW='$(EXTRA_LIBS_$(1))' EXTRA_LIBS_FAST='$(EXTRA_LIBS_FAST_$(1))' \
-  SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt
+  SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt ROUTE_HOOK=$(ROUTE_HOOK)
 
 # $(1) stage, $(2) level
 define stage_rules
 $(STAMPS)/$(2)/$(1).sha: $(call stage_input,$(1),$(2)) FORCE
 	@$$(STAMP) $$@ \
 	  --text "$$(TOOL_VERSIONS) $$(THREADS) $$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))" \
-	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl $(SCRIPTS_$(1)) $(if $(filter place,$(1)),$(GATE_LATENCY_$(2))) \
+	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl $(SCRIPTS_$(1)) $(SCRIPTS_$(1)_$(2)) $(if $(filter place,$(1)),$(GATE_LATENCY_$(2))) \
 	  $(if $(filter cts route,$(1)),flow/$(2)/routing.tcl) \
 	  $$(wildcard $$(SDC_$(2))) $$(SDC_COMMON) $$(wildcard $$(TECH_DIR)/*) \
 	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2)))

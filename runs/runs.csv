@@ -29,3 +29,5 @@ margins_gates_a,chiffonier_mle,routed,0.113,0.000,,0,,,stage_margins.rst
 margins_derived_b,mle_slice,routed,0.052,0.000,0.011,0,,,stage_margins.rst
 margins_derived_b,chiffonier_mle,routed,0.112,0.000,0.011,0,,,stage_margins.rst
 margins_period_580,mle_slice,routed,-0.018,-0.116,0.009,0,,,stage_margins.rst
+rc_long_net_hold,mle_slice,routed,0.104,0.000,0.010,0,0,,rc_correlation.rst
+rc_long_net_hold,chiffonier_mle,routed,0.116,0.000,0.010,0,0,,rc_correlation.rst

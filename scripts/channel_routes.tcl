@@ -72,7 +72,9 @@ foreach kind $kinds {
 lappend header vias vias_channel
 puts $table [join $header \t]
 
-# Totals of nets with 20 um of guide or more, by where the guide runs
+# Totals of nets with LONG_UM of guide or more (20 um unless given), by
+# where the guide runs
+set long_um [env_or LONG_UM 20.0]
 foreach group {channel other} {
     foreach item {nets guide routed kept vias} {
         set total($group,$item) 0
@@ -149,7 +151,7 @@ foreach net [[block] getNets] {
         set routed [expr {$routed + $length(routed,$metal)}]
         set kept [expr {$kept + min($length(guide,$metal), $length(routed,$metal))}]
     }
-    if {$wire eq "NULL" || [um $guide] < 20.0} {
+    if {$wire eq "NULL" || [um $guide] < $long_um} {
         continue
     }
     set group [expr {2 * $guide_channel >= $guide ? "channel" : "other"}]
@@ -183,7 +185,7 @@ foreach group {channel other} {
 # again under extraction, and their nets are listed in path order.
 set paths_file [env_or PATHS_TSV ""]
 if {$paths_file eq ""} {
-    return
+    exit
 }
 set handle [open $paths_file r]
 gets $handle

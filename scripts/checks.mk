@@ -91,6 +91,17 @@ rc-correlate: $(TIMING_DIR)/slice/paths.tsv $(TIMING_DIR)/top/paths.tsv
 	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(LEVELS),$(level)=$(TIMING_DIR)/$(level)/paths.tsv) \
 	  | tee $(TIMING_DIR)/rc_correlate.txt
 
+# Port paths of each interface under the reference extraction
+PORT_INTERFACES_top := wit_ cmd_ res_ scan_
+
+$(TIMING_DIR)/%/port_paths.txt: $(TIMING_DIR)/%/extracted.spef scripts/port_paths.tcl
+	test -s $(BUILD)/pnr/$*/6_final.odb
+	$(call pnr_run,$(call TIMING_ENV,$*) OUT_DIR=$(@D) IN_ODB=$(BUILD)/pnr/$*/6_final.odb \
+	  EXTRACTED_SPEF=$< PORT_INTERFACES='$(PORT_INTERFACES_$*)' PORT_PATHS=$@,scripts/port_paths.tcl,$(@D)/port_paths.log)
+
+port-paths: $(TIMING_DIR)/top/port_paths.txt
+	cat $<
+
 # Per-layer parts of the estimate and a new fit of the table
 $(TIMING_DIR)/%/part_vias.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_layers.tcl
 	mkdir -p $(@D)
@@ -185,11 +196,28 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py top $(BUILD)/pnr/top/4_place.def \
 	  $(foreach lef,$(sort $(LEF_FILES_top) $(SLICE_LEF)),--lef $(lef))
 
+# Interface registers of the top inside their edge strips, from placement
+# to the final layout
+FENCE_STAGES := 4_place 5_cts 6_1_groute 6_final
+
+check-fences:
+	mkdir -p $(CHECK_DIR)/top
+	@failed=; \
+	for stage in $(FENCE_STAGES); do \
+	  echo "$$stage"; \
+	  $(call TIMING_ENV,top) OUT_DIR=$(CHECK_DIR)/top IN_ODB=$(BUILD)/pnr/top/$$stage.odb \
+	    $(PNR_TOOL) -threads $(THREADS) -exit scripts/fences.tcl > $(CHECK_DIR)/top/fences_$$stage.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^fence|^no interface|outside|reached by no port' $(CHECK_DIR)/top/fences_$$stage.log; \
+	  grep -q '^fences PASS' $(CHECK_DIR)/top/fences_$$stage.log && [ $$status -eq 0 ] || failed="$$failed $$stage"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-fences FAIL:$$failed"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
-CHECKS := check-floorplan check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
+CHECKS := check-floorplan check-fences check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
           scan-idle rc-correlate flat-timing check-margins
 
 # Every check runs, and the target fails when any of them did.
@@ -201,4 +229,4 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CHECKS)"
 
-.PHONY: checks $(CHECKS) rc-fit stage-margins gate-latency $(foreach level,$(LEVELS),check-netlist-$(level))
+.PHONY: checks $(CHECKS) rc-fit stage-margins gate-latency port-paths $(foreach level,$(LEVELS),check-netlist-$(level))

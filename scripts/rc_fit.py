@@ -2,10 +2,11 @@
 # ============================================================================
 # rc_fit.py : per-layer wire R and C fitted to extraction
 # ============================================================================
-"""Usage: rc_fit.py --level NAME=DIR... --platform-rc SETRC.tcl --table OUT.tcl [--weight net|length]
+"""Usage: rc_fit.py --level NAME=DIR... --platform-rc SETRC.tcl --table OUT.tcl [--weight net|length] [--vias fitted|platform]
 
 Each DIR holds extracted.spef, nets.tsv and the part_*.spef files of one
-routed level. The exit status is 1 on an input that cannot be read or fitted.
+routed level, one for each routing layer and, to fit the vias, one for each
+cut layer. The exit status is 1 on an input that cannot be read or fitted.
 """
 
 import argparse
@@ -19,9 +20,11 @@ import numpy as np
 # ----------------------------------------------------------------------------
 # Fit settings
 # ----------------------------------------------------------------------------
-# Each part estimate prices its layer at 1 kohm and 1 fF a micron.
+# Each part estimate prices its layer at 1 kohm and 1 fF a micron, or its
+# cut layer at 1 kohm a via.
 PART_KOHM_PER_UM = 1.0
 PART_FF_PER_UM = 1.0
+PART_KOHM_PER_VIA = 1.0
 
 MIN_LENGTH_UM = 2.0
 MIN_LAYER_SHARE = 0.005
@@ -30,6 +33,7 @@ MIN_NETS = 200
 # A long net carries more of a path's wire delay than a short one, so by
 # default each net counts by its estimated length.
 WEIGHTS = {"net": "one", "length": "its length"}
+VIAS = {"fitted": "on one fitted scale", "platform": "at the platform's values"}
 SPEF_UNITS = {"F": 1e15, "PF": 1e3, "FF": 1.0, "OHM": 1.0, "KOHM": 1e3}
 
 
@@ -106,23 +110,29 @@ def read_nets(path):
 
 
 def read_platform_rc(path):
-    """Per-micron R (kohm) and C (fF) of each layer in the platform's script."""
+    """Per-micron R (kohm) and C (fF) of each layer, and R (kohm) of a via of
+    each cut layer, in the platform's script."""
     base = {}
-    pattern = re.compile(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+    cuts = {}
+    layer_pattern = re.compile(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)")
+    via_pattern = re.compile(r"set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)")
     for line in Path(path).read_text().splitlines():
-        found = pattern.search(line)
+        found = layer_pattern.search(line)
         if found:
             base[found[1]] = (float(found[2]), float(found[3]))
+        found = via_pattern.search(line)
+        if found:
+            cuts[found[1]] = float(found[2])
     if not base:
         raise FitError(f"{path}: no set_layer_rc -layer line")
-    return base
+    return base, cuts
 
 
 # ----------------------------------------------------------------------------
 # Level data
 # ----------------------------------------------------------------------------
 class Level:
-    def __init__(self, name, folder):
+    def __init__(self, name, folder, cut_names=()):
         folder = Path(folder)
         self.name = name
         self.nets = read_nets(folder / "nets.tsv")
@@ -130,14 +140,17 @@ class Level:
         self.none = read_spef(folder / "part_none.spef")
         self.vias = read_spef(folder / "part_vias.spef")
         self.layers = {}
+        self.cuts = {}
         for part in sorted(folder.glob("part_*.spef")):
             layer = part.stem[len("part_"):]
-            if layer not in ("none", "vias"):
+            if layer in cut_names:
+                self.cuts[layer] = read_spef(part)
+            elif layer not in ("none", "vias"):
                 self.layers[layer] = read_spef(part)
         if not self.layers:
             raise FitError(f"{folder}: no part_LAYER.spef")
         shared = set(self.extracted) & set(self.none) & set(self.vias) & set(self.nets)
-        for part in self.layers.values():
+        for part in list(self.layers.values()) + list(self.cuts.values()):
             shared &= set(part)
         missing = len(self.nets) - len(shared)
         if len(shared) < MIN_NETS:
@@ -160,6 +173,11 @@ class Level:
         res = np.array([[self.layers[layer][net][1] / (PART_KOHM_PER_UM * 1e3) for layer in layers]
                         for net in self.names])
         return cap, res
+
+    def via_counts(self, cuts):
+        """Vias of each cut layer that the estimate sees, net by net."""
+        return np.rint([[self.cuts[cut][net][1] / (PART_KOHM_PER_VIA * 1e3) for cut in cuts]
+                        for net in self.names])
 
     def column(self, table, index):
         return np.array([table[net][index] for net in self.names])
@@ -192,7 +210,7 @@ def error_stats(estimate, target):
     return (100 * np.median(error), 100 * np.mean(np.abs(error)), 100 * np.percentile(np.abs(error), 95))
 
 
-def fit(level, base, clock_weight=0.0, weight="length"):
+def fit(level, base, cut_base, clock_weight=0.0, weight="length", vias="fitted"):
     layers = sorted((layer for layer in base if layer in level.layers), key=layer_order)
     cap, res = level.lengths(layers)
     kinds, pins = level.kinds()
@@ -227,10 +245,42 @@ def fit(level, base, clock_weight=0.0, weight="length"):
     if weight == "length":
         scale = scale * cap[chosen][:, fitted].sum(axis=1)
     new_cap[fitted] = relative_fit(cap[chosen][:, fitted], data["c0"][chosen], data["cext"][chosen], scale)
-    new_res[fitted] = 1e-3 * relative_fit(res[chosen][:, fitted], data["r0"][chosen], data["rext"][chosen], scale)
+
+    # The vias take one scale on the platform's value of every cut layer,
+    # fitted with the layers' R. A value for each cut layer was tried and
+    # traded the sparse upper cuts against the metals, down to nothing.
+    # Cut layers without a via of the fitted nets, such as those of the
+    # supply grid, keep the platform's values.
+    cuts = sorted((cut for cut in cut_base if cut in level.cuts), key=layer_order)
+    counts = level.via_counts(cuts) if cuts else np.zeros((len(level.names), 0))
+    used = [index for index in range(len(cuts)) if counts[chosen][:, index].sum() > 0]
+    cuts = [cuts[index] for index in used]
+    counts = counts[:, used]
+    via_values = np.array([cut_base[cut] for cut in cuts])
+    new_vias = via_values.copy()
+    via_scale = 1.0
+    if vias == "fitted":
+        if not level.cuts:
+            raise FitError(f"{level.name}: no part_CUT.spef to fit the vias with")
+        if not cuts:
+            raise FitError(f"{level.name}: the estimate holds no via on any cut layer")
+        data["r0"] = level.column(level.none, 1)
+        via_res = counts @ (via_values * 1e3)
+        columns = np.hstack([res[chosen][:, fitted], via_res[chosen][:, None]])
+        values = relative_fit(columns, data["r0"][chosen], data["rext"][chosen], scale)
+        new_res[fitted] = 1e-3 * values[:-1]
+        via_scale = values[-1]
+        if via_scale <= 0:
+            raise FitError(f"{level.name}: the vias take no resistance in the fit")
+        new_vias = via_values * via_scale
+    else:
+        new_res[fitted] = 1e-3 * relative_fit(res[chosen][:, fitted], data["r0"][chosen], data["rext"][chosen],
+                                              scale)
+    data["vias"] = counts
 
     return {"level": level, "layers": layers, "share": share, "fitted": fitted, "data": data,
-            "chosen": chosen, "weight": weight, "base": (res_values, cap_values), "new": (new_res, new_cap)}
+            "chosen": chosen, "weight": weight, "base": (res_values, cap_values, via_values),
+            "new": (new_res, new_cap, new_vias), "cuts": cuts, "via_scale": via_scale, "vias": vias}
 
 
 def layer_order(name):
@@ -239,11 +289,13 @@ def layer_order(name):
 
 
 def estimate(result, values):
-    res_values, cap_values = values
+    res_values, cap_values, via_values = values
     data = result["data"]
     mask = result["chosen"]
     cap = data["c0"][mask] + data["cap"][mask] @ cap_values
     res = data["r0"][mask] + data["res"][mask] @ (res_values * 1e3)
+    if result["vias"] == "fitted":
+        res = res + data["vias"][mask] @ (via_values * 1e3)
     return cap, res
 
 
@@ -259,18 +311,23 @@ def write_table(path, results):
         "",
         "# Each level has its own values, fitted on its routed layout against",
         "# extraction with the platform's rules, and is picked by the name of the",
-        "# loaded block. Resistance is in kohm/um and capacitance in fF/um.",
+        "# loaded block. Resistance is in kohm/um, capacitance in fF/um and the",
+        "# resistance of a via in kohm.",
         "",
         "switch -- [[[[ord::get_db] getChip] getBlock] getName] {",
     ]
     for result in results:
-        res_values, cap_values = result["new"]
+        res_values, cap_values, via_values = result["new"]
         lines.append(f"    {result['level'].design} {{")
-        lines.append(f"        # {result['chosen'].sum()} nets, each weighted by {WEIGHTS[result['weight']]}")
+        lines.append(f"        # {result['chosen'].sum()} nets, each weighted by {WEIGHTS[result['weight']]}, "
+                     f"vias {VIAS[result['vias']]}")
         for index, layer in enumerate(result["layers"]):
             note = "" if index in result["fitted"] else "  ;# no wire to fit, platform value"
             lines.append(f"        set_layer_rc -layer {layer:<3} -resistance {res_values[index]:.5E} "
                          f"-capacitance {cap_values[index]:.5E}{note}")
+        if result["vias"] == "fitted":
+            for index, cut in enumerate(result["cuts"]):
+                lines.append(f"        set_layer_rc -via   {cut:<3} -resistance {via_values[index]:.5E}")
         lines.append("    }")
     lines += [
         "    default {",
@@ -284,9 +341,10 @@ def write_table(path, results):
 
 def report(result):
     level = result["level"]
-    res_base, cap_base = result["base"]
-    res_new, cap_new = result["new"]
-    print(f"{level.name} ({level.design}), {result['chosen'].sum()} nets, each weighted by {WEIGHTS[result['weight']]}")
+    res_base, cap_base, via_base = result["base"]
+    res_new, cap_new, via_new = result["new"]
+    print(f"{level.name} ({level.design}), {result['chosen'].sum()} nets, each weighted by "
+          f"{WEIGHTS[result['weight']]}, vias {VIAS[result['vias']]}")
     print(f"  {'layer':<6} {'share':>6} {'r base':>10} {'r fit':>10} {'scale':>6} "
           f"{'c base':>10} {'c fit':>10} {'scale':>6}")
     for index, layer in enumerate(result["layers"]):
@@ -295,6 +353,8 @@ def report(result):
         print(f"  {layer:<6} {100 * result['share'][index]:5.1f}% {res_base[index]:10.4E} {res_new[index]:10.4E} "
               f"{res_new[index] / res_base[index]:6.3f} {cap_base[index]:10.4E} {cap_new[index]:10.4E} "
               f"{cap_new[index] / cap_base[index]:6.3f}")
+    if result["vias"] == "fitted":
+        print(f"  {'vias':<6} {'':>6} {'':>10} {'':>10} {result['via_scale']:6.3f}")
     print(f"  {'values':<9} {'C median':>9} {'C mean':>8} {'C p95':>8} {'R median':>9} {'R mean':>8} {'R p95':>8}")
     data = result["data"]
     for label, values in (("platform", result["base"]), ("fitted", result["new"])):
@@ -310,22 +370,24 @@ def main(argv=None):
     parser.add_argument("--table", required=True)
     parser.add_argument("--weight", choices=sorted(WEIGHTS), default="length",
                         help="weight of a net in the fit of its relative error")
+    parser.add_argument("--vias", choices=sorted(VIAS), default="fitted",
+                        help="fit one scale on the cut layers' R with the layers' R, or keep the platform's")
     parser.add_argument("--clock-weight", type=float, default=0.0,
                         help="weight of each clock net against a signal net, 0 leaves clocks out")
     args = parser.parse_args(argv)
 
     try:
+        base, cut_base = read_platform_rc(args.platform_rc)
         levels = []
         for entry in args.level:
             if "=" not in entry:
                 raise FitError(f"--level {entry}: expected NAME=DIR")
             name, folder = entry.split("=", 1)
-            levels.append(Level(name, folder))
-        base = read_platform_rc(args.platform_rc)
+            levels.append(Level(name, folder, cut_base))
         results = []
         for level in levels:
             level.drop_unused(base)
-            results.append(fit(level, base, args.clock_weight, args.weight))
+            results.append(fit(level, base, cut_base, args.clock_weight, args.weight, args.vias))
     except FitError as error:
         print(f"rc_fit: {error}", file=sys.stderr)
         return 1

@@ -26,8 +26,9 @@ close $nets_file
 # ----------------------------------------------------------------------------
 # Each estimate prices one layer at 1 kohm and 1 fF a micron and every other
 # layer at nothing, so that its SPEF holds the length that the estimate sees
-# on that layer, net by net. The vias keep the platform's values in a part
-# of their own.
+# on that layer, net by net. A cut layer at 1 kohm a via gives the count of
+# its vias in the same way. The vias at the platform's values make a part of
+# their own.
 set metals {}
 set cuts {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -56,7 +57,13 @@ foreach metal $metals {
     estimate_parasitics -global_routing -spef_file [file join $out_dir part_$metal.spef]
 }
 
-set_wire_values
+foreach cut $cuts {
+    clear_rc
+    set_layer_rc -via $cut -resistance 1
+    estimate_parasitics -global_routing -spef_file [file join $out_dir part_$cut.spef]
+}
+
+source [file join $platform_dir setRC.tcl]
 foreach metal $metals {
     set_layer_rc -layer $metal -resistance 0 -capacitance 0
 }

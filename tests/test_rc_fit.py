@@ -11,7 +11,8 @@ SCRIPT = ROOT / "scripts" / "rc_fit.py"
 LAYERS = ["M1", "M2", "M3"]
 PLATFORM = {"M1": (0.07, 1e-10), "M2": (0.046, 0.18), "M3": (0.036, 0.15)}
 TRUE = {"M2": (0.030, 0.14), "M3": (0.025, 0.12)}
-VIA_OHM = 17.2
+CUTS = {"V1": 0.0172, "V2": 0.0118}
+VIA_SCALE = 1.25
 
 
 def spef(path, design, nets):
@@ -24,21 +25,24 @@ def spef(path, design, nets):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def make_level(folder, count=400, seed=3):
+def make_level(folder, count=400, seed=3, via_scale=1.0):
     folder.mkdir()
     rng = random.Random(seed)
     names = [f"n{index}" for index in range(count)]
     lengths = {name: {layer: rng.uniform(1, 40) if layer != "M1" else 0.0 for layer in LAYERS} for name in names}
-    vias = {name: VIA_OHM * rng.randint(2, 6) for name in names}
+    counts = {name: {cut: rng.randint(1, 6) for cut in CUTS} for name in names}
     for layer in LAYERS:
         spef(folder / f"part_{layer}.spef", "blk",
              {name: (lengths[name][layer], 1e3 * lengths[name][layer]) for name in names})
+    for cut in CUTS:
+        spef(folder / f"part_{cut}.spef", "blk", {name: (0.0, 1e3 * counts[name][cut]) for name in names})
+    via_ohm = {name: sum(1e3 * CUTS[cut] * counts[name][cut] for cut in CUTS) for name in names}
     spef(folder / "part_none.spef", "blk", {name: (0.0, 0.0) for name in names})
-    spef(folder / "part_vias.spef", "blk", {name: (0.0, vias[name]) for name in names})
+    spef(folder / "part_vias.spef", "blk", {name: (0.0, via_ohm[name]) for name in names})
     extracted = {}
     for name in names:
         cap = sum(TRUE[layer][1] * lengths[name][layer] for layer in TRUE)
-        res = vias[name] + sum(1e3 * TRUE[layer][0] * lengths[name][layer] for layer in TRUE)
+        res = via_scale * via_ohm[name] + sum(1e3 * TRUE[layer][0] * lengths[name][layer] for layer in TRUE)
         extracted[name] = (cap, res)
     spef(folder / "extracted.spef", "blk", extracted)
     (folder / "nets.tsv").write_text("net\ttype\tpins\n" + "".join(f"{name}\tSIGNAL\t3\n" for name in names))
@@ -46,7 +50,8 @@ def make_level(folder, count=400, seed=3):
 
 def platform(path):
     path.write_text("".join(f"set_layer_rc -layer {layer} -resistance {res} -capacitance {cap}\n"
-                            for layer, (res, cap) in PLATFORM.items()))
+                            for layer, (res, cap) in PLATFORM.items())
+                    + "".join(f"set_layer_rc -via {cut} -resistance {res}\n" for cut, res in CUTS.items()))
 
 
 def run(tmp_path, *levels, options=()):
@@ -122,3 +127,47 @@ def fit_module():
     sys.path.insert(0, str(SCRIPT.parent))
     import rc_fit
     return rc_fit
+
+
+def test_fit_recovers_via_scale(tmp_path):
+    # The router lays a quarter more via resistance than the guides count
+    make_level(tmp_path / "blk", via_scale=VIA_SCALE)
+    result = run(tmp_path, f"blk={tmp_path / 'blk'}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    table = (tmp_path / "rc_table.tcl").read_text()
+    assert "vias on one fitted scale" in table
+    assert "set_layer_rc -layer M2  -resistance 3.00000E-02 -capacitance 1.40000E-01" in table
+    assert f"set_layer_rc -via   V1  -resistance {CUTS['V1'] * VIA_SCALE:.5E}" in table
+    assert f"set_layer_rc -via   V2  -resistance {CUTS['V2'] * VIA_SCALE:.5E}" in table
+
+
+def test_platform_vias_leave_the_layers_biased(tmp_path):
+    make_level(tmp_path / "blk", via_scale=VIA_SCALE)
+    result = run(tmp_path, f"blk={tmp_path / 'blk'}", options=("--vias", "platform"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    table = (tmp_path / "rc_table.tcl").read_text()
+    assert "vias at the platform's values" in table
+    assert "-via" not in table
+    line = next(line for line in table.splitlines() if "-layer M2" in line)
+    assert float(line.split()[4]) > 0.030
+
+
+def test_missing_cut_part_fails(tmp_path):
+    make_level(tmp_path / "blk")
+    for cut in CUTS:
+        (tmp_path / "blk" / f"part_{cut}.spef").unlink()
+    result = run(tmp_path, f"blk={tmp_path / 'blk'}")
+    assert result.returncode == 1
+    assert "no part_CUT.spef to fit the vias with" in result.stderr
+    assert not (tmp_path / "rc_table.tcl").exists()
+
+
+def test_estimate_without_vias_fails(tmp_path):
+    # An estimate that prices no cut layer leaves nothing to fit the vias with
+    make_level(tmp_path / "blk")
+    names = fit_module().read_spef(tmp_path / "blk" / "part_none.spef")
+    for cut in CUTS:
+        spef(tmp_path / "blk" / f"part_{cut}.spef", "blk", {name: (0.0, 0.0) for name in names})
+    result = run(tmp_path, f"blk={tmp_path / 'blk'}")
+    assert result.returncode == 1
+    assert "the estimate holds no via on any cut layer" in result.stderr

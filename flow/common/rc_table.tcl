@@ -4,27 +4,40 @@
 
 # Each level has its own values, fitted on its routed layout against
 # extraction with the platform's rules, and is picked by the name of the
-# loaded block. Resistance is in kohm/um and capacitance in fF/um.
+# loaded block. Resistance is in kohm/um, capacitance in fF/um and the
+# resistance of a via in kohm.
 
 switch -- [[[[ord::get_db] getChip] getBlock] getName] {
     mle_slice {
-        # 4729 nets, each weighted by its length
+        # 4958 nets, each weighted by its length, vias on one fitted scale
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 3.62178E-02 -capacitance 1.38453E-01
-        set_layer_rc -layer M3  -resistance 2.75672E-02 -capacitance 1.46752E-01
-        set_layer_rc -layer M4  -resistance 2.12954E-02 -capacitance 1.34927E-01
-        set_layer_rc -layer M5  -resistance 2.08950E-02 -capacitance 1.37439E-01
-        set_layer_rc -layer M6  -resistance 1.22351E-02 -capacitance 1.33267E-01
+        set_layer_rc -layer M2  -resistance 2.20119E-02 -capacitance 1.41526E-01
+        set_layer_rc -layer M3  -resistance 2.44139E-02 -capacitance 1.39489E-01
+        set_layer_rc -layer M4  -resistance 1.80207E-02 -capacitance 1.42146E-01
+        set_layer_rc -layer M5  -resistance 1.96748E-02 -capacitance 1.34854E-01
+        set_layer_rc -layer M6  -resistance 1.15395E-02 -capacitance 1.34624E-01
+        set_layer_rc -via   V1  -resistance 2.10225E-02
+        set_layer_rc -via   V2  -resistance 2.10225E-02
+        set_layer_rc -via   V3  -resistance 2.10225E-02
+        set_layer_rc -via   V4  -resistance 1.44224E-02
+        set_layer_rc -via   V5  -resistance 1.44224E-02
+        set_layer_rc -via   V6  -resistance 1.00223E-02
     }
     chiffonier_mle {
-        # 9968 nets, each weighted by its length
+        # 10910 nets, each weighted by its length, vias on one fitted scale
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.17337E-02 -capacitance 1.30521E-01
-        set_layer_rc -layer M3  -resistance 2.13548E-02 -capacitance 1.34062E-01
-        set_layer_rc -layer M4  -resistance 2.23045E-02 -capacitance 1.33718E-01
-        set_layer_rc -layer M5  -resistance 1.79298E-02 -capacitance 1.40274E-01
-        set_layer_rc -layer M6  -resistance 1.90619E-02 -capacitance 1.43818E-01
-        set_layer_rc -layer M7  -resistance 1.50657E-02 -capacitance 1.37806E-01
+        set_layer_rc -layer M2  -resistance 2.78092E-02 -capacitance 1.19300E-01
+        set_layer_rc -layer M3  -resistance 3.03886E-02 -capacitance 1.28985E-01
+        set_layer_rc -layer M4  -resistance 1.81159E-02 -capacitance 1.51438E-01
+        set_layer_rc -layer M5  -resistance 1.81873E-02 -capacitance 1.41993E-01
+        set_layer_rc -layer M6  -resistance 1.18859E-02 -capacitance 1.52958E-01
+        set_layer_rc -layer M7  -resistance 1.37426E-02 -capacitance 1.48709E-01
+        set_layer_rc -via   V1  -resistance 1.93647E-02
+        set_layer_rc -via   V2  -resistance 1.93647E-02
+        set_layer_rc -via   V3  -resistance 1.93647E-02
+        set_layer_rc -via   V4  -resistance 1.32851E-02
+        set_layer_rc -via   V5  -resistance 1.32851E-02
+        set_layer_rc -via   V6  -resistance 9.23199E-03
     }
     default {
         puts "rc_table: no fitted values for this block, platform values stand"

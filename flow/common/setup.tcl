@@ -113,7 +113,8 @@ proc load_stage {stage} {
 
 # The platform leaves M8 and M9 without resistance, which stops analysis of
 # the top grid. They take the extraction rules' values. The signal layers
-# then take the values fitted to extraction of the loaded level.
+# and their cut layers then take the values fitted to extraction of the
+# loaded level.
 proc set_wire_values {} {
     source [file join $::platform_dir setRC.tcl]
     set_layer_rc -layer M8 -resistance 8.4e-3

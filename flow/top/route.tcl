@@ -17,6 +17,15 @@ set route_least_slack    -30
 # to sharpen their edges against crosstalk, which no limit asks for.
 set route_repair_design  0
 
+# Nets of 30 um of guide and more are held to the layers of their guides.
+# Every long net of the paths that missed 5% in the RC correlation was 30 um
+# or longer, and from there the wire delay of one net can miss by over
+# 3 ps, against 5 ps that 5% leaves on a 100 ps port path. Each round of
+# global routing releases the held nets that cross an edge over capacity,
+# and the first build with holds needed ten of the 20 rounds allowed.
+set route_hold_length    30
+set route_hold_rounds    20
+
 load_stage_corners 5_cts
 constrain_after_tree
 route_design M2-M7 M4-M7
