@@ -109,9 +109,12 @@ $(TIMING_DIR)/%/part_vias.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_layers.tcl
 	$(call pnr_run,$(call TIMING_ENV,$*) OUT_DIR=$(@D) IN_ODB=$(BUILD)/pnr/$*/6_final.odb, \
 	  scripts/rc_layers.tcl,$(@D)/layers.log)
 
+# The clock nets count three times their length. Left out, the estimate
+# reached the top's registers about 20 ps late, which read 1% to 2% slow on
+# every register path.
 rc-fit: $(foreach level,$(LEVELS),$(TIMING_DIR)/$(level)/extracted.spef $(TIMING_DIR)/$(level)/part_vias.spef)
 	$(PYTHON) scripts/rc_fit.py $(foreach level,$(LEVELS),--level $(level)=$(TIMING_DIR)/$(level)) \
-	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table flow/common/rc_table.tcl
+	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table flow/common/rc_table.tcl --clock-weight 3
 
 # Both levels flat, each slice copy with its own annotation
 flat-timing: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/top/extracted.spef

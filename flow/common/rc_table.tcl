@@ -9,35 +9,34 @@
 
 switch -- [[[[ord::get_db] getChip] getBlock] getName] {
     mle_slice {
-        # 4958 nets, each weighted by its length, vias on one fitted scale
+        # 5298 nets, each weighted by its length, vias on one fitted scale
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.20119E-02 -capacitance 1.41526E-01
-        set_layer_rc -layer M3  -resistance 2.44139E-02 -capacitance 1.39489E-01
-        set_layer_rc -layer M4  -resistance 1.80207E-02 -capacitance 1.42146E-01
-        set_layer_rc -layer M5  -resistance 1.96748E-02 -capacitance 1.34854E-01
-        set_layer_rc -layer M6  -resistance 1.15395E-02 -capacitance 1.34624E-01
-        set_layer_rc -via   V1  -resistance 2.10225E-02
-        set_layer_rc -via   V2  -resistance 2.10225E-02
-        set_layer_rc -via   V3  -resistance 2.10225E-02
-        set_layer_rc -via   V4  -resistance 1.44224E-02
-        set_layer_rc -via   V5  -resistance 1.44224E-02
-        set_layer_rc -via   V6  -resistance 1.00223E-02
+        set_layer_rc -layer M2  -resistance 1.55841E-02 -capacitance 1.31973E-01
+        set_layer_rc -layer M3  -resistance 2.58997E-02 -capacitance 1.39817E-01
+        set_layer_rc -layer M4  -resistance 1.46404E-02 -capacitance 1.38668E-01
+        set_layer_rc -layer M5  -resistance 1.88061E-02 -capacitance 1.31331E-01
+        set_layer_rc -layer M6  -resistance 1.12378E-02 -capacitance 1.29286E-01
+        set_layer_rc -via   V1  -resistance 2.11682E-02
+        set_layer_rc -via   V2  -resistance 2.11682E-02
+        set_layer_rc -via   V3  -resistance 2.11682E-02
+        set_layer_rc -via   V4  -resistance 1.45224E-02
+        set_layer_rc -via   V5  -resistance 1.45224E-02
     }
     chiffonier_mle {
-        # 10910 nets, each weighted by its length, vias on one fitted scale
+        # 11122 nets, each weighted by its length, vias on one fitted scale
         set_layer_rc -layer M1  -resistance 7.04175E-02 -capacitance 1.00000E-10  ;# no wire to fit, platform value
-        set_layer_rc -layer M2  -resistance 2.78092E-02 -capacitance 1.19300E-01
-        set_layer_rc -layer M3  -resistance 3.03886E-02 -capacitance 1.28985E-01
-        set_layer_rc -layer M4  -resistance 1.81159E-02 -capacitance 1.51438E-01
-        set_layer_rc -layer M5  -resistance 1.81873E-02 -capacitance 1.41993E-01
-        set_layer_rc -layer M6  -resistance 1.18859E-02 -capacitance 1.52958E-01
-        set_layer_rc -layer M7  -resistance 1.37426E-02 -capacitance 1.48709E-01
-        set_layer_rc -via   V1  -resistance 1.93647E-02
-        set_layer_rc -via   V2  -resistance 1.93647E-02
-        set_layer_rc -via   V3  -resistance 1.93647E-02
-        set_layer_rc -via   V4  -resistance 1.32851E-02
-        set_layer_rc -via   V5  -resistance 1.32851E-02
-        set_layer_rc -via   V6  -resistance 9.23199E-03
+        set_layer_rc -layer M2  -resistance 2.91461E-02 -capacitance 1.24967E-01
+        set_layer_rc -layer M3  -resistance 2.84219E-02 -capacitance 1.34120E-01
+        set_layer_rc -layer M4  -resistance 1.56096E-02 -capacitance 1.43860E-01
+        set_layer_rc -layer M5  -resistance 1.55294E-02 -capacitance 1.35983E-01
+        set_layer_rc -layer M6  -resistance 1.17530E-02 -capacitance 1.47442E-01
+        set_layer_rc -layer M7  -resistance 1.54989E-02 -capacitance 1.47441E-01
+        set_layer_rc -via   V1  -resistance 1.90037E-02
+        set_layer_rc -via   V2  -resistance 1.90037E-02
+        set_layer_rc -via   V3  -resistance 1.90037E-02
+        set_layer_rc -via   V4  -resistance 1.30374E-02
+        set_layer_rc -via   V5  -resistance 1.30374E-02
+        set_layer_rc -via   V6  -resistance 9.05991E-03
     }
     default {
         puts "rc_table: no fitted values for this block, platform values stand"
