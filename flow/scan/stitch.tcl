@@ -460,10 +460,14 @@ namespace eval scan_stitch {
         }
         set out [$block findBTerm scan_out\[$port\]]
         if {[$out getNet] ne $out_net} {
-          if {[$out getNet] ne "NULL"} {
+          set old [$out getNet]
+          if {$old ne "NULL"} {
             $out disconnect
           }
           $out connect $out_net
+          if {$old ne "NULL"} {
+            sweep $old
+          }
         }
       }
     }
