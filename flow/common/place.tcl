@@ -80,7 +80,11 @@ proc place_cells {signal_layers clock_layers has_timing} {
         keep_port_buffers
     }
     estimate_parasitics -placement
-    repair_design
+    if {[info exists ::place_slew_margin]} {
+        repair_design -slew_margin $::place_slew_margin
+    } else {
+        repair_design
+    }
 
     # Legalization
     detailed_placement

@@ -193,5 +193,11 @@ foreach {interface edge} $fence_edges {
     }
 }
 
+# Long nets in the centre channel extract up to 30% more capacitance than
+# the estimate, and the top repairs no slew after global routing, so the
+# slew repair at placement keeps a fifth of each limit in hand. A 196 um
+# net along the channel reached 358 ps against 320 ps without it.
+set place_slew_margin 20
+
 # Signals route up to M7. M8 and M9 are left to the supply.
 place_cells M2-M7 M4-M7 $has_timing
