@@ -51,6 +51,12 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "outside reset pins, sampled by two flops of their own domain"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs carry no data while scan_en is low and setup through them is false in func; make scan-idle shows that they then reach no register or output"
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
