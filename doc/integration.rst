@@ -117,6 +117,15 @@ Interface       Mode        Budget outside the block
 every port      shift       5 ns
 =============== =========== ======================================
 
+The scan ports carry no data in ``func``, where the block times only their
+hold. The chip must not capture ``scan_out`` or launch ``scan_in`` in that
+mode, and times them in ``shift``. The first register behind each input of
+``wit_``, ``cmd_`` and ``res_ready``, and the last in front of each of their
+outputs, stand in a strip along the port's edge (specification, section
+6.4), so the port paths inside the block are short. The core reset
+synchronizer, which gates both ``wit_ready`` and ``cmd_ready``, is the one
+exception.
+
 3 Power
 =======
 

@@ -676,18 +676,18 @@ group of the same name (``fence_wit``, ``fence_cmd``, ``fence_res``), so no
 other cell is placed in a strip. The placement stage stops when a strip
 meets a macro or the keep-out.
 
-The table below gives the strips on the current netlist. They move with
+The table below gives the strips of the release layout. They move with
 the pins, and the placement log prints them.
 
 ========= ===== ========= ============================== ======== =========
 Interface Edge  Registers Strips, y (um)                 Depth    Register
                                                          (um)     share
 ========= ===== ========= ============================== ======== =========
-``wit_``  west  293       50.76-63.18, 80.73-91.26,      4.158    49%
-                          119.07-130.68, 141.75-157.14;
+``wit_``  west  293       50.76-61.29, 80.73-91.26,      5.508    42%
+                          119.07-130.68, 146.61-156.87;
                           105.57-109.89 behind ``cmd_``
-``cmd_``  west  44        103.95-116.64                  2.808    47%
-``res_``  east  69        86.94-101.52                   4.158    43%
+``cmd_``  west  44        103.14-112.86                  4.158    41%
+``res_``  east  69        103.14-120.96                  4.158    35%
 ========= ===== ========= ============================== ======== =========
 
 The witness registers are the 256 port data registers, the port's valid
@@ -815,6 +815,15 @@ every port      shift       5 ns
 The asynchronous reset inputs and every path between the two clocks are
 bounded to 943 ps.
 
+The scan ports carry no data in ``func``. They keep the witness budget
+there, but setup through them is a false path in that mode, and only their
+hold is checked. With ``scan_en`` low no scan input reaches a register or
+an output of either level. ``make scan-idle`` shows it: the placed netlist
+of each level with ``scan_en`` held at 0 is equivalent to the RTL, which
+reads no scan input below the slices' ports, and the same check with
+``scan_en`` free finds the difference. ``scan_out`` is read only while
+shifting, and its timing is checked in ``shift``.
+
 10.2 Slice ports
 ----------------
 
@@ -854,8 +863,8 @@ table gives the values in ps.
 ======== =========== =========== =========== =============
 Level    Synthesis   Placement   Clock tree  Global route
 ======== =========== =========== =========== =============
-slice    210         170         110         15
-top      175         70          45          10
+slice    210         195         145         15
+top      175         75          45          10
 ======== =========== =========== =========== =============
 
 Synthesis adds its margin to the setup uncertainty of each clock, and the
@@ -881,15 +890,20 @@ The per-layer resistance and capacitance used before routing are fitted to
 OpenRCX extraction of this block, one set for each level, and every stage
 of the flow times with them. The estimated delay at global route of each of
 the 1,000 worst setup paths must lie within 5% of the extracted delay at
-both levels. Every path of the slice lies within 5% (worst +3.84%). The
-top misses by a few paths. Its misses are short port and scan paths with
-one or two long nets whose layers the detailed router picks on its own
-for about half of their length, so that no per-layer value follows them.
-Placing the scan ports by chain cut the scan-path misses, while less
-global-route capacity in the channel, a grid without stacks there and a
-wire-length rule kept through the repairs did not act on the cause. The
-run record "RC correlation and flat timing" gives the figures. ``make
-rc-correlate`` repeats the comparison and fails on any path outside 5%.
+both levels. The fit weighs each signal net by its length and each clock
+net by three times its length, and scales the platform's via resistances
+by one factor fitted with the metal resistances. Routing holds every
+signal net with 30 um or more of global-route guide to the horizontal
+layer that carries most of its guide and the vertical layers next to it,
+and routes those nets first. A held net that crosses a gcell edge over
+capacity is released, so the holds add no overflow. ``make rc-correlate``
+repeats the comparison and fails on any path outside 5%. The run record
+"RC correlation and flat timing" gives the fit, the holds and the figures
+of each build. Both levels meet the target on the release layout (worst
+path +4.99% at the top, -2.22% in the slice). Builds before it missed by
+up to eight paths, on register paths across the die whose long repeated
+nets extract up to 44% more capacitance than estimated, so the target has
+no margin that a changed layout can be expected to keep.
 
 10.5 Cell use
 -------------

@@ -19,25 +19,44 @@ skew between the slices' registers and the top's.
 2 Results
 =========
 
-The table gives the arrival of ``core_clk`` in the functional mode, in ps.
-The shift mode gives the same figures, because the trees are the same.
+The table gives the arrival of ``core_clk`` in the functional mode, in ps,
+on the layouts of release 1.1 (commit ``6a8a3d5``, with the interface
+strips of the specification, section 6.4). The shift mode gives the same
+figures, because the trees are the same.
+
+========= =============== ======== ======== ======== ======== =========
+Corner    Group           Count    Min      Max      Mean     Skew
+========= =============== ======== ======== ======== ======== =========
+SS        all             9,933    264.0    305.7    277.9    41.8
+SS        top             3,133    273.5    305.7    284.7    32.2
+SS        slices          1,700    264.0    285.2    267.7 to 8.4 each
+                                                     280.6
+FF        all             9,933    167.8    201.8    175.6    34.0
+FF        top             3,133    169.0    201.8    180.1    32.8
+FF        slices          1,700    167.8    181.9    172.2 to 9.4 each
+                                                     176.9
+========= =============== ======== ======== ======== ======== =========
+
+The spread of the top's own registers is 32.2 ps at SS, against 36.3 ps
+on the layouts of release 1.0 (section 3). The slices' registers are
+clocked 4.1 to 17.0 ps ahead of the top's mean at SS, inside the 30 ps
+allowed for between the levels in the slice port budgets of the
+specification. The ring clock reaches its 168 registers at 89.0 to
+93.5 ps at SS (4.5 ps skew). Every tree cell is a buffer, inverter or
+clock gate of x4 drive or more (``check-clock-cells``). The flat run gives
++26.1 ps of setup at SS and +9.6 ps of hold at FF, the latter on the hold
+check of ``scan_in[16]`` into the first flop of its chain in the witness
+strip.
+
+The figures of release 1.0 follow for comparison.
 
 ========= ======= ======== ======== ======== =========
 Corner    Group   Count    Min      Max      Skew
 ========= ======= ======== ======== ======== =========
-SS        all     9,932    278.9    302.6    23.8
-SS        top     3,132    293.0    302.6    9.6
-SS        slice   1,700    278.9    289.7    5.1 each
-FF        all     9,932    177.0    194.0    17.0
-FF        top     3,132    186.0    194.0    8.0
-FF        slice   1,700    177.0    189.0    9.9 each
+SS        all     9,932    255.6    291.8    36.3
+SS        top     3,132    255.6    291.8    36.3
+FF        all     9,932    159.2    195.6    36.4
 ========= ======= ======== ======== ======== =========
-
-The slices' registers are clocked 5 to 19 ps ahead of the top's at SS,
-inside the 30 ps allowed for between the levels in the slice port budgets
-of the specification. The ring clock reaches its 168 registers at 91.3 to
-93.6 ps at SS (2.3 ps skew). Every tree cell is a buffer, inverter or clock
-gate of x4 drive or more (``check-clock-cells``).
 
 3 Spread of the top's registers
 ===============================

@@ -325,8 +325,8 @@ own option that holds chosen nets to their guides' layers kept 58.4% of
 the channel length on them, against 52.5%, and was not taken either,
 since it is no command of the flow.
 
-3.4 Current layout
-------------------
+3.4 Layout of release 1.0
+------------------------
 
 The layouts of both levels were then built with the kept pin placement,
 the stage margins of the run record "Setup margins by stage" and the
@@ -363,6 +363,352 @@ the timing views changed. What limits the figure is that the detailed
 router picks the layer of about half of each long net's length on its own,
 so that no per-layer value follows a single net of a short path, and
 which nets miss changes with every layout.
+
+3.5 Interface registers at the edges
+------------------------------------
+
+On the layout of section 3.4 the first register of a port often stood
+where the logic behind it pulled it. ``cmd_q_word[29]`` sat at x = 132 um
+beside the column gap, the beat counters of ``wit_valid`` in the gap and
+the result count of ``res_ready`` in the west band, so each port path
+carried one to three nets of 40 to 65 um. ``make port-paths``
+(``scripts/port_paths.tcl``) now reports, per interface on the final
+layout under the reference extraction, the worst port slack, the share of
+net delay in the port paths and the longest net on them.
+
+Three changes were built together. ``res_ready`` reaches only the result
+port's registers, the scan ports are false paths for setup in the
+functional mode, and the placement stage holds the first and last
+register of each core port in a strip at its edge (specification, section
+6.4). The build stopped at global routing::
+
+  global route: 52 gcell edges over derated capacity by 72 tracks, worst setup slack 83.7 ps
+
+All of the overflow is horizontal, in the east half of the centre channel
+at x = 140 and 220 to 240 um. The strips hold 79 registers of the
+sequencer (the command word, index and opcode, and the beat and table
+counts), and global placement then drew the sequencer and its 624
+challenge registers from the column gap (x = 135 um) into the west band
+(x = 20 um). The operand registers of the high-table multiplier
+(``u_mont_mul.b_q``) take the challenge and feed the partial products in
+the east band, and any point between costs them the same wire. They
+settled in the column gap at x = 133 um with part of the partial-product
+logic, and the multiplier's nets then cross the channel. Strips filled to
+45% instead of 50% and a margin of 2.5 um instead of 2 um gave 44 and 26
+tracks with the same operand placement, so the size of the strips is not
+the cause. A region holding the high table's cells in the east band was
+tried and dropped, because the placer kept every other cell out of it
+(519,000 um of placed wire, -1.6 ns after placement). On the netlist
+before the scan exceptions the strips routed clean at 50% and 45% and
+overflowed by 35 tracks with the 2.5 um margin, so which side of the gate
+a layout falls on is a matter of the placer's start.
+
+To measure the port paths, the same database was routed past the overflow
+in a scratch copy, with no router violation. The table below compares it
+with the layout of section 3.4 and with the new netlist placed without
+strips. Slacks are those of ``make port-paths`` (SS, functional mode), and
+sign-off figures come from the slack check.
+
+========================== ============= ============= =================
+Figure                     Section 3.4   New netlist,  New netlist,
+                                         no strips     strips
+========================== ============= ============= =================
+``wit_`` longest net       63.6 um       63.5 um       28.1 um (1)
+``wit_`` net share         1.8%          1.2%          0.7%
+``wit_`` worst slack       127.6 ps      146.6 ps      125.9 ps
+``cmd_`` longest net       68.0 um       106.5 um      9.8 um
+``cmd_`` net share         4.3%          4.6%          0.4%
+``cmd_`` worst slack       179.7 ps      178.5 ps      156.2 ps
+``res_`` longest net       60.6 um       74.7 um       38.9 um
+``res_`` net share         3.9%          2.5%          1.3%
+``res_`` worst slack       131.6 ps      158.3 ps      131.3 ps
+``scan_`` longest net      78.8 um       none timed    none timed
+Paths outside 5% (top)     5             8             7
+Worst deviation            -13.90%       +6.33%        +5.42%
+Worst port path deviation  -13.90%       +4.31%        +2.63%
+Global route overflow      0             0             72 tracks
+Setup WNS at global route  72.0 ps       80.6 ps       83.7 ps
+Routed wire length         182,386 um    177,258 um    210,976 um
+Setup WNS at sign-off      70.8 ps       77.6 ps       92.1 ps
+Hold WNS at sign-off       9.4 ps        10.2 ps       10.3 ps
+========================== ============= ============= =================
+
+(1) On the registers in strips. The reset synchronizer, which serves two
+interfaces and has no strip, drives a net of 44.6 um to ``wit_ready``.
+
+With the strips the longest port net falls from 68.0 to 9.8 um on the
+command port, from 63.6 to 28.1 um on the witness registers and from 60.6
+to 38.9 um on the result port. No port path is outside 5% on either new
+layout, so the scan exceptions and the registered result transfer already
+remove the port misses of section 3.4, and the strips halve the worst port
+deviation again. The misses of the top are now register paths: without
+strips the result valid of ``u_eval_acc`` to the sequencer's result counts
+(+6.33%), with them the multiplier's ``a_q`` to ``partial`` paths that
+cross the channel (+5.01% to +5.42%). The top still fails the target.
+
+The sign-off slack, clock and electrical checks passed on both new
+layouts. The figures of section 3.4 come from the release run. The shift
+mode, the other sign-off checks and flat timing were not run on the
+scratch layout. On the flow of section 3.7, where the clock tree stage
+also routes globally, the same strips route with no overflow, and the
+challenge store then lies wholly in the west band (x = 10 to 39 um) with
+the multiplier in the east band. The layouts overflow when the challenge
+store and the multiplier split between the column gap and the bands
+(section 3.7).
+
+3.6 Long nets held to their guides' layers
+------------------------------------------
+
+The two measures that section 3.3 left untried were taken into the flow.
+They were built from the layouts of section 3.4 as the baseline, at four
+threads, with the baseline rebuilt from a clean copy of the same commit
+(its ``6_route.def`` came out byte for byte the same). The fit was made on
+the first build with the holds (build A, old table) and judged on a full
+rebuild of both levels with the new table (build B).
+
+Every long net of the paths outside 5% on the baseline was 30 um or longer
+(30.2 to 79.8 um of guide). The error of a net's wire delay grows with its
+length, as the table below gives for the baseline top, taken as half its RC
+plus its C behind 1 kohm of driver.
+
+============== ======= =============== ================= ==================
+Guide length   Nets    Kept on guide   Delay error, sd   Delay error, p95
+               layer
+============== ======= =============== ================= ==================
+10 to 20 um    1,922   54.3%           0.45 ps           1.03 ps
+20 to 30 um    743     60.7%           0.87 ps           2.02 ps
+30 to 40 um    633     53.9%           1.51 ps           3.35 ps
+40 to 60 um    1,215   51.1%           2.42 ps           5.68 ps
+60 to 80 um    233     52.0%           3.37 ps           7.72 ps
+============== ======= =============== ================= ==================
+
+From 30 um on, one net can miss by more than half of the 5 ps that 5%
+leaves on a 100 ps port path, so the top's routing stage now holds every
+signal net with 30 um of guide or more after the first global route
+(``route_hold_length`` in ``flow/top/route.tcl``). A held net keeps its
+horizontal runs on the horizontal layer that carries most of its guide,
+and its vertical runs on the layers on either side of it. The design is
+then routed globally again. A held net that crosses a gcell edge over
+capacity is released and the route is repeated, until no held net is in
+overflow. The held nets keep their layers through the repairs and are
+routed first in detailed routing. The router's own commands for this stand
+in ``tools/route_hold.tcl``, which the routing stage sources through
+``ROUTE_HOOK``. Without the hook the stage routes as before. A global route
+that stores no overflow leaves the markers of the one before it in its
+report, so each round clears them first.
+
+Four other holds were built on the baseline's global route and dropped.
+Holding the whole guide range of each net, or routing the long nets first
+alone, kept 58% and 47% of the channel length on the guides' layers. One
+horizontal and one vertical layer for each net kept 95%, but its global
+route ended 158 tracks over capacity on M2 and M3, and ten rounds of
+releases still left one to three tracks on M4. Routing the held nets first
+without timing gave the least spread of path errors (1.26% against 1.42%,
+timed on a second seed of the detailed router with a table fitted on the
+first), but those nets then kept clear of their neighbours. Their
+capacitance a micron fell below that of the short nets, so that chains of
+14 um buffers into the slices were estimated 40% low in C, and the worst
+setup slack under extraction fell from 70.1 to 51.8 ps.
+
+The estimate prices the vias of the guides on each cut layer with the value
+of ``set_layer_rc -via``. With V2 set to 1 kohm, each net's estimated R
+rose by exactly its V2 vias times the difference, and an estimate with one
+cut layer at 1 kohm a via gives whole via counts, net by net.
+``scripts/rc_layers.tcl`` now writes such a part for every cut layer, and
+``scripts/rc_fit.py`` fits one scale on the platform's via values together
+with the layers' R (``--vias fitted``, the default). The table gives
+``set_layer_rc -via`` for each cut layer that carries vias of the fitted
+nets, and every stage reads it through ``set_wire_values``. Over the top's
+signal nets the router lays about as many vias as the guides count on V1
+and V2 and fewer above, as the table below gives for the baseline.
+
+======= =========== ===========
+Cut     Estimated   Routed
+======= =========== ===========
+V1      57,155      60,063
+V2      76,748      76,427
+V3      30,187      23,236
+V4      11,148      9,259
+V5      6,224       3,736
+V6      2,635       1,622
+======= =========== ===========
+
+A value for each cut layer was fitted first. It traded the sparse upper
+cut layers against the metals (V3 at 0.43 and V6 at 0 times the platform's
+value) and was dropped. The one scale came out at 1.126 for the top and
+1.222 for the slice, and it stands for the resistance of the pin access
+that the guides leave out more than for extra vias. With the holds, the
+top's layer R came near the platform's values (M4 0.892, M6 1.002, M7
+1.097), where the table of section 3.4 had 1.098, 1.607 and 1.202.
+
+On build B, 1,874 of 2,057 long nets stayed held after three rounds (build
+A needed ten rounds and kept 1,706). ``make rc-correlate`` printed::
+
+  slice    1000    99.9%   +5.35%  +1.15%  u_ctl.write_index[4]$_DFFE_PP_/QN -> u_bank[0].u_macro/wd_in[10]
+  FAIL slice: 1 paths outside 5%
+  top      1000    99.4%   +7.81%  +0.36%  scan_in[0] -> u_slice0/scan_in[0]
+           +7.81%      91.2 ps extracted      98.3 ps estimated  scan_in[0] -> u_slice0/scan_in[0]
+           +7.60%      92.3 ps extracted      99.3 ps estimated  scan_in[10] -> u_slice2/scan_in[2]
+           -6.00%      97.3 ps extracted      91.4 ps estimated  scan_in[15] -> u_slice3/scan_in[3]
+           +5.58%     117.1 ps extracted     123.6 ps estimated  scan_in[14] -> u_slice3/scan_in[2]
+           +5.45%      97.4 ps extracted     102.7 ps estimated  scan_in[9] -> u_slice2/scan_in[1]
+           +5.20%     920.2 ps extracted     968.1 ps estimated  u_wit_port.count[5]$_SDFF_PP0_/QN -> u_wit_port.entry_table_end$_SDFFE_PP0P_/D
+  FAIL top: 6 paths outside 5%
+  correlation FAIL
+
+The table below compares the baseline with build B. Sign-off figures come
+from ``signoff run --only slack,electrical``, at SS for setup and FF for
+hold.
+
+=================================== =============== ===============
+Figure                              Baseline        Held, B
+=================================== =============== ===============
+Top paths within 5%                 99.5%           99.4%
+Top paths outside 5% (scan)         5 (4)           6 (5)
+Top worst deviation                 -13.90%         +7.81%
+Top deviation, mean and sd          +0.28%, 1.96%   +0.36%, 1.41%
+Top register paths, worst           +3.97%          +5.20%
+Slice paths within 5%               100.0%          99.9%
+Slice worst deviation               +3.84%          +5.35%
+Kept on guide layer, channel nets   47.3%           89.2%
+Kept on guide layer, other nets     60.9%           80.0%
+R of 40 to 60 um nets, median, sd   -9.0%, 22.6%    -1.6%, 12.0%
+C of 40 to 60 um nets, median, sd   -9.7%, 14.4%    -3.9%, 16.4%
+Delay error of 40 to 60 um nets, sd 2.42 ps         2.34 ps
+Global route overflow, top          0               0
+Router violations, both levels      0               0
+Setup WNS at global route, top      72.0 ps         120.1 ps
+Setup WNS at sign-off, top          70.8 ps         116.0 ps
+Hold WNS at sign-off, top           9.4 ps          10.0 ps
+Setup WNS at sign-off, slice        29.3 ps         104.4 ps
+Hold WNS at sign-off, slice         10.7 ps         9.8 ps
+=================================== =============== ===============
+
+The kept shares count nets of 20 um of guide and more, as in section 3.3.
+The holds took R of the long nets to within a few percent at the median and
+halved its spread, and the spread of the path errors fell by a quarter. The
+count outside 5% did not fall, because the error of a long net's wire delay
+comes from its C, whose spread did not change. On the register path that
+misses, its seven nets of 30 um and more kept 86% to 100% of their guides'
+layers and read 17% to 39% more C estimated than extracted. Fitted by layer
+on the baseline's nets of 30 um and more, extraction gives 0.15 to 0.20 fF
+a micron in the channel and 0.09 to 0.13 outside it, so C follows the
+density of the wiring around a net, which no value of a layer can follow.
+Five of the six misses are ``scan_in`` paths.
+
+The holds cost no setup slack. Build A, with the holds and the old table,
+read 73.8 ps at global route against 72.0 ps. The gain of build B came
+before routing, from the new table and the slice's new views (54.1 ps after
+the tree at the top, 107.6 ps on B), and in the slice the repair after
+global routing took back its sizing step, which on the baseline had given
+about 80 ps of slack away. The SLVT share of the chip rose from 6.0% to
+7.6%. Without the hook, the top of build B stopped at the global-route gate
+with one track over capacity on one gcell edge, so that its global route is
+at the edge of capacity with either setting.
+
+The target is missed at both levels. Hold paths, the FF corner and shift
+mode were not correlated. The fit was judged on one rebuild, and the
+release rounds were seen to need between three and ten rounds.
+
+
+3.7 Refits and rebuilds of release 1.1
+--------------------------------------
+
+The strips, the holds, the registered result transfer and the scan
+exceptions were then built together with the clock gate latencies and the
+hold repair at the tree stage of the run record "Setup margins by stage".
+Each build below is a full build of both levels from the commit named, in
+one build folder at four threads, judged by ``make rc-correlate``. A table
+is always judged on a build after the one it was fitted on.
+
+On the first build (F1) the top read two paths outside 5% (+6.01%), both
+register paths about 1 ns long, and the mean deviation of the top was
++1.27%. On a layout of the same flow before the strips, the estimate
+reached the launch register of such a path 19.6 ps late, on the nets of
+the top's clock trunk, because the fit left the clock nets out. Two tables were
+fitted on F1 and timed on F1 itself. With the signal nets alone the top
+kept two paths outside 5% (worst +5.53%, mean +0.96%). With each clock net
+weighed at three times its length (``--clock-weight 3``) every path of
+both levels lay within 5% (top -4.84%, mean +0.35%, slice -4.28%), and
+that table was committed with the gate latencies of F1. The stage margins
+were derived on F2 and checked on F3 (run record "Setup margins by
+stage").
+
+On F3 the slice missed on its ``wit_valid`` port paths into the bank clock
+gates, estimated 9.33% fast. The port buffer's net to the first hold buffer
+extracts 17.4 fF against 13.6 fF estimated, and the net into the clock
+gate 19.0 against 16.2 fF. A table fitted on F3 and timed on F3 still left
+five (signal nets alone) and eight (clock nets counted) of these paths
+outside 5%, so no per-layer value follows them. The slice's routing stage
+then took the holds of the top (568 nets of 30 um and more, no overflow,
+no router violation), and on F4 the slice read every path within 5%
+(worst -2.22%), while the top, whose placement moved with the slice's new
+views, read six paths outside.
+
+A table fitted on F4 was built as F5 and read eight paths outside 5% at
+the top, with the top's mean deviation at +1.43% against -0.85% on F4.
+From one rebuild to the next the top's mean moved by up to two points with
+the same table, so the F1 table stays. The table below gives the builds.
+
+====== ============================== ============ ============ ==========
+Build  Commit, change                 Slice        Top          Top mean
+                                      within 5%    within 5%
+====== ============================== ============ ============ ==========
+F1     4565824, strips and holds      100.0%       99.8%        +1.27%
+                                      (-3.71%)     (+6.01%)
+F2     0536dc6, table fitted on F1    99.8%        100.0%       +0.44%
+                                      (+5.56%)     (+3.66%)
+F3     6afb52c, margins of F2         99.2%        100.0%       +0.49%
+                                      (-9.33%)     (+4.38%)
+F4     a63b28d, slice holds           100.0%       99.4%        -0.85%
+                                      (-2.22%)     (-5.50%)
+F5     table fitted on F4             100.0%       99.2%        +1.43%
+                                      (+4.23%)     (+5.67%)
+F6     6a8a3d5, scan sweep, slew      100.0%       100.0%       +0.31%
+       margin at placement            (-2.22%)     (+4.99%)
+====== ============================== ============ ============ ==========
+
+The worst deviation is given in brackets. Every build had no global-route
+overflow and no router violation. On F4 the six misses of the top were
+paths from the challenge store in the west band, where the command strip
+draws it, through its read multiplexer to the slice control registers,
+about 1 ns long. On the worst of them the estimate reached the launch
+register 15.7 ps early on one trunk net of the clock, and a chain of four
+repeaters in the data path drove nets of 10 to 13 fF that extract 16% to
+44% more capacitance than estimated. Their layers were held, so the error
+is the capacitance of the crowded wiring around them, as in section 3.6.
+
+F6 is the release layout. It adds two fixes that the full sign-off of F4
+asked for: the scan stitch now sweeps the buffers left on the scan ports'
+old nets, and the top's slew repair at placement keeps 20% of each limit
+in hand, because a 196 um net along the channel reached 358 ps against
+320 ps under extraction. Both move the top's placement. ``make
+rc-correlate`` printed on F6::
+
+  slice    1000   100.0%   -2.22%  -0.26%  u_ctl.write_index[3]$_DFFE_PP_/QN -> u_bank[4].u_macro/wd_in[28]
+  top      1000   100.0%   +4.99%  +0.31%  u_core_reset_sync.stage2_n$_DFF_P_/QN -> u_result_port.result_taken$_SDFF_PP0_/D
+           +4.99%     925.8 ps extracted     972.0 ps estimated  u_core_reset_sync.stage2_n$_DFF_P_/QN -> u_result_port.result_taken$_SDFF_PP0_/D
+           +4.65%     972.8 ps extracted    1018.0 ps estimated  u_core_reset_sync.stage2_n$_DFF_P_/QN -> u_result_port.pending_valid$_SDFFE_PP0P_/D
+  correlation PASS
+
+Both levels meet the target on the release layout, the top with 0.01%
+to spare on one path from the core reset synchronizer, which has no strip,
+to the result port at the east edge. The builds before it show that a
+rebuild moves the top's mean deviation by up to two points and its worst
+path by several, so the target is met on this layout, not with a margin
+that a changed layout can be expected to keep.
+
+Two ways to keep the challenge store in the column gap, where the layout
+of release 1.0 had it, were built and dropped. A region for the challenge
+registers in the gap (alone, or with the gates that load them, and with
+the channel's crossing left open) overflowed global routing by 53,053 and
+44,574 tracks, because a region keeps every other cell out of it. A
+register copy of the command word in front of the challenge store (an RTL
+change, which passed the twelve bench runs) placed the store in the gap,
+but the high-table multiplier then split between the gap and the east
+band, and global routing overflowed by 1,732 tracks. Whenever the
+multiplier split, the channel overflowed, on these builds as in
+section 3.5.
 
 4 Flat timing
 =============
@@ -411,12 +757,14 @@ between 90.1 and 92.1 ps at SS.
 5 Not checked
 =============
 
-The top misses the target on the current layout, and per-layer values
-cannot meet it there. A per-net treatment of the nets that the detailed
-router moves off their guides was not tried. Holding chosen nets to their
-guides' layers was measured only outside the flow. The table was not
-refitted after the pin placement changed, and the fit that counts the
-clock nets was not taken into the flow. Hold paths and the FF corner were
-not correlated. The FF Liberty of ``XOR2`` and ``XNOR2`` (RVT) lacks an
-arc that the SS view has, and the flat run warns that the arc is passed by
-(STA-1122), so hold through those cells at FF rests on the remaining arcs.
+The target is met on the release layout, with 0.01% to spare at the top.
+Five of the six builds of section 3.7 missed it at one level or the other,
+so a later layout may miss it again. The capacitance of crowded long nets,
+which per-layer values cannot follow, is the remaining cause. A per-net
+treatment of it, such as spacing rules on chosen nets, was not taken into
+the flow after the trial of section 3.3. Each table was judged on the
+builds after it, but the refit on F4 on one rebuild only. Hold paths and
+the FF corner were not correlated. The FF Liberty of ``XOR2`` and
+``XNOR2`` (RVT) lacks an arc that the SS view has, and the flat run warns
+that the arc is passed by (STA-1122), so hold through those cells at FF
+rests on the remaining arcs.

@@ -31,3 +31,14 @@ margins_derived_b,chiffonier_mle,routed,0.112,0.000,0.011,0,,,stage_margins.rst
 margins_period_580,mle_slice,routed,-0.018,-0.116,0.009,0,,,stage_margins.rst
 rc_long_net_hold,mle_slice,routed,0.104,0.000,0.010,0,0,,rc_correlation.rst
 rc_long_net_hold,chiffonier_mle,routed,0.116,0.000,0.010,0,0,,rc_correlation.rst
+v11_f1_strips_holds,mle_slice,routed,,,,0,0,,rc_correlation.rst
+v11_f1_strips_holds,chiffonier_mle,routed,,,,0,0,,rc_correlation.rst
+v11_f2_refit,mle_slice,routed,0.040,0.000,,0,0,,rc_correlation.rst
+v11_f2_refit,chiffonier_mle,routed,0.114,0.000,,0,0,,rc_correlation.rst
+v11_f3_margins,mle_slice,routed,,,,0,0,,rc_correlation.rst
+v11_f3_margins,chiffonier_mle,routed,,,,0,0,,rc_correlation.rst
+v11_f4_slice_holds,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,rc_correlation.rst
+v11_f4_slice_holds,chiffonier_mle,routed,0.059,0.000,0.007,0,0,2729.8,rc_correlation.rst
+v11_challenge_region,chiffonier_mle,global route,-0.255,,,44574,,,rc_correlation.rst
+v11_challenge_copy_rtl,chiffonier_mle,global route,0.061,,,1732,,,rc_correlation.rst
+v11_f6_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,,rc_correlation.rst
