@@ -21,24 +21,24 @@ The chip team receives the views in the table below for the top and, for
 reference, for the partition. ``make handoff`` writes them to
 ``build/handoff/<design>/``, and every file is named after its design.
 
-=========================== ================================================ =================================
-File                        Content                                          Made from
-=========================== ================================================ =================================
-``<design>.gds``            merged layout with the kit's cells, fakeram      final DEF, in KLayout
-                            macros as empty cells
-``<design>.lef``            outline, pins, supply pins and obstructions      final database, one session
-``<design>_ss.lib``         timing view at SS, 0.63 V, 100 C                 final database and SPEF, one
-                                                                             session for each corner
-``<design>_tt.lib``         timing view at TT                                the same
-``<design>_ff.lib``         timing view at FF                                the same
-``<design>.v``              final netlist with scan chains, without fillers  final database
-``<design>.spef``           parasitics of the final layout                   final DEF, OpenRCX with the
-                                                                             kit's rules and via resistance
-``<design>_func.sdc``       constraints of the functional mode               final DEF, SPEF and the mode's
-                                                                             constraints, in OpenROAD
-``<design>_shift.sdc``      constraints of the scan shift mode               the same
-``<design>_scan_chains.txt`` every scan flop with chain, clock and position  scan stitch at placement
-=========================== ================================================ =================================
+============================= ================================================ =================================
+File                          Content                                          Made from
+============================= ================================================ =================================
+``<design>.gds``              merged layout with the kit's cells, fakeram      final DEF, in KLayout
+                              macros as empty cells
+``<design>.lef``              outline, pins, supply pins and obstructions      final database, one session
+``<design>_ss.lib``           timing view at SS, 0.63 V, 100 C                 final database and SPEF, one
+                                                                               session for each corner
+``<design>_tt.lib``           timing view at TT                                the same
+``<design>_ff.lib``           timing view at FF                                the same
+``<design>.v``                final netlist with scan chains, without fillers  final database
+``<design>.spef``             parasitics of the final layout                   final DEF, OpenRCX with the
+                                                                               kit's rules and via resistance
+``<design>_func.sdc``         constraints of the functional mode               final DEF, SPEF and the mode's
+                                                                               constraints, in OpenROAD
+``<design>_shift.sdc``        constraints of the scan shift mode               the same
+``<design>_scan_chains.txt``   every scan flop with chain, clock and position  scan stitch at placement
+============================= ================================================ =================================
 
 The SPEF is the extraction that the sign-off timing uses. The timing views
 are written without a driving cell on the inputs, to keep a driver from

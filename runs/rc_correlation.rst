@@ -42,12 +42,12 @@ from ``build/`` before the next top run replaced it. The layouts were then
 built again with the new table from the same commit in a separate build
 folder, and the correlation was run on that build.
 
-========== ==================== ============== ============ ============
-Level      Database             Routing layers Nets fitted  Clock nets
-========== ==================== ============== ============ ============
-mle_slice  ``pnr/slice/6_final`` M2 to M6      4,729        63
-top        ``pnr/top/6_final``   M2 to M7      9,968        174
-========== ==================== ============== ============ ============
+========== ===================== ============== ============ ============
+Level      Database              Routing layers Nets fitted  Clock nets
+========== ===================== ============== ============ ============
+mle_slice  ``pnr/slice/6_final`` M2 to M6       4,729        63
+top        ``pnr/top/6_final``   M2 to M7       9,968        174
+========== ===================== ============== ============ ============
 
 Every layout stage sources ``flow/common/rc_table.tcl`` from
 ``set_wire_values`` in ``flow/common/setup.tcl``, after the platform's
@@ -326,7 +326,7 @@ the channel length on them, against 52.5%, and was not taken either,
 since it is no command of the flow.
 
 3.4 Layout of release 1.0
-------------------------
+-------------------------
 
 The layouts of both levels were then built with the kept pin placement,
 the stage margins of the run record "Setup margins by stage" and the
