@@ -493,3 +493,4 @@ FORCE:
 
 include scripts/checks.mk
 include flow/ci.mk
+include eco/eco.mk

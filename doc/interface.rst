@@ -162,6 +162,49 @@ The figure ``build_cycles`` counts the cycles from the cycle in which the
 BUILD is accepted to the first cycle in which ``wit_ready`` is 1, both
 included, for a BUILD that starts at once. Its limit is 800.
 
+3.3 Stale challenges (release 1.2)
+----------------------------------
+
+The changed top of release 1.2 flags a build that uses a challenge which
+no CHAL has written for its session. The top of release 1.1 has no such
+flag.
+
+Each of the 20 challenge registers has a written flag. A CHAL that is
+accepted without a command error sets the flag of its variable v. In the
+cycle in which a BUILD starts, STATUS bit 12 (CHAL_STALE) is set if the
+flag of any variable that the build uses, 0 to 11 + h, is 0, and every
+written flag is cleared in that same cycle. The build, its results and
+every other register behave as in release 1.1.
+
+The following cases and outcomes hold.
+
+=============================================== ===============================
+Case                                            Outcome
+=============================================== ===============================
+CHAL for every v from 0 to 11 + h, then BUILD   CHAL_STALE unchanged
+BUILD with one of 0 to 11 + h not written       CHAL_STALE set at build start
+since the last build start
+only v above 11 + h not written                 CHAL_STALE unchanged
+CHAL with a command error (v above 19 or a      sets no flag
+value of p or more)
+BUILD with a command error                      never starts: sets no bit and
+                                                clears no flag
+CHAL accepted while a session streams           counts for the next BUILD's
+                                                start, not for the open one
+BUILD that waits behind an open session         flags are tested and cleared
+                                                when it starts, not when it is
+                                                accepted
+ERR_CLEAR write with bit 4                      clears CHAL_STALE
+ERR_CLEAR bit 4 in the cycle of a build start   CHAL_STALE stays set
+that sets it
+core reset                                      clears CHAL_STALE and every
+                                                flag
+ring reset                                      changes neither
+=============================================== ===============================
+
+The ring reads CHAL_STALE through the copy of the core registers, like the
+other STATUS bits (section 5.4).
+
 4 Witness stream and results
 ============================
 
@@ -294,7 +337,8 @@ ADDR    Name          Acc   Reset  Fields
 0x00    CTRL          RW    0x1    bit 0 CMD_EN: 0 holds cmd_ready low
 0x01    SCRATCH       RW    0x0    bits 29:0, no function
 0x02    ERR_CLEAR     WO    --     a 1 in bit k clears STATUS bit 8+k,
-                                   reads as 0
+                                   k = 0 to 3; from release 1.2 a 1 in
+                                   bit 4 clears STATUS bit 12; reads as 0
 0x04    STATUS        RO    0x0    see below
 0x05    RESULT_COUNT  RO    0x0    bits 15:0, results transferred, wraps;
                                    counts a transfer one cycle after it
@@ -316,9 +360,14 @@ Bit   Name            Meaning
 9     CHAL_ERR        sticky: a CHAL with v above 19 or a value of p or more
 10    BUILD_ERR       sticky: a BUILD with T = 0 or h above 8
 11    WIT_RANGE       sticky: a witness element of p or more
+12    CHAL_STALE      sticky, from release 1.2: a build started with a
+                      challenge that no CHAL had written since the last
+                      build start (section 3.3)
 ===== =============== ==========================================================
 
-A sticky bit that is set and cleared in the same cycle stays set.
+A sticky bit that is set and cleared in the same cycle stays set. Bit 12
+and ERR_CLEAR bit 4 exist only in the changed top of release 1.2. In the
+top of release 1.1, STATUS bit 12 reads as 0 and ERR_CLEAR bit 4 is ignored.
 
 5.4 Access outcomes
 -------------------
@@ -366,7 +415,8 @@ after the pin falls and leaves it at the second edge after the pin rises.
 The minimum length of either reset is four ``ring_clk`` cycles (40 ns), with
 both clocks running.
 
-A core reset alone clears the command register, challenges, sessions, the
+A core reset alone clears the command register, challenges, the written
+flags of release 1.2, sessions, the
 skid buffer, the datapath, the result slots, CTRL, SCRATCH, STATUS,
 RESULT_COUNT and the core side of both crossings. ``wit_ready`` and
 ``cmd_ready`` are 0 from the cycle in which the core domain enters reset,
