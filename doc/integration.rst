@@ -273,3 +273,9 @@ File                          Content
 
 The correlation report is kept whatever its verdict. At the top it reads
 FAIL, since 5 of the 1,000 paths lie outside 5% on the release build.
+
+10 Known limits
+===============
+
+Neither level of the layout holds spare cells. A logic change after the
+masks are made therefore needs new base layers, not only new metal masks.

@@ -34,7 +34,10 @@ Interface registers in strips at    The first register of every core input and
 their ports' edges (top)            the last of every core output stand in an
                                     exclusive region along the port's edge
                                     (specification, section 6.4). Wire share of
-                                    the port paths at most 1.6%.
+                                    the port paths at most 1.3% on the routed
+                                    scratch copy with strips (run record "RC
+                                    correlation and flat timing", section 3.5,
+                                    column "New netlist, strips").
 Long nets held to their guides'     Nets of 30 um of guide and more keep their
 layers (both levels)                guide's layers in routing: 89% of the
                                     channel length on the guide layer, against

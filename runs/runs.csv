@@ -1,44 +1,45 @@
-run,level,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_area_um2,record
-synth_first,mle_slice,synthesis,-0.037,-0.816,,,,1530.5,synth_first.rst
-synth_first,chiffonier_mle,synthesis,-0.030,-0.291,,,,2024.3,synth_first.rst
-synth_first,mle_slice,placement,0.016,0.000,,0.0988,,,synth_first.rst
-pnr_top,chiffonier_mle,placement,-0.074,-0.129,,,,2775.9,pnr_top.rst
-pnr_top,chiffonier_mle,global route,-0.187,-12.767,-0.012,26658,,,pnr_top.rst
-pnr_slice,mle_slice,routed,0.028,0.000,0.008,0,0,1757.9,pnr_slice.rst
-pnr_slice,mle_slice,routed,0.036,0.000,0.011,0,0,1786.4,pnr_slice.rst
-pnr_top,chiffonier_mle,routed,0.039,0.000,0.011,439,0,2857.5,pnr_top.rst
-pnr_margins,mle_slice,routed,0.022,0.000,0.010,0,0,1758.5,pnr_margins.rst
-pnr_margins,chiffonier_mle,global route,0.055,0.000,0.010,1,,2823.4,pnr_margins.rst
-pnr_margins,chiffonier_mle,routed,0.054,0.000,0.007,1,0,2630.3,pnr_margins.rst
-signoff_final,mle_slice,signed off,0.043,0.000,0.009,0,0,1775.7,signoff/mle_slice.txt
-signoff_final,chiffonier_mle,signed off,0.062,0.000,0.012,0,0,2650.1,signoff/chiffonier_mle.txt
-margins_first,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,stage_margins.rst
-margins_first,chiffonier_mle,global route,0.060,0.000,0.010,1,,2900.2,stage_margins.rst
-margins_raised,mle_slice,routed,0.025,0.000,,0,,,stage_margins.rst
-rc_channel_m6,chiffonier_mle,routed,0.044,0.000,0.010,0,0,,rc_correlation.rst
-rc_stacks_out,chiffonier_mle,routed,0.058,0.000,0.011,0,0,,rc_correlation.rst
-rc_ports_by_chain,chiffonier_mle,routed,0.082,0.000,0.010,0,0,,rc_correlation.rst
-rc_wire_limit_55,chiffonier_mle,routed,0.046,0.000,0.007,0,0,,rc_correlation.rst
-rc_wire_limit_40,chiffonier_mle,routed,0.033,0.000,0.011,0,0,,rc_correlation.rst
-signoff_closure,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/clean_checkout.txt
-signoff_closure,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/clean_checkout.txt
-release_1_0,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/release.txt
-release_1_0,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/release.txt
-margins_gates_a,mle_slice,routed,0.024,0.000,,0,,,stage_margins.rst
-margins_gates_a,chiffonier_mle,routed,0.113,0.000,,0,,,stage_margins.rst
-margins_derived_b,mle_slice,routed,0.052,0.000,0.011,0,,,stage_margins.rst
-margins_derived_b,chiffonier_mle,routed,0.112,0.000,0.011,0,,,stage_margins.rst
-margins_period_580,mle_slice,routed,-0.018,-0.116,0.009,0,,,stage_margins.rst
-rc_long_net_hold,mle_slice,routed,0.104,0.000,0.010,0,0,,rc_correlation.rst
-rc_long_net_hold,chiffonier_mle,routed,0.116,0.000,0.010,0,0,,rc_correlation.rst
-v11_f1_strips_holds,mle_slice,routed,,,,0,0,,rc_correlation.rst
-v11_f1_strips_holds,chiffonier_mle,routed,,,,0,0,,rc_correlation.rst
-v11_f2_refit,mle_slice,routed,0.040,0.000,,0,0,,rc_correlation.rst
-v11_f2_refit,chiffonier_mle,routed,0.114,0.000,,0,0,,rc_correlation.rst
-v11_f3_margins,mle_slice,routed,,,,0,0,,rc_correlation.rst
-v11_f3_margins,chiffonier_mle,routed,,,,0,0,,rc_correlation.rst
-v11_f4_slice_holds,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,rc_correlation.rst
-v11_f4_slice_holds,chiffonier_mle,routed,0.059,0.000,0.007,0,0,2729.8,rc_correlation.rst
-v11_challenge_region,chiffonier_mle,global route,-0.255,,,44574,,,rc_correlation.rst
-v11_challenge_copy_rtl,chiffonier_mle,global route,0.061,,,1732,,,rc_correlation.rst
-v11_f6_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,,rc_correlation.rst
+run,level,stage_reached,wns_ns,tns_ns,hold_wns_ns,overflow,drc_count,cell_area_um2,record,note
+synth_first,mle_slice,synthesis,-0.037,-0.816,,,,1530.5,synth_first.rst,
+synth_first,chiffonier_mle,synthesis,-0.030,-0.291,,,,2024.3,synth_first.rst,
+synth_first,mle_slice,placement,0.016,0.000,,0.0988,,,synth_first.rst,
+pnr_top,chiffonier_mle,placement,-0.074,-0.129,,,,2775.9,pnr_top.rst,
+pnr_top,chiffonier_mle,global route,-0.187,-12.767,-0.012,26658,,,pnr_top.rst,
+pnr_slice,mle_slice,routed,0.028,0.000,0.008,0,0,1757.9,pnr_slice.rst,
+pnr_slice,mle_slice,routed,0.036,0.000,0.011,0,0,1786.4,pnr_slice.rst,
+pnr_top,chiffonier_mle,routed,0.039,0.000,0.011,439,0,2857.5,pnr_top.rst,
+pnr_margins,mle_slice,routed,0.022,0.000,0.010,0,0,1758.5,pnr_margins.rst,
+pnr_margins,chiffonier_mle,global route,0.055,0.000,0.010,1,,2823.4,pnr_margins.rst,
+pnr_margins,chiffonier_mle,routed,0.054,0.000,0.007,1,0,2630.3,pnr_margins.rst,
+signoff_final,mle_slice,signed off,0.043,0.000,0.009,0,0,1775.7,signoff/mle_slice.txt,
+signoff_final,chiffonier_mle,signed off,0.062,0.000,0.012,0,0,2650.1,signoff/chiffonier_mle.txt,
+margins_first,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,stage_margins.rst,
+margins_first,chiffonier_mle,global route,0.060,0.000,0.010,1,,2900.2,stage_margins.rst,
+margins_raised,mle_slice,routed,0.025,0.000,,0,,,stage_margins.rst,
+rc_channel_m6,chiffonier_mle,routed,0.044,0.000,0.010,0,0,,rc_correlation.rst,
+rc_stacks_out,chiffonier_mle,routed,0.058,0.000,0.011,0,0,,rc_correlation.rst,
+rc_ports_by_chain,chiffonier_mle,routed,0.082,0.000,0.010,0,0,,rc_correlation.rst,
+rc_wire_limit_55,chiffonier_mle,routed,0.046,0.000,0.007,0,0,,rc_correlation.rst,
+rc_wire_limit_40,chiffonier_mle,routed,0.033,0.000,0.011,0,0,,rc_correlation.rst,
+signoff_closure,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/clean_checkout.txt,
+signoff_closure,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/clean_checkout.txt,
+release_1_0,mle_slice,signed off,0.029,0.000,0.011,0,0,1838.3,signoff/release.txt,
+release_1_0,chiffonier_mle,signed off,0.071,0.000,0.009,0,0,2808.2,signoff/release.txt,
+margins_gates_a,mle_slice,routed,0.024,0.000,,0,,,stage_margins.rst,
+margins_gates_a,chiffonier_mle,routed,0.113,0.000,,0,,,stage_margins.rst,
+margins_derived_b,mle_slice,routed,0.052,0.000,0.011,0,,,stage_margins.rst,
+margins_derived_b,chiffonier_mle,routed,0.112,0.000,0.011,0,,,stage_margins.rst,
+margins_period_580,mle_slice,routed,-0.018,-0.116,0.009,0,,,stage_margins.rst,
+rc_long_net_hold,mle_slice,routed,0.104,0.000,0.010,0,0,,rc_correlation.rst,
+rc_long_net_hold,chiffonier_mle,routed,0.116,0.000,0.010,0,0,,rc_correlation.rst,
+v11_f1_strips_holds,mle_slice,routed,,,,0,0,,rc_correlation.rst,"Only the correlation, the table fit and the gate latencies were recorded on this build, not its slack, hold or cell area."
+v11_f1_strips_holds,chiffonier_mle,routed,,,,0,0,,rc_correlation.rst,"Only the correlation, the table fit and the gate latencies were recorded on this build, not its slack, hold or cell area."
+v11_f2_refit,mle_slice,routed,0.040,0.000,,0,0,,rc_correlation.rst,WNS is the worst slack under extraction from the margin derivation. Hold and cell area were not recorded on this build.
+v11_f2_refit,chiffonier_mle,routed,0.114,0.000,,0,0,,rc_correlation.rst,WNS is the worst slack under extraction from the margin derivation. Hold and cell area were not recorded on this build.
+v11_f3_margins,mle_slice,routed,,,,0,0,,rc_correlation.rst,"Only the correlation, the margin check and the port paths were recorded on this build, not its slack, hold or cell area."
+v11_f3_margins,chiffonier_mle,routed,,,,0,0,,rc_correlation.rst,"Only the correlation, the margin check and the port paths were recorded on this build, not its slack, hold or cell area."
+v11_f4_slice_holds,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,rc_correlation.rst,
+v11_f4_slice_holds,chiffonier_mle,routed,0.059,0.000,0.007,0,0,2729.8,rc_correlation.rst,
+v11_challenge_region,chiffonier_mle,global route,-0.255,,,44574,,,rc_correlation.rst,
+v11_challenge_copy_rtl,chiffonier_mle,global route,0.061,,,1732,,,rc_correlation.rst,
+v11_f6_release,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,rc_correlation.rst,"Sign-off figures of the release run (signoff/release_1_1.txt), a fresh build of the same sources."
+v11_f6_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,2779.2,rc_correlation.rst,"Cell area from the release run (signoff/release_1_1.txt), a fresh build of the same sources."
