@@ -56,3 +56,59 @@ $(BUILD)/synth/eco/synth.v: RTL_FILES = $(ECO_RTL_FILES)
 synth-eco: $(BUILD)/synth/eco/synth.v
 
 .PHONY: eco-src synth-eco
+
+# ------------------------------------------------------------------------------
+# Layout of the changed top
+# ------------------------------------------------------------------------------
+
+# The change goes into the final database of the top of release 1.1, which
+# the top's own stages still build. No cell of 1.1 moves.
+ECO_PNR        := $(BUILD)/pnr/eco
+ECO_BASE       := $(BUILD)/pnr/top
+ECO_PATCH      := $(ECO_PNR)/patch.tcl
+GDS_FILES_eco  := $(GDS_FILES_top)
+RESOLUTION_eco := $(RESOLUTION_top)
+
+eco_env = $(call stage_env,top) OUT_DIR=$(ECO_PNR) \
+  BASE_ODB=$(ECO_BASE)/6_final.odb BASE_CHAINS=$(ECO_BASE)/scan_chains.txt PATCH_TCL=$(ECO_PATCH)
+
+# Cells of the change, from the synthesis of the patched sources and the
+# final netlist of 1.1
+$(STAMPS)/eco/patch.sha: $(BUILD)/synth/eco/synth.v $(ECO_BASE)/6_final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/synth/eco/synth.v $(ECO_BASE)/6_final.v eco/patch_cones.py $(SLICE_LEF)
+
+$(ECO_PATCH): $(STAMPS)/eco/patch.sha
+	mkdir -p $(@D)
+	$(PYTHON) eco/patch_cones.py --new $(BUILD)/synth/eco/synth.v --base $(ECO_BASE)/6_final.v \
+	  $(foreach lef,$(filter-out $(TECH_LEF),$(LEF_FILES_top)) $(SLICE_LEF),--lef $(lef)) \
+	  --out $@.part | tee $(@D)/patch.txt
+	mv $@.part $@
+
+$(STAMPS)/eco/insert.sha: $(ECO_PATCH) $(ECO_BASE)/6_final.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(THREADS)" $(ECO_PATCH) $(ECO_BASE)/6_final.odb \
+	  $(ECO_BASE)/scan_chains.txt eco/insert.tcl eco/sites.tcl $(WIRE_FILES) \
+	  $(wildcard $(SDC_top)) $(SDC_COMMON) $(wildcard $(TECH_DIR)/*)
+
+$(ECO_PNR)/1_insert.odb: $(STAMPS)/eco/insert.sha
+	rm -f $@ $(@:.odb=.def)
+	$(call pnr_run,$(eco_env),eco/insert.tcl,$(@D)/1_insert.log)
+	grep '^eco:' $(@D)/1_insert.log | grep -v 'clock of\|into chain'
+	test -s $@ && test -s $(@D)/scan_chains.txt
+
+$(STAMPS)/eco/route.sha: $(ECO_PNR)/1_insert.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(THREADS)" $(ECO_PNR)/1_insert.odb $(ECO_PNR)/eco_changes.txt \
+	  eco/route.tcl eco/sites.tcl $(WIRE_FILES) flow/common/cts.tcl flow/top/routing.tcl \
+	  $(wildcard $(SDC_top)) $(SDC_COMMON) $(wildcard $(TECH_DIR)/*)
+
+$(ECO_PNR)/6_final.odb: $(STAMPS)/eco/route.sha
+	rm -f $@ $(@:.odb=.def)
+	$(call pnr_run,$(eco_env),eco/route.tcl,$(@D)/6_final.log)
+	grep '^eco:' $(@D)/6_final.log
+	test -s $@ && test -s $(@:.odb=.def)
+
+$(ECO_PNR)/6_final.gds: $(BUILD)/pnr/slice/6_final.gds
+
+insert-eco: $(ECO_PNR)/1_insert.odb
+final-eco: $(ECO_PNR)/6_final.gds $(ECO_PNR)/6_final.png
+
+.PHONY: insert-eco final-eco

@@ -102,3 +102,18 @@ from   = ["u_ring_node.access_addr", "u_ring_node.access_value"]
 to     = ["u_core_regs.cmd_en", "u_core_regs.errors", "u_core_regs.scratch"]
 modes  = ["func"]
 reason = "write address and value held while the write request is high and loaded on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Frozen layout of release 1.1
+# ----------------------------------------------------------------------------
+
+# Exceptions: the three gates of 1.1 that built the next state of
+# access_value[12] and that the new cone of that register replaces, and the
+# 23 new registers that join the clock trees as sinks.
+[frozen]
+start  = "build/pnr/top/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_24995_", "_24996_", "_24997_",
+          "u_core_regs.chal_stale$_SDFF_PP0_", "u_core_regs.snap_data[76]$_DFFE_PP_",
+          "u_ring_node.copy[76]$_DFFE_PP_", "u_sequencer.chal_written[*]$_SDFFE_PP0P_"]
+reason = "the change is made on the routed top of release 1.1: no cell of it moves; the gates of the one register whose next state changes are replaced, and the new registers join the clock trees"
