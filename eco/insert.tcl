@@ -158,7 +158,9 @@ foreach cell $eco_cells {
         # Registers go in as scan flops, as the swap made every flop of 1.1
         regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive flavor
         set master SDFHx${drive}_ASAP7_75t_$flavor
-        set inst_name $name
+        # Brackets in a register's name are escaped, as the netlist reader
+        # stores the registers of 1.1, so that no writer takes them for a bus
+        set inst_name [string map {[ \\[ ] \\]} $name]
     } else {
         set inst_name eco_$name
     }
@@ -306,6 +308,7 @@ puts [format "eco: %d cells placed in free sites, mean distance from aim %.2f um
 # from a leaf of its distribution beside them, off the trunk that the
 # paths to the result port use.
 set joined [dict create]
+set cut_points [dict create]
 proc join_pin {inst pin kind target target_pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -337,6 +340,7 @@ proc join_pin {inst pin kind target target_pin} {
     $iterm connect $net
     if {$kind ne "new"} {
         dict set ::joined [$net getName] 1
+        dict lappend ::cut_points "$target $target_pin" [$net getName]
     }
     return $net
 }
@@ -381,6 +385,10 @@ foreach item $created {
 }
 foreach sink $clock_sinks {
     puts "eco: clock of [lindex $sink 0] from leaf net [lindex $sink 1], [lindex $sink 2] um from its nearest pin"
+}
+dict for {point nets} $cut_points {
+    set nets [lsort -unique $nets]
+    puts "eco: cut point $point joined at [join $nets {, }]"
 }
 
 # Registers of the base whose next state changed take the new cone, and

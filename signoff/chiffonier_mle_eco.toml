@@ -99,7 +99,7 @@ reason = "snapshot data held while its request is high and loaded on the synchro
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.access_addr", "u_ring_node.access_value"]
-to     = ["u_core_regs.cmd_en", "u_core_regs.errors", "u_core_regs.scratch"]
+to     = ["u_core_regs.cmd_en", "u_core_regs.errors", "u_core_regs.scratch", "u_core_regs.chal_stale"]
 modes  = ["func"]
 reason = "write address and value held while the write request is high and loaded on the synchronized request"
 
@@ -117,3 +117,29 @@ except = ["_24995_", "_24996_", "_24997_",
           "u_core_regs.chal_stale$_SDFF_PP0_", "u_core_regs.snap_data[76]$_DFFE_PP_",
           "u_ring_node.copy[76]$_DFFE_PP_", "u_sequencer.chal_written[*]$_SDFFE_PP0P_"]
 reason = "the change is made on the routed top of release 1.1: no cell of it moves; the gates of the one register whose next state changes are replaced, and the new registers join the clock trees"
+
+# ----------------------------------------------------------------------------
+# Targets of the change
+# ----------------------------------------------------------------------------
+
+# No cell of 1.1 moves.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# The cones of the synthesized change hold 143 cells (23 registers and 120
+# gates); each new register may take one hold buffer.
+[[goal]]
+figure = "cells_added"
+max    = 166
+
+# Only the three gates of the replaced cone of access_value[12] go.
+[[goal]]
+figure = "cells_removed"
+max    = 3
+
+# The change touches 265 nets (143 new, 122 of 1.1 that gain or lose pins);
+# the router may move neighbours aside, up to a quarter of that number.
+[[goal]]
+figure = "nets_rerouted"
+max    = 331
