@@ -345,6 +345,14 @@ MODES        := func shift
 SDC_MODE_func  = $(SDC_$(1))
 SDC_MODE_shift = $(SDC_SHIFT_$(1))
 
+# Release 1.2 ships the slice and the changed top (level eco), which keeps
+# the top's design name and folder. HANDOFF_LEVELS="slice top" writes the
+# set of release 1.1 from the frozen top instead. The rules of level eco
+# are made in eco/eco.mk.
+HANDOFF_LEVELS  ?= slice eco
+HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
+HANDOFF_RELEASE := $(if $(filter eco,$(HANDOFF_LEVELS)),1.2,1.1)
+
 # The parasitics are the reference extraction that sign-off makes. The
 # router's own 6_final.spef is not handed off.
 handoff_spef = $(BUILD)/timing/$(1)/extracted.spef
@@ -385,29 +393,30 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # The abstract of the top must leave the keep-out open below M8.
-handoff-keepout: handoff-top
-	$(PYTHON) scripts/lef_keepout.py $(HANDOFF_DIR)/$(DESIGN_top)/$(DESIGN_top).lef $(BUILD)/pnr/top/6_final.def
+handoff-keepout: handoff-$(HANDOFF_TOP)
+	$(PYTHON) scripts/lef_keepout.py $(HANDOFF_DIR)/$(DESIGN_$(HANDOFF_TOP))/$(DESIGN_$(HANDOFF_TOP)).lef \
+	  $(BUILD)/pnr/$(HANDOFF_TOP)/6_final.def
 
 # Set-up lists, wire table, stage margins and correlation data of the flow.
 # The top misses its correlation target, so the report is kept whatever its
 # verdict, and only a report without one fails.
-handoff-flow: $(DONT_USE_FILE) $(foreach level,$(LEVELS),$(BUILD)/timing/$(level)/paths.tsv $(BUILD)/timing/$(level)/part_vias.spef)
+handoff-flow: $(DONT_USE_FILE) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/timing/$(level)/paths.tsv $(BUILD)/timing/$(level)/part_vias.spef)
 	rm -rf $(HANDOFF_DIR)/flow && mkdir -p $(HANDOFF_DIR)/flow
 	cp $(TECH_DIR)/dont_use.txt $(HANDOFF_DIR)/flow/barred_cells.txt
 	cp $(TECH_DIR)/clock_cells.txt $(HANDOFF_DIR)/flow/clock_cells.txt
 	tclsh <<< 'source $(TECH_DIR)/tech.tcl; puts [join $$hold_cells \n]' > $(HANDOFF_DIR)/flow/hold_cells.txt
 	cp flow/common/rc_table.tcl flow/common/margins.tcl $(HANDOFF_DIR)/flow/
-	$(foreach level,$(LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
-	$(foreach level,$(LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)
-	$(PYTHON) scripts/rc_fit.py $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/timing/$(level)) \
+	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
+	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)
+	$(PYTHON) scripts/rc_fit.py $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(BUILD)/timing/$(level)) \
 	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table $(HANDOFF_DIR)/flow/rc_table_refit.tcl \
 	  > $(HANDOFF_DIR)/flow/rc_fit.txt
-	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(LEVELS),$(DESIGN_$(level))=$(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv) \
+	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(HANDOFF_LEVELS),$(DESIGN_$(level))=$(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv) \
 	  > $(HANDOFF_DIR)/flow/rc_correlate.txt || grep -q '^correlation FAIL' $(HANDOFF_DIR)/flow/rc_correlate.txt
 
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-keepout handoff-flow
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --target handoff \
-	  $(foreach level,$(LEVELS),--design $(DESIGN_$(level))=$(level)) > $(HANDOFF_DIR)/manifest.rst
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) handoff-keepout handoff-flow
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --target handoff --release $(HANDOFF_RELEASE) \
+	  $(foreach level,$(HANDOFF_LEVELS),--design $(DESIGN_$(level))=$(level)) > $(HANDOFF_DIR)/manifest.rst
 	cat $(HANDOFF_DIR)/manifest.rst
 
 # The hand-off set timed on its own, each mode and corner in a session of
@@ -415,13 +424,14 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-keepout handoff-flo
 # taken as it stands, so a copy elsewhere can be given as HANDOFF_DIR.
 SIGNOFF_REPORT_slice ?= $(BUILD)/signoff/$(DESIGN_slice)/report.json
 SIGNOFF_REPORT_top   ?= $(BUILD)/signoff/$(DESIGN_top)/report.json
+SIGNOFF_REPORT_eco   ?= $(BUILD)/signoff/$(DESIGN_top)_eco/report.json
 STA                  ?= sta
 
 handoff-timing:
 	mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/handoff_timing.py --handoff $(HANDOFF_DIR) --platform $(PLATFORM_DIR) --timer $(STA) \
-	  --design $(DESIGN_slice) --design $(DESIGN_top)=$(DESIGN_slice) \
-	  $(foreach level,$(LEVELS),--signoff $(DESIGN_$(level))=$(SIGNOFF_REPORT_$(level))) \
+	  --design $(DESIGN_slice) --design $(DESIGN_$(HANDOFF_TOP))=$(DESIGN_slice) \
+	  $(foreach level,$(HANDOFF_LEVELS),--signoff $(DESIGN_$(level))=$(SIGNOFF_REPORT_$(level))) \
 	  --out $(HANDOFF_WORK)/timing | tee $(HANDOFF_WORK)/handoff_timing.txt
 
 # ------------------------------------------------------------------------------

@@ -20,6 +20,10 @@ and the design in the Chiffonier-MLE specification.
 The chip team receives the views in the table below for the top and, for
 reference, for the partition. ``make handoff`` writes them to
 ``build/handoff/<design>/``, and every file is named after its design.
+From release 1.2 the top is the changed top, an ECO on the routed top of
+release 1.1 (make level ``eco``, ``make final-eco``). It keeps the name and
+folder ``chiffonier_mle``. ``make handoff HANDOFF_LEVELS="slice top"``
+writes the set of release 1.1 instead.
 
 ============================= ================================================ =================================
 File                          Content                                          Made from
@@ -50,7 +54,9 @@ The views reproduce the sign-off timing. Loaded alone into OpenSTA, with
 the kit's Liberty and, at the top, the slice's views of the hand-off, they
 give the setup and hold WNS of sign-off within 0.4 ps at SS and FF in both
 modes (run record "Hand-off views against sign-off timing").
-``make handoff-timing`` repeats that comparison on a hand-off folder.
+``make handoff-timing`` repeats that comparison on a hand-off folder. For
+the changed top it takes the report of its own sign-off configuration,
+``build/signoff/chiffonier_mle_eco/report.json``.
 
 1.1 Constraints
 ---------------
@@ -248,9 +254,10 @@ abstract timing view:
 
 ``build/handoff/manifest.rst`` lists every file of the hand-off with its
 content, the make target that made it and the start of its SHA-256. It
-names the commit that the set was built from and whether the work tree was
-clean. Besides the views, ``build/handoff/flow/`` holds the data of the
-flow's bring-up that the table below lists.
+names the release, the make level of each design, the commit that the set
+was built from and whether the work tree was clean. Besides the views,
+``build/handoff/flow/`` holds the data of the flow's bring-up that the table
+below lists.
 
 ============================= =================================================
 File                          Content

@@ -112,3 +112,16 @@ insert-eco: $(ECO_PNR)/1_insert.odb
 final-eco: $(ECO_PNR)/6_final.gds $(ECO_PNR)/6_final.png
 
 .PHONY: insert-eco final-eco
+
+# ------------------------------------------------------------------------------
+# Views and hand-off of the changed top
+# ------------------------------------------------------------------------------
+
+# The rules of the Makefile, made here because they read the variables of
+# level eco when they are made. The views take the reference extraction of
+# the changed layout, build/timing/eco/extracted.spef.
+$(eval $(call view_rules,eco))
+$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,eco,$(mode))))
+$(eval $(call handoff_rules,eco))
+
+.PHONY: abstract-eco handoff-eco

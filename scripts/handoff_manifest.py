@@ -2,12 +2,13 @@
 # ============================================================================
 # handoff_manifest.py : list of the hand-off set with its commit
 # ============================================================================
-"""Usage: handoff_manifest.py DIR --design NAME=LEVEL... [--target TARGET]
+"""Usage: handoff_manifest.py DIR --release RELEASE --design NAME=LEVEL... [--target TARGET]
 
 Writes to stdout a manifest of every file below DIR in reStructuredText,
-with the commit of the work tree, whether it was clean, and the make target
-behind each file. The exit status is 1 when an expected file is missing or
-a file has no entry.
+with the release, the make level of each design, the commit of the work
+tree, whether it was clean, and the make target behind each file. The exit
+status is 1 when a level is unknown, an expected file is missing or a file
+has no entry.
 """
 
 import argparse
@@ -19,17 +20,28 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNER_TEXT = {"ss": "SS, 0.63 V, 100 C", "tt": "TT", "ff": "FF"}
 
+# Make level: what it is, and the targets of its netlist and scan chains
+LEVELS = {
+    "slice": ("hardened partition, placed four times in the top", "finish-slice", "place-slice"),
+    "top": ("top of release 1.1 (frozen top)", "finish-top", "place-top"),
+    "eco": ("changed top of release 1.2, made by ECO on the routed top of release 1.1",
+            "final-eco", "insert-eco"),
+}
+TOP_LEVELS = ("top", "eco")
+
 
 def design_files(name, level):
     """{relative path: (content, make target)} of one design's folder."""
+    _, netlist_target, chain_target = LEVELS[level]
     files = {
         f"{name}/{name}.gds": ("final layout, fakeram macros as empty cells", f"final-{level}"),
-        f"{name}/{name}.v": ("final netlist without fillers", f"finish-{level}"),
+        f"{name}/{name}.v": ("final netlist without fillers", netlist_target),
         f"{name}/{name}.spef": ("reference extraction of the final layout, as sign-off extracts",
-                                f"handoff-{level}"),
-        f"{name}/{name}_scan_chains.txt": ("scan chains: chain, clock, position and flop", f"place-{level}"),
+                                f"build/timing/{level}/extracted.spef"),
+        f"{name}/{name}_scan_chains.txt": ("scan chains: chain, clock, position and flop", chain_target),
         f"{name}/{name}.lef": ("abstract with pins and blocked layers"
-                               + (", keep-out open below M8" if level == "top" else ""), f"abstract-{level}"),
+                               + (", keep-out open below M8" if level in TOP_LEVELS else ""),
+                               f"abstract-{level}"),
     }
     for mode in ("func", "shift"):
         files[f"{name}/{name}_{mode}.sdc"] = (f"{mode} mode constraints, every value resolved", f"handoff-{level}")
@@ -38,7 +50,7 @@ def design_files(name, level):
     return files
 
 
-def flow_files(names):
+def flow_files(designs):
     files = {
         "flow/barred_cells.txt": ("cells that synthesis and repair may not use, under their reasons",
                                   "build/tech/dont_use.txt"),
@@ -50,12 +62,12 @@ def flow_files(names):
         "flow/margins.tcl": ("setup margins by design and stage", "stage-margins"),
         "flow/rc_correlate.txt": ("estimated against extracted delay, verdict of both levels", "handoff-flow"),
     }
-    for name in names:
+    for name, level in designs:
         files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
-                                              "rc-correlate")
-    for name in names:
+                                              f"build/timing/{level}/paths.tsv")
+    for name, level in designs:
         files[f"flow/rc_fit_nets_{name}.tsv"] = (f"nets of the per-layer fit of {name}, its input",
-                                                 "handoff-flow")
+                                                 f"build/timing/{level}/part_vias.spef")
     return files, {}
 
 
@@ -88,14 +100,21 @@ def main(argv=None):
     parser.add_argument("folder", type=Path)
     parser.add_argument("--design", action="append", required=True, metavar="NAME=LEVEL")
     parser.add_argument("--target", default="handoff")
+    parser.add_argument("--release", required=True)
     args = parser.parse_args(argv)
 
-    expected, names = {}, []
+    expected, designs = {}, []
     for entry in args.design:
         name, _, level = entry.partition("=")
-        names.append(name)
+        if level not in LEVELS:
+            print(f"handoff_manifest: {entry}: level must be one of {', '.join(LEVELS)}", file=sys.stderr)
+            return 1
+        designs.append((name, level))
         expected.update(design_files(name, level))
-    flow, optional = flow_files(names)
+    if len({name for name, _ in designs}) != len(designs):
+        print("handoff_manifest: two levels share one design folder", file=sys.stderr)
+        return 1
+    flow, optional = flow_files(designs)
     expected.update(flow)
 
     present = {str(path.relative_to(args.folder)) for path in args.folder.rglob("*")
@@ -121,10 +140,14 @@ def main(argv=None):
     rows = [(f"``{path}``", text, f"``{target}``", digest(args.folder / path))
             for path, (text, target) in sorted(entries.items())]
 
-    lines = ["=================", "Hand-off manifest", "=================", "",
+    title = f"Hand-off manifest of release {args.release}"
+    lines = ["=" * len(title), title, "=" * len(title), "",
              f"The set was written by ``make {args.target}`` from commit ``{commit}``, work tree {state}.",
-             "Each file is listed with the make target that made it and the first 16 hex digits of its",
-             "SHA-256.", ""]
+             "It holds the designs below, each in the folder of its name and built by its make level.", ""]
+    lines += table([(f"``{name}``", f"``{level}``", LEVELS[level][0]) for name, level in designs],
+                   ["Folder", "Level", "Design"])
+    lines += ["", "Each file is listed with the make target that made it and the first 16 hex digits of its",
+              "SHA-256.", ""]
     lines += table(rows, ["File", "Content", "Made by", "SHA-256"])
     lines += ["", "The flow's table ``rc_table.tcl`` was fitted on an earlier layout (run record \"RC",
               "correlation and flat timing\"). The fit's inputs and errors listed here come from the same",

@@ -8,9 +8,10 @@ DIR holds one folder for each design, as make handoff writes it. A design
 given as NAME=VIEWS is timed with the Liberty views of the design VIEWS from
 DIR (the top with the slice's). Each mode and corner is timed in a session
 of its own from the netlist, SPEF, SDC and Liberty of the hand-off and the
-kit's Liberty. The exit status is 1 when a file is missing, a session fails,
-a figure can't be read, or a figure differs from sign-off by more than the
-tolerance.
+kit's Liberty. The sign-off report given for NAME must be one whose top is
+NAME. The exit status is 1 when a file is missing, a report is of another
+design, a session fails, a figure can't be read, or a figure differs from
+sign-off by more than the tolerance.
 """
 
 import argparse
@@ -69,8 +70,12 @@ def design_views(handoff, entry):
     return name, files
 
 
-def read_signoff(path):
-    figures = json.loads(need(path).read_text()).get("figures", {})
+def read_signoff(name, path):
+    report = json.loads(need(path).read_text())
+    if report.get("top") != name:
+        raise ViewError(f"{path}: a report of {report.get('top')}, not of {name}")
+    print(f"sign-off of {name}: {path} (configuration {report.get('name')}, verdict {report.get('verdict')})")
+    figures = report.get("figures", {})
     found = {}
     for mode in MODES:
         for corner, (_, label) in CORNERS.items():
@@ -138,7 +143,7 @@ def main(argv=None):
         signoff = {}
         for entry in args.signoff:
             name, _, path = entry.partition("=")
-            signoff[name] = read_signoff(path)
+            signoff[name] = read_signoff(name, path)
     except ViewError as error:
         print(f"handoff_timing: {error}", file=sys.stderr)
         print("hand-off timing FAIL")

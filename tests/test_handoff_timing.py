@@ -41,12 +41,12 @@ def timer(tmp_path, setup, hold):
     return path
 
 
-def report(tmp_path, setup_ns, hold_ns):
+def report(tmp_path, setup_ns, hold_ns, top="blk"):
     figures = {f"{check}_slack_{mode}_{corner}_ns": value
                for mode in MODES for corner in ("SS", "FF")
                for check, value in (("setup", setup_ns), ("hold", hold_ns))}
     path = tmp_path / "report.json"
-    path.write_text(json.dumps({"figures": figures}))
+    path.write_text(json.dumps({"name": f"{top}_eco", "top": top, "verdict": "PASS", "figures": figures}))
     return path
 
 
@@ -71,6 +71,14 @@ def test_difference_over_tolerance_fails(tmp_path):
                  "--signoff", f"blk={report(tmp_path, 0.1, 0.0101)}")
     assert result.returncode == 1
     assert "over tolerance" in result.stdout
+
+
+def test_report_of_other_design_fails(tmp_path):
+    handoff(tmp_path)
+    result = run(tmp_path, "--timer", str(timer(tmp_path, "100.4", "10.1")),
+                 "--signoff", f"blk={report(tmp_path, 0.1, 0.0101, top='other')}")
+    assert result.returncode == 1
+    assert "a report of other, not of blk" in result.stderr
 
 
 def test_missing_spef_fails(tmp_path):
