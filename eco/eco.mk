@@ -44,6 +44,8 @@ $(ECO_MARK): $(STAMPS)/eco/src.sha
 
 eco-src: $(ECO_MARK)
 
+include eco/bench.mk
+
 # ------------------------------------------------------------------------------
 # Synthesis of the patched top
 # ------------------------------------------------------------------------------
@@ -110,6 +112,8 @@ $(ECO_PNR)/6_final.gds: $(BUILD)/pnr/slice/6_final.gds
 
 insert-eco: $(ECO_PNR)/1_insert.odb
 final-eco: $(ECO_PNR)/6_final.gds $(ECO_PNR)/6_final.png
+
+all: final-eco
 
 .PHONY: insert-eco final-eco
 

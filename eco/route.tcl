@@ -142,6 +142,8 @@ foreach endpoint $endpoints {
     puts [format "eco: hold at %s now %.1f ps after %d buffers" $endpoint $slack $step]
 }
 puts "eco: [llength $endpoints] endpoints of the change, $padded hold buffers"
+
+# A setup miss stops the stage: a repair here would size held cells of 1.1
 if {[worst_slack -max] < 0} {
     error [format "eco: setup misses by %.1f ps after the change" [worst_slack -max]]
 }
