@@ -6,6 +6,7 @@ SIGNOFF    ?= signoff
 CI_DIR     := $(BUILD)/ci
 CONFIG_slice := signoff/mle_slice.toml
 CONFIG_top   := signoff/chiffonier_mle.toml
+CONFIG_eco   := signoff/chiffonier_mle_eco.toml
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -33,6 +34,10 @@ bench-sim:
 $(foreach level,$(LEVELS),$(eval ci-function-$(level): ; \
   $(SIGNOFF) run $(CONFIG_$(level)) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_$(level)))
 
+# The changed top of release 1.2 on the patched copy of the sources
+ci-function-eco: eco-src
+	$(SIGNOFF) run $(CONFIG_eco) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco
+
 # The slice through placement: its constraints, taps, legality and supplies,
 # then its floorplan and scan targets. The top is judged on its netlist.
 ci-layout: ci-flow
@@ -44,7 +49,13 @@ ci-layout: ci-flow
 ci-early-top: synth-top
 	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
 
-ci: ci-tests bench-sim ci-function-slice ci-function-top ci-layout ci-early-top
+# The function runs of both tops go side by side. Each keeps about four
+# cores busy, so the pair takes the time of one. Each run's output is
+# printed whole when it ends.
+ci-function-tops:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-top ci-function-eco
+
+ci: ci-tests bench-sim ci-function-slice ci-function-tops ci-layout ci-early-top
 
 # ------------------------------------------------------------------------------
 # Picture for the README
@@ -72,8 +83,13 @@ signoff-slice: final-slice abstract-slice
 signoff-top: signoff-slice final-top
 	$(SIGNOFF) run $(CONFIG_top)
 
-signoff: signoff-top
+# The changed top of release 1.2 from its own final layout, on the same
+# slice as the 1.1 top
+signoff-eco: signoff-slice eco-src synth-eco final-eco
+	$(SIGNOFF) run $(CONFIG_eco)
+
+signoff: signoff-top signoff-eco
 	$(MAKE) --no-print-directory checks
 
-.PHONY: ci ci-tests bench-sim picture ci-layout ci-early-top signoff signoff-slice signoff-top \
-        $(foreach level,$(LEVELS),ci-function-$(level))
+.PHONY: ci ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
+        $(foreach level,$(LEVELS) eco,ci-function-$(level))

@@ -217,19 +217,109 @@ check-fences:
 	if [ -n "$$failed" ]; then echo "check-fences FAIL:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
+# Changed top of release 1.2
+# ------------------------------------------------------------------------------
+
+# The changed top places the slice of release 1.1, so its checks take the
+# slice's results as they stand. Its layout comes from the ECO stage, which
+# writes the top's files into build/pnr/eco.
+SIGNOFF_NAME_eco := chiffonier_mle_eco
+
+$(eval $(call check_netlist_rule,eco))
+
+check-slvt-eco:
+	$(PYTHON) scripts/slvt_share.py --slice $(call check_def,slice) --top $(call check_def,eco)
+
+check-clock-cells-eco:
+	$(PYTHON) scripts/clock_cells.py $(call check_def,eco) \
+	  $(foreach clock,$(CLOCKS_eco),--clock $(clock)) $(CHECK_LEFS)
+
+check-keepout-eco:
+	$(PYTHON) scripts/keepout_wires.py $(call check_def,eco) $(CHECK_LEFS)
+
+check-ir-eco:
+	$(PYTHON) scripts/ir_sum.py \
+	  --slice $(BUILD)/signoff/$(DESIGN_slice)/report.json \
+	  --top $(BUILD)/signoff/$(SIGNOFF_NAME_eco)/report.json --top-name $(SIGNOFF_NAME_eco)
+
+check-scan-eco: check-netlist-slice check-netlist-eco
+	$(PYTHON) scripts/scan_flush.py top --simulator $(SIMULATE) --work $(CHECK_DIR)/scan_eco \
+	  --netlist $(call check_netlist,eco) --chains $(call check_chains,eco) \
+	  --slice-netlist $(call check_netlist,slice) --slice-chains $(call check_chains,slice)
+
+# The patched copy is remade first, so a stale copy is never simulated.
+check-xcheck-eco: eco-src
+	$(PYTHON) scripts/xcheck.py --simulator $(SIMULATE) --work $(CHECK_DIR)/xcheck_eco \
+	  --design designs/chiffonier_mle_eco.json --models $(ECO_SRC)/rtl/models \
+	  --bench $(ECO_SRC)/tb/xcheck_tb.sv
+
+# The ECO has no placed stage, so its final netlist is held against the
+# patched RTL, with scan_en low (equal) and free (different).
+EQ_FINAL_DIR = $(realpath $(BUILD))/equiv/$(1)/final
+EQ_FINAL_SCAN_FREE_DIR = $(realpath $(BUILD))/equiv/$(1)/final_scan_free
+
+equiv-final-eco equiv-final-scan-free-eco: RTL_FILES = $(ECO_RTL_FILES)
+
+equiv-final-eco: eco-src
+	test -s $(BUILD)/pnr/eco/6_final.v
+	rm -rf $(call EQ_FINAL_DIR,eco) && mkdir -p $(call EQ_FINAL_DIR,eco)/in
+	$(call synth_reference,eco,$(call EQ_FINAL_DIR,eco)/in/ref.v,scan_out)
+	$(PYTHON) flow/lib/strip_ports.py $(BUILD)/pnr/eco/6_final.v $(DESIGN_eco) scan_out > $(call EQ_FINAL_DIR,eco)/in/net.v
+	cp -r $(BUILD)/synth/eco/stages $(call EQ_FINAL_DIR,eco)/in/stages
+	$(call eq_run,eco,$(call EQ_FINAL_DIR,eco),scan_en: 0,'in/stages')
+
+equiv-final-scan-free-eco: eco-src
+	test -s $(BUILD)/pnr/eco/6_final.v
+	rm -rf $(call EQ_FINAL_SCAN_FREE_DIR,eco) && mkdir -p $(call EQ_FINAL_SCAN_FREE_DIR,eco)/in
+	$(call synth_reference,eco,$(call EQ_FINAL_SCAN_FREE_DIR,eco)/in/ref.v,scan_out)
+	$(PYTHON) flow/lib/strip_ports.py $(BUILD)/pnr/eco/6_final.v $(DESIGN_eco) scan_out > $(call EQ_FINAL_SCAN_FREE_DIR,eco)/in/net.v
+	cp -r $(BUILD)/synth/eco/stages $(call EQ_FINAL_SCAN_FREE_DIR,eco)/in/stages
+	$(call eq_run_differs,eco,$(call EQ_FINAL_SCAN_FREE_DIR,eco),,'in/stages')
+
+scan-idle-eco: equiv-final-eco equiv-final-scan-free-eco
+
+# Correlation of the slice and the changed top, and beside it the worst
+# paths of the 1.1 top and the changed top, which is a report and judges
+# nothing.
+rc-correlate-eco: $(TIMING_DIR)/slice/paths.tsv $(TIMING_DIR)/top/paths.tsv $(TIMING_DIR)/eco/paths.tsv
+	$(PYTHON) scripts/rc_compare.py top=$(TIMING_DIR)/top/paths.tsv eco=$(TIMING_DIR)/eco/paths.tsv --worst 10 \
+	  | tee $(TIMING_DIR)/rc_compare_eco.txt
+	$(PYTHON) scripts/rc_correlate.py slice=$(TIMING_DIR)/slice/paths.tsv eco=$(TIMING_DIR)/eco/paths.tsv \
+	  | tee $(TIMING_DIR)/rc_correlate_eco.txt
+
+flat-timing-eco: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/eco/extracted.spef
+	TECH_DIR=$(TECH_DIR) $(PYTHON) scripts/flat_timing.py --router '$(PNR_TOOL)' --threads $(THREADS) \
+	  --top $(DESIGN_eco) --slice $(DESIGN_slice) \
+	  --mode func=$(SDC_eco) --mode shift=$(SDC_SHIFT_eco) \
+	  --top-netlist $(BUILD)/pnr/eco/6_final.v --slice-netlist $(BUILD)/pnr/slice/6_final.v \
+	  --top-spef $(TIMING_DIR)/eco/extracted.spef --slice-spef $(TIMING_DIR)/slice/extracted.spef \
+	  --out $(TIMING_DIR)/flat_eco
+
+# ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
-CHECKS := check-floorplan check-fences check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
-          scan-idle rc-correlate flat-timing check-margins
+CHECKS_ECO := check-slvt-eco check-clock-cells-eco check-keepout-eco check-ir-eco check-scan-eco \
+              check-xcheck-eco scan-idle-eco rc-correlate-eco flat-timing-eco
+CHECKS     := check-floorplan check-fences check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
+              scan-idle rc-correlate flat-timing check-margins checks-eco
 
 # Every check runs, and the target fails when any of them did.
-checks:
+# $(1) name, $(2) checks
+define run_checks
 	@failed=; \
-	for check in $(CHECKS); do \
+	for check in $(2); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
-	echo "checks passed: $(CHECKS)"
+	if [ -n "$$failed" ]; then echo "$(1) failed:$$failed"; exit 1; fi; \
+	echo "$(1) passed: $(2)"
+endef
 
-.PHONY: checks $(CHECKS) rc-fit stage-margins gate-latency port-paths $(foreach level,$(LEVELS),check-netlist-$(level))
+checks:
+	$(call run_checks,checks,$(CHECKS))
+
+checks-eco:
+	$(call run_checks,checks-eco,$(CHECKS_ECO))
+
+.PHONY: checks checks-eco $(CHECKS) $(CHECKS_ECO) rc-fit stage-margins gate-latency port-paths \
+        equiv-final-eco equiv-final-scan-free-eco $(foreach level,$(LEVELS) eco,check-netlist-$(level))

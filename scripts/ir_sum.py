@@ -51,8 +51,8 @@ def main():
 
     total = slice_drop + top_drop
     verdict = "PASS" if total <= arguments.limit else "FAIL"
-    print("%-16s %6.3f %%" % (arguments.slice_name, slice_drop))
-    print("%-16s %6.3f %%" % (arguments.top_name, top_drop))
+    print("%-20s %6.3f %%" % (arguments.slice_name, slice_drop))
+    print("%-20s %6.3f %%" % (arguments.top_name, top_drop))
     print("%s IR drop slice + top %.3f %% (limit %.1f %%)" % (verdict, total, arguments.limit))
     return 0 if verdict == "PASS" else 1
 

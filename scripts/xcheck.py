@@ -2,8 +2,8 @@
 # ============================================================================
 # xcheck.py : four-state run of the RTL top from an unknown start
 # ============================================================================
-"""Usage: xcheck.py --work DIR [--design JSON] [--bench FILE] [--seeds N...]
-       [--simulator CMD] [--timeout S]
+"""Usage: xcheck.py --work DIR [--design JSON] [--models DIR] [--bench FILE]
+       [--seeds N...] [--simulator CMD] [--timeout S]
 
 Every register and memory starts unknown. The bench fails on an unknown
 wit_ready, cmd_ready, res_valid, ring_in_ready or ring_out_valid once a
@@ -19,13 +19,13 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MODELS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl" / "models").glob("*.sv"))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--work", required=True)
     parser.add_argument("--design", default=str(ROOT / "designs" / "chiffonier_mle.json"))
+    parser.add_argument("--models", default=str(ROOT / "rtl" / "models"))
     parser.add_argument("--bench", default=str(ROOT / "tb" / "xcheck_tb.sv"))
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--simulator", default=str(ROOT / "tools" / "simulate.sh"))
@@ -36,7 +36,10 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     try:
         design = json.loads(Path(arguments.design).read_text())
-        sources = [ROOT / m for m in MODELS] + [ROOT / f for f in design["files"]] + [Path(arguments.bench).resolve()]
+        models = sorted(Path(arguments.models).resolve().glob("*.sv"))
+        if not models:
+            raise ValueError("no memory models in %s" % arguments.models)
+        sources = models + [ROOT / f for f in design["files"]] + [Path(arguments.bench).resolve()]
         missing = [str(s) for s in sources if not s.is_file()]
         if missing:
             raise ValueError("missing %s" % ", ".join(missing))
