@@ -15,6 +15,22 @@ chiffonier_mle,setup_slack_ns,0.117582
 chiffonier_mle,synth_cells,14234
 chiffonier_mle,timed_endpoints,14974
 chiffonier_mle,wire_length_um,188138
+chiffonier_mle_eco,bench_build_cycles,614
+chiffonier_mle_eco,bench_stream_cycles,8212
+chiffonier_mle_eco,bench_tail_cycles,21
+chiffonier_mle_eco,cell_area_um2,2798.4
+chiffonier_mle_eco,core_area_um2,67529.4
+chiffonier_mle_eco,die_area_um2,68673
+chiffonier_mle_eco,excepted_endpoints,2686
+chiffonier_mle_eco,exceptions,12
+chiffonier_mle_eco,hold_slack_ns,0.011345
+chiffonier_mle_eco,max_delays_ns,0.943
+chiffonier_mle_eco,period_ns,0.943
+chiffonier_mle_eco,power_mw,159.28
+chiffonier_mle_eco,setup_slack_ns,0.117613
+chiffonier_mle_eco,synth_cells,14577
+chiffonier_mle_eco,timed_endpoints,15066
+chiffonier_mle_eco,wire_length_um,189250
 mle_slice,bench_build_cycles,614
 mle_slice,bench_stream_cycles,8212
 mle_slice,bench_tail_cycles,21
