@@ -55,7 +55,7 @@ ci-early-top: synth-top
 ci-function-tops:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-top ci-function-eco
 
-ci: ci-tests bench-sim ci-function-slice ci-function-tops ci-layout ci-early-top
+ci: ci-tests bench-sim eco-model-test bench-sim-eco ci-function-slice ci-function-tops ci-layout ci-early-top
 
 # ------------------------------------------------------------------------------
 # Picture for the README
