@@ -63,13 +63,20 @@ ci: ci-tests bench-sim eco-model-test bench-sim-eco ci-function-slice ci-functio
 
 # Each picture gets a caption file with the commit that it was drawn from.
 # The state of the work tree is read before the pictures are copied.
-picture: final-slice final-top
+# The changed top of release 1.2 keeps the top's design name, so its picture
+# takes a name of its own.
+PICTURE_LEVELS  := slice top eco
+PICTURE_slice   := mle_slice
+PICTURE_top     := chiffonier_mle
+PICTURE_eco     := chiffonier_mle_eco
+
+picture: final-slice final-top final-eco
 	commit=$$(git rev-parse HEAD) && \
 	state=$$(git status --porcelain --untracked-files=no | grep -q . && echo "with local changes" || echo clean) && \
-	$(foreach level,$(LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(DESIGN_$(level)).png && \
-	  echo "$(DESIGN_$(level)): routed layout drawn by make picture from pnr/$(level)/6_final.def at $(RESOLUTION_$(level)) um a pixel, commit $$commit, work tree $$state" \
-	  > doc/$(DESIGN_$(level)).txt && ) true
-	cat $(foreach level,$(LEVELS),doc/$(DESIGN_$(level)).txt)
+	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(PICTURE_$(level)).png && \
+	  echo "$(PICTURE_$(level)): routed layout drawn by make picture from pnr/$(level)/6_final.def at $(RESOLUTION_$(level)) um a pixel, commit $$commit, work tree $$state" \
+	  > doc/$(PICTURE_$(level)).txt && ) true
+	cat $(foreach level,$(PICTURE_LEVELS),doc/$(PICTURE_$(level)).txt)
 
 # ------------------------------------------------------------------------------
 # Full sign-off
