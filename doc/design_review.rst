@@ -204,3 +204,43 @@ five were fixed in the specification before the RTL was written.
        and its response carries NACK. Frames keep moving.
      - Bench run ``core_reset``, with ring writes across a core reset and
        just after one.
+
+3 Review of the release 1.2 change
+==================================
+
+The stale-challenge change of release 1.2 was reviewed against the
+requirements, the plan and the landed design of release 1.1 before any
+patch was written. The functional cases worked through held (a CHAL and a
+BUILD in consecutive cycles, a BUILD waiting behind a streaming session,
+sessions back to back, command errors, h from 0 to 8, ERR_CLEAR against a
+set, each reset alone in mid-session, and a STATUS read during the snapshot
+handshake), and so did the figures (22 core registers and one ring copy bit,
+a 77-bit snapshot, chains of about 1,052 and 169 flops). One fault was
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - ECO-1
+     - The top's worst correlated path, from the core reset synchronizer
+       to ``u_result_port.result_taken``, read 972.0 ps estimated against
+       925.8 ps extracted (+4.99%), 0.09 ps inside 5%. The new registers
+       take the core reset, so as planned 21 new loads would join the net
+       that this path starts on, and incremental routing could move
+       neighbouring wires and clock trunks, which "no cell moves" does not
+       protect.
+     - medium
+     - The new registers join the reset distribution at its nearest
+       leaves in the west band, not at its trunk. Nets that the change
+       does not touch are held in routing, and those that the router
+       still moves aside are counted. ``make rc-correlate`` runs on the
+       changed top.
+     - ``make rc-correlate`` on the changed top (worst path +4.99%,
+       972.1 ps against 925.8 ps); bench run ``core_reset`` of the
+       changed top, with a CHAL in the first cycle after a core reset.

@@ -212,6 +212,11 @@ Chains          Clock        Content
 19              ring_clk     the register ring node
 =============== ============ ==================================================
 
+In the changed top of release 1.2 the 22 new core-domain flops join chain
+16, which grows from 1,044 to 1,066 flops, and the new ring flop joins chain
+19, which grows from 168 to 169. The chain file of the changed top lists
+them.
+
 The scan flops drive only their inverted output, so every stage of a chain
 inverts. The flow writes a chain file for each level that lists every flop
 with its chain, clock, position and instance name, for the chip's test

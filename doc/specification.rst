@@ -921,3 +921,28 @@ reason, and was corrected. Other cells are barred only with their own
 reason: flops without a scan twin, flops with asynchronous set and reset,
 the scan flops, which the flow swaps in, and the clock gates, which stand
 in their wrappers.
+
+11 Changed top of release 1.2
+=============================
+
+Release 1.2 ships the slice and a changed top. The changed top adds the
+stale-challenge flag, STATUS bit 12 (CHAL_STALE) with ERR_CLEAR bit 4, as the
+interface specification defines it in section 3.3. Everything else at the
+ports and registers is as in release 1.1.
+
+The change is made as a functional ECO, so that the signed-off top of
+release 1.1 keeps its layout. The RTL, testbench and model of 1.1 stay as
+they are, and ``make`` still builds both levels of 1.1. The change is a set
+of patches in ``eco/`` that ``make eco-src`` applies to a copy, and the
+changed top is two layout stages on the final database of the 1.1 top
+(``make final-eco``), judged by a sign-off configuration of its own,
+``signoff/chiffonier_mle_eco.toml``.
+
+The change adds 20 written flags and the sticky bit in the core domain
+(sequencer and core registers), a snapshot bit, which takes the snapshot
+from 76 to 77 bits, and one bit of the ring node's copy. In the layout these
+are 23 registers and 120 gates in free sites beside the logic they join, in
+the west band. No cell of 1.1 moves. The new registers hang on the nearest
+leaves of their clock's tree and join the top's chains 16 (core clock) and
+19 (ring clock). The engineering change note "Engineering change:
+stale-challenge flag (1.2)" gives the steps and figures.
