@@ -150,8 +150,8 @@ The static IR drop is at most 3% per rail, shared as 1.0% in each slice
 and 2.0% in the top. These figures are computed with the workload's power
 plus 2.5 mW for each 256x32 SRAM and 1.5 mW for each 64x64 register file,
 and rest on typical-only macro views, so they are estimates. Sign-off
-reads 0.46% in the slice and 1.23% in the top. A bump grid coarser than
-30 um was estimated not to hold the top's share.
+reads 0.29% in the slice and 1.24% in the changed top of release 1.2. A
+bump grid coarser than 30 um was estimated not to hold the top's share.
 
 4 Clocks and resets
 ===================
@@ -283,8 +283,9 @@ File                          Content
                               its input
 ============================= =================================================
 
-The correlation report is kept whatever its verdict. At the top it reads
-FAIL, since 5 of the 1,000 paths lie outside 5% on the release build.
+The correlation report is kept whatever its verdict. On the layouts of
+release 1.2 it reads PASS for the slice and the changed top, with every one
+of the 1,000 paths within 5% at both levels.
 
 10 Known limits
 ===============
