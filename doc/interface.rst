@@ -416,9 +416,9 @@ The minimum length of either reset is four ``ring_clk`` cycles (40 ns), with
 both clocks running.
 
 A core reset alone clears the command register, challenges, the written
-flags of release 1.2, sessions, the
-skid buffer, the datapath, the result slots, CTRL, SCRATCH, STATUS,
-RESULT_COUNT and the core side of both crossings. ``wit_ready`` and
+flags of release 1.2, sessions, the skid buffer, the datapath, the result
+slots, CTRL, SCRATCH, STATUS, RESULT_COUNT and the core side of both
+crossings. ``wit_ready`` and
 ``cmd_ready`` are 0 from the cycle in which the core domain enters reset,
 and ``res_valid`` is 0 from the next cycle. A beat or command accepted in
 the two cycles before that is discarded with everything else. The core
