@@ -88,7 +88,9 @@ and the changed top lies within 0.6 ps of sign-off.
 3 Open items
 ============
 
-``signoff/pending`` is empty. @RELEASE@
+``signoff/pending`` is empty. ``signoff run --release`` gave SIGNOFF PASS
+on the slice, the 1.1 top and the changed top in the release run
+(section 2).
 
 The listing of the largest shift near the target against margin + 10 ps
 stays over at four of eight stages, as in 1.1 (run record "Setup margins by

@@ -45,3 +45,6 @@ v11_f6_release,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,rc_correlation.rst,
 v11_f6_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,2779.2,rc_correlation.rst,"Cell area from the release run (signoff/release_1_1.txt), a fresh build of the same sources."
 v12_eco_plain_names,chiffonier_mle_eco,routed,0.118,0.000,0.009,0,0,2798.4,eco_chal_stale.rst,"New registers named with plain brackets: 76 nets without parasitics in sign-off, so these slacks leave their wires out; power and IR did not run."
 v12_eco,chiffonier_mle_eco,routed,0.118,0.000,0.011,0,0,2798.4,eco_chal_stale.rst,"SIGNOFF PASS, 30 checks; 143 cells added, 3 removed, 0 moved, 289 nets rerouted."
+v12_release,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,signoff/release_1_2.txt,"Release run of 1.2, fresh clone of ef41f1b: SIGNOFF PASS, 28 checks."
+v12_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,2779.2,signoff/release_1_2.txt,"The 1.1 top rebuilt in the release run of 1.2: SIGNOFF PASS, 29 checks."
+v12_release,chiffonier_mle_eco,routed,0.118,0.000,0.011,0,0,2798.4,signoff/release_1_2.txt,"Changed top in the release run of 1.2: SIGNOFF PASS, 30 checks; its final DEF equals that of the v12_eco build."

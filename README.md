@@ -11,7 +11,7 @@ one top, `chiffonier_mle`, over four copies of one hardened partition,
 ![Changed top of release 1.2: four slices in a 2x2 array between the west band (skid buffer macros) and the east band (high-table banks), keep-out at the northeast corner](doc/chiffonier_mle_eco.png)
 
 The picture is the routed changed top without its supply grid and signal
-wires, drawn by `make picture` (commit and caption in
+wires, drawn by `make picture` from commit `a56461e` (caption in
 `doc/chiffonier_mle_eco.txt`). Its 143 new cells sit in the west band and
 are too small to show at this scale. The slice is drawn in the
 specification.
