@@ -99,8 +99,9 @@ The change is two scripted stages on the final database of the 1.1 top,
    joins, outside the interface strips. Only fillers make room: no cell of
    1.1 moves. A cut point joins at the nearest leaf of its signal's buffer
    tree in the signal's polarity. The core reset reaches the new registers
-   from two leaves in the west band (``net2347``, ``net5832``), off the trunk
-   that leads to the result port. Each new register hangs on the nearest
+   from three leaves in the west band (``net2347`` and ``net5832``, and
+   ``net4201`` for its complement), off the trunk that leads to the result
+   port. Each new register hangs on the nearest
    leaf net of its clock, at most three on a leaf, and enters the scan chain
    of its clock ahead of the nearest chained flop. The new cone of
    ``access_value[12]`` replaces three gates of 1.1, which are removed.
@@ -109,8 +110,8 @@ The change is two scripted stages on the final database of the 1.1 top,
    globally and in detail. Hold is checked on every endpoint that the change
    reaches and padded only where it is below the routing stage's 10 ps
    margin. A setup miss would stop the stage, since its repair would size
-   held cells of 1.1. The stage
-   ends with fill of any gap and the final views.
+   held cells of 1.1. The stage ends with fill of any gap and the final
+   views.
 
 The own sign-off configuration ``signoff/chiffonier_mle_eco.toml`` includes
 the locked limits of the top, compares with the patched RTL and testbench,
