@@ -103,8 +103,9 @@ not derived again.
 * The SRAM and register-file macros have typical-only timing views and no
   layout. Every timing, power and IR figure through them is an estimate.
 * The RC correlation of the 1.1 top and of the changed top has its worst
-  path at +4.99%, 0.01% inside the target. The change kept that path's
-  nets, but a rebuilt layout may miss again (release note 1.1).
+  path at +4.99%, 0.01% inside the target. The change moved that path's
+  estimate by 0.1 ps (972.1 against 925.8 ps extracted), but a rebuilt
+  layout may miss again (release note 1.1).
 * The layout holds no spare cells. A change after masks would need new
   base layers.
 * The bench does not check exactly that a set of CHAL_STALE wins over

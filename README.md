@@ -44,9 +44,9 @@ notes.
 Known limits:
 
 * The RC correlation of both tops has its worst path at +4.99%, 0.01%
-  inside the target. The change kept that path's nets, but a rebuilt
-  layout may miss again (run record "RC correlation and flat timing",
-  section 3.7).
+  inside the target. The change moved that path's estimate by 0.1 ps
+  (972.1 against 925.8 ps extracted), but a rebuilt layout may miss again
+  (run record "RC correlation and flat timing", section 3.7).
 * The layout holds no spare cells, so a change after masks would need new
   base layers.
 * The bench does not check exactly that a set of CHAL_STALE wins over
