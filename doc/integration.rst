@@ -53,7 +53,8 @@ estimate.
 The views reproduce the sign-off timing. Loaded alone into OpenSTA, with
 the kit's Liberty and, at the top, the slice's views of the hand-off, they
 give the setup and hold WNS of sign-off within 0.4 ps at SS and FF in both
-modes (run record "Hand-off views against sign-off timing").
+modes (run record "Hand-off views against sign-off timing"), and within
+0.6 ps for the slice and the changed top in the release run of 1.2.
 ``make handoff-timing`` repeats that comparison on a hand-off folder. For
 the changed top it takes the report of its own sign-off configuration,
 ``build/signoff/chiffonier_mle_eco/report.json``.
