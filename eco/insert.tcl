@@ -105,7 +105,8 @@ proc nearest_point {root x y} {
 }
 
 # Clock nets that feed register clock pins of a clock port, from the port
-# through its buffers and gates
+# through its buffers and inverters. The walk stops at a clock gate, so a
+# register behind one is never chosen.
 proc clock_leaves {port} {
     set leaves {}
     set queue [list [[[block] findBTerm $port] getNet]]
