@@ -203,6 +203,7 @@ SCRIPTS_finish    := $(WIRE_FILES) flow/common/cts.tcl flow/common/finish.tcl
 SCRIPTS_place_top := flow/common/interfaces.tcl
 
 PNR_DIR     = $(BUILD)/pnr/$(1)
+flow_level  = $(or $(FLOW_LEVEL_$(1)),$(1))
 stage_odb   = $(call PNR_DIR,$(2))/$(FILE_$(1)).odb
 stage_input = $(if $(PREVIOUS_$(1)),$(call stage_odb,$(PREVIOUS_$(1)),$(2)),$(BUILD)/synth/$(2)/synth.v)
 
@@ -219,28 +220,33 @@ stage_env = \
   SDC=$(wildcard $(SDC_$(1))) SDC_HELPER_DIR=$(SDC_HELPER_DIR) GATE_LATENCY=$(GATE_LATENCY_$(1)) \
   EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
   EXTRA_LIBS_SLOW='$(EXTRA_LIBS_$(1))' EXTRA_LIBS_FAST='$(EXTRA_LIBS_FAST_$(1))' \
-  SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt ROUTE_HOOK=$(ROUTE_HOOK)
+  SCAN_CHAIN_FILE=$(call PNR_DIR,$(1))/scan_chains.txt ROUTE_HOOK=$(ROUTE_HOOK) $(STAGE_SETTINGS_$(1))
 
+# A level may run another level's scripts (FLOW_LEVEL_<level>) with
+# settings of its own (STAGE_SETTINGS_<level>, files in STAGE_FILES_<level>).
 # $(1) stage, $(2) level
 define stage_rules
 $(STAMPS)/$(2)/$(1).sha: $(call stage_input,$(1),$(2)) FORCE
 	@$$(STAMP) $$@ \
-	  --text "$$(TOOL_VERSIONS) $$(THREADS) $$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))" \
-	  $(call stage_input,$(1),$(2)) flow/$(2)/$(1).tcl $(SCRIPTS_$(1)) $(SCRIPTS_$(1)_$(2)) $(if $(filter place,$(1)),$(GATE_LATENCY_$(2))) \
-	  $(if $(filter cts route,$(1)),flow/$(2)/routing.tcl) \
-	  $$(wildcard $$(SDC_$(2))) $$(SDC_COMMON) $$(wildcard $$(TECH_DIR)/*) \
-	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2)))
+	  --text "$$(TOOL_VERSIONS) $$(THREADS) $$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))$$(if $$(STAGE_SETTINGS_$(2)), $$(STAGE_SETTINGS_$(2)))" \
+	  $(call stage_input,$(1),$(2)) flow/$(call flow_level,$(2))/$(1).tcl $(SCRIPTS_$(1)) $(SCRIPTS_$(1)_$(2)) $(if $(filter place,$(1)),$(GATE_LATENCY_$(2))) \
+	  $(if $(filter cts route,$(1)),flow/$(call flow_level,$(2))/routing.tcl) \
+	  $$(wildcard $$(SDC_$(2))) $$(or $$(SDC_COMMON_$(2)),$$(SDC_COMMON)) $$(wildcard $$(TECH_DIR)/*) \
+	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(2)) $$(EXTRA_LIBS_$(2))) $$(STAGE_FILES_$(2))
 
 $(call stage_odb,$(1),$(2)): $(STAMPS)/$(2)/$(1).sha
 	mkdir -p $$(@D)
 	rm -f $$@ $$(@:.odb=.def)
-	$$(call pnr_run,$$(call stage_env,$(2)),flow/$(2)/$(1).tcl,$$(@D)/$(FILE_$(1)).log)
+	$$(call pnr_run,$$(call stage_env,$(2)),flow/$(call flow_level,$(2))/$(1).tcl,$$(@D)/$(FILE_$(1)).log)
 	test -s $$@ && test -s $$(@:.odb=.def)
 
 $(1)-$(2): $(call stage_odb,$(1),$(2))
 endef
 
 $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(stage),$(level)))))
+
+# Each stage writes its DEF beside its database.
+$(BUILD)/pnr/%.def: $(BUILD)/pnr/%.odb ;
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
 
@@ -339,19 +345,21 @@ EXTRA_LIBS_TYPICAL_top := $(SLICE_LIB_TT)
 
 # GDS, netlist, parasitics, constraints, abstract and Liberty of each level,
 # and the set-up, table and correlation data of the flow
-HANDOFF_DIR  := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
 MODES        := func shift
 SDC_MODE_func  = $(SDC_$(1))
 SDC_MODE_shift = $(SDC_SHIFT_$(1))
 
 # Release 1.2 ships the slice and the changed top (level eco), which keeps
 # the top's design name and folder. HANDOFF_LEVELS="slice top" writes the
-# set of release 1.1 from the frozen top instead. The rules of level eco
-# are made in eco/eco.mk.
+# set of release 1.1 from the frozen top instead, and "slice_1200 top_1200"
+# the 1.2 GHz grade of release 1.3 into a folder of its own. The rules of
+# levels eco and *_1200 are made in eco/eco.mk and grade/grade.mk.
 HANDOFF_LEVELS  ?= slice eco
 HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
-HANDOFF_RELEASE := $(if $(filter eco,$(HANDOFF_LEVELS)),1.2,1.1)
+HANDOFF_GRADE   := $(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200)
+HANDOFF_RELEASE := $(if $(HANDOFF_GRADE),1.3,$(if $(filter eco,$(HANDOFF_LEVELS)),1.2,1.1))
+HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)
+HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)
 
 # The parasitics are the reference extraction that sign-off makes. The
 # router's own 6_final.spef is not handed off.
@@ -362,7 +370,7 @@ handoff_sdc  = $(HANDOFF_WORK)/$(1)/$(DESIGN_$(1))_$(2).sdc
 # $(1) level, $(2) mode
 define handoff_sdc_rule
 $(call handoff_sdc,$(1),$(2)): $(BUILD)/pnr/$(1)/6_final.def $(call handoff_spef,$(1)) \
-    $(call SDC_MODE_$(2),$(1)) $(SDC_COMMON) scripts/handoff_sdc.tcl scripts/sdc_resolved.py \
+    $(call SDC_MODE_$(2),$(1)) $(or $(SDC_COMMON_$(1)),$(SDC_COMMON)) scripts/handoff_sdc.tcl scripts/sdc_resolved.py \
     $(filter $(BUILD)/%,$(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) $(EXTRA_LIBS_FAST_$(1)))
 	mkdir -p $$(@D)
 	$$(call stage_env,$(1)) OUT_DIR=$$(@D) DEF=$$< SPEF=$(call handoff_spef,$(1)) \
@@ -504,3 +512,4 @@ FORCE:
 include scripts/checks.mk
 include flow/ci.mk
 include eco/eco.mk
+include grade/grade.mk

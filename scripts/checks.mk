@@ -296,13 +296,37 @@ flat-timing-eco: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/eco/extracted.
 	  --out $(TIMING_DIR)/flat_eco
 
 # ------------------------------------------------------------------------------
+# Released levels against another build
+# ------------------------------------------------------------------------------
+
+# The final DEF and GDS of the released levels against those of a build of
+# an earlier commit (REFERENCE=<its build folder>). The DEFs must be equal
+# byte for byte, the GDS by their cells and shapes, since each stream holds
+# the date that it was written.
+RELEASED_LEVELS := slice top eco
+
+released-compare:
+	test -n "$(REFERENCE)" && test -d "$(REFERENCE)/pnr"
+	@failed=; \
+	for level in $(RELEASED_LEVELS); do \
+	  cmp -s $(BUILD)/pnr/$$level/6_final.def $(REFERENCE)/pnr/$$level/6_final.def \
+	    && echo "$$level: DEF equal $$(sha256sum < $(BUILD)/pnr/$$level/6_final.def | cut -c1-16)" \
+	    || { echo "$$level: DEF differs"; failed="$$failed $$level-def"; }; \
+	  strmcmp $(BUILD)/pnr/$$level/6_final.gds $(REFERENCE)/pnr/$$level/6_final.gds > $(BUILD)/pnr/$$level/gds_compare.txt 2>&1 \
+	    && echo "$$level: GDS equal in cells and shapes" \
+	    || { echo "$$level: GDS differs, see $(BUILD)/pnr/$$level/gds_compare.txt"; failed="$$failed $$level-gds"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "released-compare FAIL:$$failed"; exit 1; fi; \
+	echo "released-compare PASS"
+
+# ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
 CHECKS_ECO := check-slvt-eco check-clock-cells-eco check-keepout-eco check-ir-eco check-scan-eco \
               check-xcheck-eco scan-idle-eco rc-correlate-eco flat-timing-eco
 CHECKS     := check-floorplan check-fences check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
-              scan-idle rc-correlate flat-timing check-margins checks-eco
+              scan-idle rc-correlate flat-timing check-margins checks-eco checks-1200
 
 # Every check runs, and the target fails when any of them did.
 # $(1) name, $(2) checks
@@ -321,5 +345,5 @@ checks:
 checks-eco:
 	$(call run_checks,checks-eco,$(CHECKS_ECO))
 
-.PHONY: checks checks-eco $(CHECKS) $(CHECKS_ECO) rc-fit stage-margins gate-latency port-paths \
+.PHONY: checks checks-eco released-compare $(CHECKS) $(CHECKS_ECO) rc-fit stage-margins gate-latency port-paths \
         equiv-final-eco equiv-final-scan-free-eco $(foreach level,$(LEVELS) eco,check-netlist-$(level))

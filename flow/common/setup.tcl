@@ -122,12 +122,14 @@ proc set_wire_values {} {
     source [file join $::flow_dir common rc_table.tcl]
 }
 
-# Setup margin of a repair stage (place, cts, groute) for the loaded block
+# Setup margin of a repair stage (place, cts, groute) for the loaded block.
+# A speed grade names its own margins file in MARGIN_FILE.
 proc setup_margin {stage} {
-    namespace eval ::margins [list source [file join $::flow_dir common margins.tcl]]
+    set margin_file [env_or MARGIN_FILE [file join $::flow_dir common margins.tcl]]
+    namespace eval ::margins [list source $margin_file]
     set design [[block] getName]
     if {![dict exists $::margins::setup_margin $design $stage]} {
-        error "margins.tcl has no $stage margin for $design"
+        error "[file tail $margin_file] has no $stage margin for $design"
     }
     set margin [dict get $::margins::setup_margin $design $stage]
     puts "setup margin at $stage: $margin ps"

@@ -8,7 +8,10 @@
 # The centre channel is the only place with horizontal tracks between the
 # bands, and with the stock 0.25 its east half stayed 5 to 6 tracks a gcell
 # over the derated capacity while free tracks were left. The top takes less.
-set route_adjustment     0.15
+# The 1.2 GHz grade's repairs put more buffers in the channel, and at 0.15
+# its west mouth stayed 17 tracks over on 14 edges once every held net had
+# settled, so the grade gives its own value (ROUTE_ADJUSTMENT).
+set route_adjustment     [env_or ROUTE_ADJUSTMENT 0.15]
 
 # M7 carries no cell pins and is the only vertical layer over the slices.
 # Where the south row's top edge cuts a gcell, M7 alone is left, and the
