@@ -7,6 +7,8 @@ CI_DIR     := $(BUILD)/ci
 CONFIG_slice := signoff/mle_slice.toml
 CONFIG_top   := signoff/chiffonier_mle.toml
 CONFIG_eco   := signoff/chiffonier_mle_eco.toml
+CONFIG_slice_1200 := signoff/mle_slice_1200.toml
+CONFIG_top_1200   := signoff/chiffonier_mle_1200.toml
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -55,7 +57,18 @@ ci-early-top: synth-top
 ci-function-tops:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-top ci-function-eco
 
-ci: ci-tests bench-sim eco-model-test bench-sim-eco ci-function-slice ci-function-tops ci-layout ci-early-top
+# The 1.2 GHz grade: its design and bench on the grade's copy of the
+# sources, and its slice through placement with the grade's floorplan check
+ci-function-1200: grade-src
+	$(SIGNOFF) run $(CONFIG_top_1200) --only design,bench --out $(CI_DIR)/function_1200
+
+ci-layout-1200: place-slice_1200
+	$(SIGNOFF) run $(CONFIG_slice_1200) --early $(BUILD)/pnr/slice_1200/4_place.def --out $(CI_DIR)/early_slice_1200
+	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice_1200/4_place.def --grade 1200 \
+	  $(foreach lef,$(LEF_FILES_slice_1200),--lef $(lef))
+
+ci: ci-tests bench-sim eco-model-test bench-sim-eco ci-function-slice ci-function-tops ci-layout ci-early-top \
+    ci-function-1200 ci-layout-1200
 
 # ------------------------------------------------------------------------------
 # Picture for the README
@@ -65,12 +78,14 @@ ci: ci-tests bench-sim eco-model-test bench-sim-eco ci-function-slice ci-functio
 # The state of the work tree is read before the pictures are copied.
 # The changed top of release 1.2 keeps the top's design name, so its picture
 # takes a name of its own.
-PICTURE_LEVELS  := slice top eco
+PICTURE_LEVELS  := slice top eco slice_1200 top_1200
 PICTURE_slice   := mle_slice
 PICTURE_top     := chiffonier_mle
 PICTURE_eco     := chiffonier_mle_eco
+PICTURE_slice_1200 := mle_slice_1200
+PICTURE_top_1200   := chiffonier_mle_1200
 
-picture: final-slice final-top final-eco
+picture: final-slice final-top final-eco final-slice_1200 final-top_1200
 	commit=$$(git rev-parse HEAD) && \
 	state=$$(git status --porcelain --untracked-files=no | grep -q . && echo "with local changes" || echo clean) && \
 	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(PICTURE_$(level)).png && \
@@ -95,8 +110,16 @@ signoff-top: signoff-slice final-top
 signoff-eco: signoff-slice eco-src synth-eco final-eco
 	$(SIGNOFF) run $(CONFIG_eco)
 
-signoff: signoff-top signoff-eco
+# The 1.2 GHz grade, its top framed by the changed top of release 1.2
+signoff-slice_1200: final-slice_1200 abstract-slice_1200
+	$(SIGNOFF) run $(CONFIG_slice_1200)
+
+signoff-top_1200: signoff-slice_1200 final-top_1200 final-eco
+	$(SIGNOFF) run $(CONFIG_top_1200)
+
+signoff: signoff-top signoff-eco signoff-top_1200
 	$(MAKE) --no-print-directory checks
 
 .PHONY: ci ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
+        ci-function-1200 ci-layout-1200 signoff-slice_1200 signoff-top_1200 \
         $(foreach level,$(LEVELS) eco,ci-function-$(level))

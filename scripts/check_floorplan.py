@@ -2,9 +2,10 @@
 # ============================================================================
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ============================================================================
-"""Usage: check_floorplan.py LEVEL DEF --lef LEF... [--limits TOML] [--flow DIR]
+"""Usage: check_floorplan.py LEVEL DEF --lef LEF... [--limits TOML] [--flow DIR] [--grade 1200]
 
-LEVEL is slice or top. Every check prints one line, and the exit status is
+LEVEL is slice or top. A speed grade takes its own limits file and its own
+utilization ceiling. Every check prints one line, and the exit status is
 1 when any check fails or cannot be made.
 """
 
@@ -23,6 +24,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SLICE_UTILIZATION = 54.0
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 4.0
+GRADE_UTILIZATION_MAX = {"1200": 60.0}
 SLICE_ASPECT = 1.25
 TOP_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
@@ -288,7 +290,7 @@ def row_height(layout):
     return heights[0]
 
 
-def check_utilization(report, layout, masters, level):
+def check_utilization(report, layout, masters, level, grade=None):
     core = core_box(layout)
     used = 0.0
     for master_name, place in layout.components.values():
@@ -298,6 +300,8 @@ def check_utilization(report, layout, masters, level):
     percent = 100.0 * used / area(core)
     if level == "slice":
         low, high = SLICE_UTILIZATION - UTILIZATION_BELOW, SLICE_UTILIZATION + UTILIZATION_ABOVE
+        if grade:
+            high = GRADE_UTILIZATION_MAX[grade]
         report.check("utilization", low <= percent <= high,
                      "%.1f %% of a %.2f x %.2f um core, target %.0f %% (%.0f to %.0f)"
                      % (percent, core[2] - core[0], core[3] - core[1], SLICE_UTILIZATION, low, high))
@@ -627,9 +631,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limits")
     parser.add_argument("--flow")
+    parser.add_argument("--grade", choices=sorted(GRADE_UTILIZATION_MAX))
     arguments = parser.parse_args()
 
     design = "mle_slice" if arguments.level == "slice" else "chiffonier_mle"
+    if arguments.grade:
+        design += "_" + arguments.grade
     limits = Path(arguments.limits or ROOT / "signoff" / ("%s.limits.toml" % design))
     flow_dir = Path(arguments.flow or ROOT / "flow" / arguments.level)
 
@@ -643,7 +650,7 @@ def main():
 
     keepout = find_keepout(layout) if arguments.level == "top" else None
     report.run("placed", check_placed, layout, masters)
-    report.run("utilization", check_utilization, layout, masters, arguments.level)
+    report.run("utilization", check_utilization, layout, masters, arguments.level, arguments.grade)
     report.run("aspect", check_aspect, layout, arguments.level)
     if arguments.level == "slice":
         report.run("banks", check_slice_banks, layout, masters)

@@ -26,8 +26,11 @@ LEVELS = {
     "top": ("top of release 1.1 (frozen top)", "finish-top", "place-top"),
     "eco": ("changed top of release 1.2, made by ECO on the routed top of release 1.1",
             "final-eco", "insert-eco"),
+    "slice_1200": ("hardened partition of the 1.2 GHz grade, placed four times in its top",
+                   "finish-slice_1200", "place-slice_1200"),
+    "top_1200": ("top of the 1.2 GHz grade", "finish-top_1200", "place-top_1200"),
 }
-TOP_LEVELS = ("top", "eco")
+TOP_LEVELS = ("top", "eco", "top_1200")
 
 
 def design_files(name, level):
