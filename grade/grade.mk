@@ -14,6 +14,9 @@ GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_SDC_DIR   := constraints/grade_1200
 GRADE_MARGINS   := flow/common/margins_1200.tcl
 
+# The top's pins stand where the changed top of release 1.2 has them.
+GRADE_FRAME     := $(BUILD)/pnr/eco/6_final.def
+
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
@@ -83,10 +86,11 @@ SDC_COMMON_top_1200   := constraints/environment.sdc $(GRADE_SDC_DIR)/crossings.
 GATE_LATENCY_slice_1200   := $(GATE_LATENCY_slice)
 GATE_LATENCY_top_1200     := $(GATE_LATENCY_top)
 STAGE_SETTINGS_slice_1200 := MARGIN_FILE=$(GRADE_MARGINS)
-STAGE_SETTINGS_top_1200   := MARGIN_FILE=$(GRADE_MARGINS) ROUTE_ADJUSTMENT=0.10
+STAGE_SETTINGS_top_1200   := MARGIN_FILE=$(GRADE_MARGINS) ROUTE_ADJUSTMENT=0.10 PIN_FRAME=$(GRADE_FRAME)
 STAGE_FILES_slice_1200    := $(GRADE_MARGINS)
 STAGE_FILES_top_1200      := $(GRADE_MARGINS)
 SCRIPTS_place_top_1200    := $(SCRIPTS_place_top)
+SCRIPTS_pins_top_1200     := $(GRADE_FRAME)
 
 # The grade's top places the grade's slice by its views.
 SLICE_1200_VIEWS            := $(BUILD)/abstract/slice_1200
@@ -123,6 +127,7 @@ $(foreach stage,$(STAGES),$(foreach level,$(GRADE_LEVELS),$(eval $(call stage_ru
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(STAMPS)/$(level)/floorplan.sha: $(DONT_USE_FILE)))
 $(STAMPS)/top_1200/floorplan.sha: $(EXTRA_LEFS_top_1200) $(EXTRA_LIBS_top_1200)
+$(STAMPS)/top_1200/pins.sha: $(GRADE_FRAME)
 $(STAMPS)/top_1200/cts.sha $(STAMPS)/top_1200/route.sha $(STAMPS)/top_1200/finish.sha: $(EXTRA_LIBS_FAST_top_1200)
 $(BUILD)/pnr/top_1200/6_final.gds: $(BUILD)/pnr/slice_1200/6_final.gds
 

@@ -107,11 +107,58 @@ if {$placed != $total || $spanned != [llength $south_pins]} {
     error "[expr {$total - $placed}] ports belong to no interface, [expr {[llength $south_pins] - $spanned}] south ports to no span"
 }
 
-place_pins \
-    -hor_layers M4 \
-    -ver_layers M5 \
-    -min_distance 2 \
-    -min_distance_in_tracks
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# A speed grade drops into the chip floorplan of the released top, so it
+# takes every signal pin as that top's final DEF (PIN_FRAME) has it.
+set pin_frame [env_or PIN_FRAME ""]
+if {$pin_frame eq ""} {
+    place_pins \
+        -hor_layers M4 \
+        -ver_layers M5 \
+        -min_distance 2 \
+        -min_distance_in_tracks
+} else {
+    set frame [open $pin_frame]
+    set section ""
+    set framed 0
+    while {[gets $frame line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+            continue
+        }
+        if {[regexp {^(END )?PINS} $line -> end]} {
+            set section [expr {$end eq "" ? "pins" : ""}]
+            continue
+        }
+        if {$section ne "pins"} {
+            continue
+        }
+        if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+            set pin [expr {[string match "*SPECIAL*" $line] ? "" : $name}]
+        } elseif {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            set shape [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$pin ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> x y]} {
+            lassign $shape layer x0 y0 x1 y1
+            place_pin -pin_name $pin -layer $layer \
+                -location [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]] \
+                -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]]
+            incr framed
+            set pin ""
+        }
+    }
+    close $frame
+    set signals 0
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    puts "pins from $pin_frame: $framed of $signals signal ports"
+    if {$framed != $signals} {
+        error "the pin frame places $framed of $signals signal ports"
+    }
+}
 
 report_stage 2_pins $has_timing
 save_stage 2_pins
