@@ -9,8 +9,9 @@
 # bands, and with the stock 0.25 its east half stayed 5 to 6 tracks a gcell
 # over the derated capacity while free tracks were left. The top takes less.
 # The 1.2 GHz grade's repairs put more buffers in the channel, and at 0.15
-# its west mouth stayed 17 tracks over on 14 edges once every held net had
-# settled, so the grade gives its own value (ROUTE_ADJUSTMENT).
+# its west mouth stayed over the derated capacity once every held net had
+# settled (one edge by one track). The grade takes 0.10 (ROUTE_ADJUSTMENT),
+# with which detailed routing ends clean.
 set route_adjustment     [env_or ROUTE_ADJUSTMENT 0.15]
 
 # M7 carries no cell pins and is the only vertical layer over the slices.
