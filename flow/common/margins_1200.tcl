@@ -6,4 +6,4 @@
 # slack, less the 10 ps that sign-off may miss by. Values in ps.
 set setup_margin [dict create]
 dict set setup_margin mle_slice       [dict create synth 210 place 195 cts 145 groute 15]
-dict set setup_margin chiffonier_mle  [dict create synth 175 place 75 cts 45 groute 10]
+dict set setup_margin chiffonier_mle  [dict create synth 230 place 115 cts 45 groute 20]
