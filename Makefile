@@ -413,7 +413,8 @@ handoff-flow: $(DONT_USE_FILE) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/timing
 	cp $(TECH_DIR)/dont_use.txt $(HANDOFF_DIR)/flow/barred_cells.txt
 	cp $(TECH_DIR)/clock_cells.txt $(HANDOFF_DIR)/flow/clock_cells.txt
 	tclsh <<< 'source $(TECH_DIR)/tech.tcl; puts [join $$hold_cells \n]' > $(HANDOFF_DIR)/flow/hold_cells.txt
-	cp flow/common/rc_table.tcl flow/common/margins.tcl $(HANDOFF_DIR)/flow/
+	cp flow/common/rc_table.tcl $(HANDOFF_DIR)/flow/
+	cp $(if $(HANDOFF_GRADE),$(GRADE_MARGINS),flow/common/margins.tcl) $(HANDOFF_DIR)/flow/margins.tcl
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)
 	$(PYTHON) scripts/rc_fit.py $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(BUILD)/timing/$(level)) \

@@ -65,6 +65,9 @@ def flow_files(designs):
         "flow/margins.tcl": ("setup margins by design and stage", "stage-margins"),
         "flow/rc_correlate.txt": ("estimated against extracted delay, verdict of both levels", "handoff-flow"),
     }
+    if any(level.endswith("_1200") for _, level in designs):
+        files["flow/margins.tcl"] = ("setup margins by design and stage of the 1.2 GHz grade",
+                                     "stage-margins-1200")
     for name, level in designs:
         files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
                                               f"build/timing/{level}/paths.tsv")
