@@ -51,24 +51,25 @@ ci-layout: ci-flow
 ci-early-top: synth-top
 	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
 
-# The function runs of both tops go side by side. Each keeps about four
-# cores busy, so the pair takes the time of one. Each run's output is
+# The function runs of the three tops go side by side. Each keeps about
+# four cores busy, so the three take the time of one. Each run's output is
 # printed whole when it ends.
 ci-function-tops:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-top ci-function-eco
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function-top ci-function-eco ci-function-1200
 
-# The 1.2 GHz grade: its design and bench on the grade's copy of the
-# sources, and its slice through placement with the grade's floorplan check
+# The 1.2 GHz grade: its lock, design and bench on the grade's copy of the
+# sources at 833 ps, and its slice through placement with the grade's
+# floorplan check
 ci-function-1200: grade-src
-	$(SIGNOFF) run $(CONFIG_top_1200) --only design,bench --out $(CI_DIR)/function_1200
+	$(SIGNOFF) run $(CONFIG_top_1200) --only lock,design,bench --out $(CI_DIR)/function_1200
 
 ci-layout-1200: place-slice_1200
 	$(SIGNOFF) run $(CONFIG_slice_1200) --early $(BUILD)/pnr/slice_1200/4_place.def --out $(CI_DIR)/early_slice_1200
 	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice_1200/4_place.def --grade 1200 \
 	  $(foreach lef,$(LEF_FILES_slice_1200),--lef $(lef))
 
-ci: ci-tests bench-sim eco-model-test bench-sim-eco ci-function-slice ci-function-tops ci-layout ci-early-top \
-    ci-function-1200 ci-layout-1200
+ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 ci-function-slice ci-function-tops ci-layout ci-early-top \
+    ci-layout-1200
 
 # ------------------------------------------------------------------------------
 # Picture for the README
