@@ -36,15 +36,16 @@ $(GRADE_MARK): $(STAMPS)/grade/src.sha
 
 grade-src: $(GRADE_MARK)
 
-# Every run of the bench in the four-state simulator at the grade's clock.
-# The bench's file list names paths from the project root, so every line
-# moves under the copy.
+# Every run of the bench in the four-state simulator at the grade's clock,
+# with the CHAL_STALE check bound into the core registers. The bench's file
+# list names paths from the project root, so every line moves under the copy.
 GRADE_DESIGN  := designs/chiffonier_mle_1200.json
 GRADE_FILES_F := $(GRADE_DIR)/files.f
 GRADE_BENCH   := $(GRADE_DIR)/bench_sim
 
 bench-sim-1200: grade-src
 	sed 's|^|$(GRADE_SRC)/|' $(GRADE_SRC)/tb/files.f > $(GRADE_FILES_F)
+	echo $(GRADE_SRC)/tb/chal_stale_check.sv >> $(GRADE_FILES_F)
 	mkdir -p $(GRADE_BENCH)
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('$(GRADE_DESIGN)'))['bench']['plusargs']))" \
 	| while read -r args; do \
