@@ -244,3 +244,68 @@ shown.
      - ``make rc-correlate`` on the changed top (worst path +4.99%,
        972.1 ps against 925.8 ps); bench run ``core_reset`` of the
        changed top, with a CHAL in the first cycle after a core reset.
+
+4 Review of the release 1.3 plan
+================================
+
+The plan of the 1.2 GHz speed grade was reviewed against the requirements,
+the grade's limits and the landed design of release 1.2. The clocks,
+crossings and resets at 833 ps, the macro power and the IR drop scaled by
+the clock (slice 0.33%, top 1.40%, sum 1.73%), the cycle budgets, the SLVT
+share, the top outline, the routing layers and the locked bench held. Four
+faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - GR-1
+     - An open-items row ``*`` would let a released level stand open. A
+       row such as ``mle_slice:slack`` then passes the lock, so a shared
+       script changed for the grade could turn a failing release 1.2
+       level into SIGNOFF OPEN and still land.
+     - high
+     - The open items stand in ``tb/pending``, whose only locked row,
+       ``*_1200*``, covers the grade's two levels and own checks whose
+       key names the grade. A shared script that the grade changes is
+       switched by the grade's settings, so the released levels build as
+       before.
+     - ``make released-compare`` against a build of release 1.2: the final
+       DEF of the slice, the 1.1 top and the changed top equal byte for
+       byte and their GDS equal in cells and shapes; the record check of
+       their sign-off in the release run; ``signoff lock``.
+   * - GR-2
+     - Port budgets scaled by 833/943 give 376, 336 and 292 ps. A witness
+       path that needs 400 ps inside the block passes such a limit but
+       misses by 20 ps against the 425 ps that the chip states.
+     - medium
+     - The grade keeps the chip's outside delays, 425, 380 and 330 ps,
+       which leave 380, 425 and 475 ps inside after the uncertainty.
+     - Sign-off of ``chiffonier_mle_1200`` (sdc, slack) with these
+       budgets in its constraints.
+   * - GR-3
+     - The released slice places at 56.8% of an 8,288.9 um2 core, and the
+       floorplan check holds 52 to 58%. Raising the stage margins by 75
+       to 85 ps alone took it to 57.9%, and the grade tightens every stage
+       by 110 ps.
+     - medium
+     - The grade's floorplan check holds the slice's placed utilization
+       at 60% at most (about 265 um2 of cells more than release 1.2), and
+       the levers that cost no area come first.
+     - ``make check-floorplan-1200`` and ``ci-layout-1200`` in CI; the
+       utilization of each grade build in ``runs/runs.csv``.
+   * - GR-4
+     - The Montgomery multiplier serves the slice lanes and the top's
+       high-table multiplier, so a stage in it adds two tail cycles and
+       twelve build cycles. With one more stage in the reduction tree and
+       one in a channel the tail reaches 25 against 24.
+     - low
+     - A stage in the shared multiplier counts as two tail and twelve
+       build cycles, one in the slice lanes alone as one and nine.
+     - The bench figures of the grade (``workload``, ``backpressure``,
+       ``heights``): build, stream and tail cycles.

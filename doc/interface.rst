@@ -276,6 +276,11 @@ a table is accepted to the first cycle with ``res_valid`` 1 for that
 table, both included, when the result slots are free. Its limit is 24.
 The datapath gives 21 (the stage allocation is in the specification).
 
+The 1.2 GHz grade of release 1.3 has the pipeline of release 1.2, so
+every cycle figure of this document holds for it unchanged: a build of
+both tables takes 614 cycles, a 2^16-entry table 8,212 and the tail 21.
+Only the core clock period differs (833 ps).
+
 5 Register ring
 ===============
 
