@@ -309,3 +309,44 @@ faults were shown.
        build cycles, one in the slice lanes alone as one and nine.
      - The bench figures of the grade (``workload``, ``backpressure``,
        ``heights``): build, stream and tail cycles.
+
+5 Review of release 1.2
+=======================
+
+A review of the landed release 1.2 found two faults, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R12-1
+     - The bench does not check that a CHAL_STALE set wins over ERR_CLEAR
+       bit 4 in the same cycle, because the core cycle in which a ring
+       write acts is not visible at the ports. Core registers in which
+       the clear wins passed every run.
+     - medium
+     - A checker bound into the core registers
+       (``tb/chal_stale_check.sv``) asserts that CHAL_STALE is 1 in the
+       cycle after every set and reports each cycle in which a set and a
+       clear meet. It runs in the four-state bench runs of the changed top
+       and of the grade. Sign-off's own bench cannot take it, because its
+       design check refuses a bench that reaches inside the design, and
+       the netlist runs have no core registers to bind to.
+     - ``make stale-fault-eco``: the ``commands`` run meets the case once
+       (the ERR_CLEAR sweep) and passes on the RTL, and the same run on a
+       copy where the clear wins stops at the assertion; the target fails
+       when no run catches that copy or when the copy cannot be made.
+   * - R12-2
+     - The comment of ``clock_leaves`` in ``eco/insert.tcl`` said that the
+       walk passes clock gates, while the code follows buffers and
+       inverters only, so a register behind a clock gate can never be
+       chosen.
+     - low
+     - The comment now says what the code does.
+     - ``make released-compare``: the changed top's final DEF is equal to
+       that of release 1.2.

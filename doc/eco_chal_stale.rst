@@ -149,7 +149,10 @@ eco-model-test``), which fail on the model of 1.1. Deliberate faults in a
 scratch copy of the patched RTL were caught by the bench: the boundary one
 variable short, flags not cleared at build start, flags not cleared by a
 core reset, ERR_CLEAR on bit 3 and a CHAL of p or more setting a flag. A
-clear that wins over a set in the same cycle was not caught (section 7).
+clear that wins over a set in the same cycle was not caught by the bench.
+Release 1.3 adds a checker bound into the core registers, which the
+four-state runs take, and ``make stale-fault-eco`` shows it stopping the
+``commands`` run on such a copy (section 7).
 Mutants of the patched design pass the bars (30 of 30, 18 of 20 in
 control logic); the two survivors are mutants of 1.1 already argued in the
 run record "Surviving mutants". Sign-off's equivalence compares the final
@@ -196,7 +199,11 @@ other nine of the ten worst paths moved by at most 0.5 ps.
 * The bench does not check exactly that a set of CHAL_STALE wins over
   ERR_CLEAR bit 4 in the same cycle, because the cycle in which a ring
   write acts in the core is not visible at the ports. A design in which the
-  clear wins passed the bench's sweep of a BUILD against the write.
+  clear wins passed the bench's sweep of a BUILD against the write. From
+  release 1.3 the checker ``tb/chal_stale_check.sv``, bound into the core
+  registers, catches that design in the four-state runs. The sweep meets
+  the case in one cycle of one run (``commands``), and sign-off's own
+  bench and the netlist runs do not take the checker.
 * The change was built on one base layout. Other filler runs or another
   base may need hold buffers or move other neighbours.
 * The memories' views are typical-only, so power and IR figures through

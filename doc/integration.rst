@@ -293,3 +293,44 @@ of the 1,000 paths within 5% at both levels.
 
 Neither level of the layout holds spare cells. A logic change after the
 masks are made therefore needs new base layers, not only new metal masks.
+
+11 The 1.2 GHz grade
+====================
+
+Release 1.3 adds a 1.2 GHz grade of the block for the chip's faster part.
+It is a second layout of the same function and drops into the same chip
+floorplan: the die, every port, its pin and the pins' order are those of
+the release 1.2 top, and the keep-out stands where it did. The designs keep
+their names, ``chiffonier_mle`` and ``mle_slice``, so a chip uses one grade
+or the other, never both in one library.
+
+``make handoff HANDOFF_LEVELS="slice_1200 top_1200"`` writes the grade's
+set to ``build/handoff_1200/``, with the files of section 1 and a manifest
+of release 1.3. Its ``flow/margins.tcl`` holds the grade's stage margins,
+and its wire table is that of the 1.06 GHz part.
+
+The core clock is 833 ps. The budgets outside the block are those of
+section 2, measured from the mean register clock arrival as before, and
+the asynchronous resets and the crossings between the clocks are bounded
+to 833 ps. The resolved constraints of each mode name their own reference
+registers, which differ from those of release 1.2.
+
+The grade's chains are stitched afresh on its layout: 16 slice chains of
+425 flops, chains 16 to 18 of 1,051, 1,052 and 1,052 core-domain flops of
+the top, and the ring chain 19 of 169. The chain file of the set gives
+their order.
+
+The top with its four slices draws 183.3 mW on the bench's workload
+against 159.3 mW for release 1.2, and the static drop is 0.43% in the
+slice and 1.43% at the top (1.86% in all). Both figures rest on the
+typical-only memory views and are estimates.
+
+Loaded alone into OpenSTA, the grade's set gives the setup and hold WNS of
+sign-off within 0.23 ps in every mode and corner but one. In shift mode at
+FF the slice's setup WNS reads 4,770.8 ps against 4,757.7 ps at sign-off.
+With ``scan_en`` held at 1 that timer passes no clock through a clock
+gate, so the memories behind the gates are untimed in shift mode, while
+sign-off times them. A chip-level timing run of shift mode in OpenSTA
+leaves the same paths untimed. They have more than 4.7 ns of slack at
+10 ns.
+

@@ -946,3 +946,87 @@ the west band. No cell of 1.1 moves. The new registers hang on the nearest
 leaves of their clock's tree and join the top's chains 16 (core clock) and
 19 (ring clock). The engineering change note "Engineering change:
 stale-challenge flag (1.2)" gives the steps and figures.
+
+12 The 1.2 GHz grade of release 1.3
+===================================
+
+Release 1.3 adds a second speed grade beside the 1.06 GHz part of release
+1.2, which stays as it is. The grade is a new implementation of both levels
+from the same sources, ``mle_slice_1200`` and ``chiffonier_mle_1200`` in
+sign-off, and drops into the chip floorplan of release 1.2. Its function,
+ports, registers, commands and cycle figures are those of release 1.2, the
+stale-challenge flag included.
+
+12.1 Clocks and budgets
+-----------------------
+
+The core clock runs at 833 ps at SS, 0.63 V, 100 C with 5% OCV, with
+uncertainties of 28 ps for setup and 8 ps for hold, and hold is checked at
+FF. The ring clock, the ring ports and scan shift keep their 10 ns. The
+port budgets outside the unit stay at the delays that the chip gives, so
+the table below leaves the inside of the unit 110 ps less than at 943 ps.
+
+=============== =========== =========================== ======================
+Interface       Mode        Budget outside the unit     Inside, after 28 ps
+=============== =========== =========================== ======================
+``wit_``        func        425 ps                      380 ps
+``cmd_``        func        380 ps                      425 ps
+``res_``        func        330 ps                      475 ps
+``ring_``       func        5 ns                        --
+every port      shift       5 ns                        --
+=============== =========== =========================== ======================
+
+The asynchronous reset inputs and every path between the two clocks are
+bounded to 833 ps. The slice's port budgets (280 ps in, 210 ps out) follow
+from the channel wire and stay, which leaves the slice 525 and 595 ps
+inside. The grade's constraints stand in ``constraints/grade_1200``. The
+slice's shift mode has no period of the core clock in it and takes the
+released file. The macro power assumptions follow the clock: 2.83 mW for
+each 256x32 bank and 1.70 mW for each 64x64 skid buffer.
+
+12.2 RTL and cell use
+---------------------
+
+The grade has no RTL change. Its sources are the patched copy of release
+1.2 (``make grade-src``), and a change of its own would be a patch in
+``grade/``. Synthesis and the repairs take SLVT cells on the critical cones
+and size them, which gave the slice the time it needed: 14.8% SLVT in the
+slice and 21.3% in the top's own cells (16.5% over the chip), against the
+limit of 28%. The placed utilization of the slice rose from 56.8% to 58.7%,
+inside the grade's ceiling of 60%. The run record "1.2 GHz grade:
+synthesis and layout" gives the comparison with release 1.2.
+
+12.3 Floorplan inside the frame
+-------------------------------
+
+The floorplan of release 1.2 is kept. The slice keeps its outline and its
+place in the 2x2 array, so the channels stay at 11.664 and 11.880 um, and
+the bands, the memories, the interface strips and the keep-out are placed
+as before. The top takes every signal pin from the final layout of the
+changed top of release 1.2, so the die, the ports, the pin positions and
+their order are those of release 1.2, which the grade's frozen table in
+sign-off holds. The slices' worst paths lie inside their lanes and the
+top's port paths meet, so nothing called for a change. The grade's repairs
+put more buffers into the centre channel, whose west mouth the global
+route fills, so the top's global routing keeps less in reserve there
+(adjustment 0.10 in place of 0.15).
+
+12.4 Stage margins and wire table
+---------------------------------
+
+The grade repairs each stage to margins derived at 833 ps in the same way
+as in section 10.3. They stand in ``flow/common/margins_1200.tcl`` and are
+listed in the table below in ps.
+
+======== =========== =========== =========== =============
+Level    Synthesis   Placement   Clock tree  Global route
+======== =========== =========== =========== =============
+slice    210         195         145         15
+top      230         115         45          20
+======== =========== =========== =========== =============
+
+``make check-margins-1200`` finds no endpoint that meets its margin after
+the clock tree and misses by more than 10 ps at sign-off. The wire table
+of section 10.4 is used unchanged, and the 1,000 worst setup paths of each
+grade level lie within 5% of extraction (worst -4.00% in the slice and
++4.18% at the top).
