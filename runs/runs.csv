@@ -48,3 +48,11 @@ v12_eco,chiffonier_mle_eco,routed,0.118,0.000,0.011,0,0,2798.4,eco_chal_stale.rs
 v12_release,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,signoff/release_1_2.txt,"Release run of 1.2, fresh clone of ef41f1b: SIGNOFF PASS, 28 checks."
 v12_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,2779.2,signoff/release_1_2.txt,"The 1.1 top rebuilt in the release run of 1.2: SIGNOFF PASS, 29 checks."
 v12_release,chiffonier_mle_eco,routed,0.118,0.000,0.011,0,0,2798.4,signoff/release_1_2.txt,"Changed top in the release run of 1.2: SIGNOFF PASS, 30 checks; its final DEF equals that of the v12_eco build."
+v13_probe,mle_slice,routed,0.033,0.000,0.011,0,0,,grade_1200.rst,"Check build of the 1.1 sources with the constraints copied at 833 ps (CLOCK_PERIOD=833): slack by the router's estimate, not signed off; placed utilization 58.4%."
+v13_probe,chiffonier_mle,global route,0.096,0.000,,1,,2899.8,grade_1200.rst,"The same check build: stopped at global route with one gcell edge one track over; slack at global route; placed utilization 58.2%."
+v13_g1,mle_slice_1200,routed,0.046,0.000,0.010,0,0,1988.1,grade_1200.rst,"First grade build, released margins: signed off without a record, 28 checks passed (record missing); placed utilization 58.7%. The slice of G2 to G4 is the same layout."
+v13_g1,chiffonier_mle_1200,global route,0.052,0.000,,20,,,grade_1200.rst,"Stopped at global route, 20 tracks over on 19 edges at the centre channel's west mouth (adjustment 0.15); slack at global route; placed utilization 58.3%."
+v13_g2,chiffonier_mle_1200,routed,0.052,0.000,0.010,0,0,,grade_1200.rst,"Adjustment 0.10: routed clean; slack by the router's estimate, not signed off; stage margins derived on this build."
+v13_g3,chiffonier_mle_1200,routed,0.068,0.000,0.009,0,0,2732.8,grade_1200.rst,"Derived margins: SIGNOFF FAIL on frozen (333 pins moved against the 1.2 top), levels and record; 28 checks passed."
+v13_g4,mle_slice_1200,routed,0.046,0.000,0.010,0,0,1988.1,grade_1200.rst,"SIGNOFF PASS, 28 checks, recorded; placed utilization 58.7%."
+v13_g4,chiffonier_mle_1200,routed,0.112,0.000,0.010,0,0,2848.1,grade_1200.rst,"Pins framed by the 1.2 top: SIGNOFF PASS, 30 checks, recorded; placed utilization 58.3%."
