@@ -374,7 +374,7 @@ $(call handoff_sdc,$(1),$(2)): $(BUILD)/pnr/$(1)/6_final.def $(call handoff_spef
     $(filter $(BUILD)/%,$(EXTRA_LEFS_$(1)) $(EXTRA_LIBS_$(1)) $(EXTRA_LIBS_FAST_$(1)))
 	mkdir -p $$(@D)
 	$$(call stage_env,$(1)) OUT_DIR=$$(@D) DEF=$$< SPEF=$(call handoff_spef,$(1)) \
-	  MODE_SDC=$(call SDC_MODE_$(2),$(1)) SDC_OUT=$$@.part \
+	  MODE_SDC=$(call SDC_MODE_$(2),$(1)) SDC_OUT=$$@.part $(HANDOFF_SDC_SETTINGS_$(1)_$(2)) \
 	  $$(OPENROAD) -threads $$(THREADS) -exit scripts/handoff_sdc.tcl > $$(@D)/sdc_$(2).log 2>&1 \
 	  || { tail -20 $$(@D)/sdc_$(2).log; rm -f $$@.part; exit 1; }
 	grep '^reference' $$(@D)/sdc_$(2).log

@@ -325,12 +325,18 @@ against 159.3 mW for release 1.2, and the static drop is 0.43% in the
 slice and 1.43% at the top (1.86% in all). Both figures rest on the
 typical-only memory views and are estimates.
 
+With its test enable held at 1, the kit's clock gate passes no rising edge
+in OpenSTA, so a shift-mode run that holds ``scan_en`` at its port leaves
+the memories behind the gates untimed, while sign-off times them. The
+grade's resolved shift constraints therefore hold ``scan_en`` at 1 on the
+enable pin of every scan flop instead, and leave the gates' test enables,
+which ``scan_en`` alone drives, out of the checks. The shift constraints of
+the release 1.2 set hold ``scan_en`` at its port, as released. A chip-level
+run of shift mode that holds ``scan_en`` at its port meets the same gap.
+
 Loaded alone into OpenSTA, the grade's set gives the setup and hold WNS of
-sign-off within 0.23 ps in every mode and corner but one. In shift mode at
-FF the slice's setup WNS reads 4,770.8 ps against 4,757.7 ps at sign-off.
-With ``scan_en`` held at 1 that timer passes no clock through a clock
-gate, so the memories behind the gates are untimed in shift mode, while
-sign-off times them. A chip-level timing run of shift mode in OpenSTA
-leaves the same paths untimed. They have more than 4.7 ns of slack at
-10 ns.
+sign-off within 0.23 ps in both modes at SS and FF (``make handoff-timing
+HANDOFF_LEVELS="slice_1200 top_1200"``). With ``scan_en`` held at the port
+instead, the slice's setup WNS in shift mode at FF read 4,770.8 ps against
+4,757.7 ps at sign-off, whose worst shift path ends at a memory input.
 

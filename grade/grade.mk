@@ -143,6 +143,11 @@ all: final-1200
 # Views and hand-off
 # ------------------------------------------------------------------------------
 
+# The shift mode's constraints hold scan_en at the scan flops, so that the
+# memories behind the clock gates stay timed in any timer.
+HANDOFF_SDC_SETTINGS_slice_1200_shift := GATES_FREE=1
+HANDOFF_SDC_SETTINGS_top_1200_shift   := GATES_FREE=1
+
 $(foreach level,$(GRADE_LEVELS),$(eval $(call view_rules,$(level))))
 $(foreach level,$(GRADE_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 $(foreach level,$(GRADE_LEVELS),$(eval $(call handoff_rules,$(level))))

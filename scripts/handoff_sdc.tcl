@@ -29,6 +29,24 @@ read_sdc [env_required MODE_SDC]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Scan enable at the clock gates
+# ----------------------------------------------------------------------------
+# With its test enable held at 1, the kit's clock gate passes no rising edge
+# in OpenSTA, so the memories behind the gates go untimed in shift mode,
+# while sign-off times them. With GATES_FREE set, scan_en is held at 1 on
+# the scan flops' enables instead of at its port, and the gates' test
+# enables, which scan_en alone drives, are left out of the checks.
+if {[env_or GATES_FREE ""] ne ""} {
+    unset_case_analysis [get_ports scan_en]
+    set flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    set_case_analysis 1 [get_pins -of_objects $flops -filter "name == SE"]
+    set_false_path -to [get_pins -of_objects $gates -filter "name == SE"]
+    puts [format "scan_en held at %d scan flops, %d clock gate test enables left out" \
+        [llength $flops] [llength $gates]]
+}
+
+# ----------------------------------------------------------------------------
 # Reference registers
 # ----------------------------------------------------------------------------
 # The written budgets count from one register clock pin for each clock, so
