@@ -17,7 +17,8 @@ release 1.2 sources with ``CLOCK_PERIOD=833`` gave the first look.
 Build       Commit   What changed
 =========== ======== ================================================================
 probe       cbcbc37  released flow and RTL of 1.1, constraints copied at 833 ps
-G1          d7dfb36  the grade's levels on the patched sources of 1.2, released margins
+G1          d7dfb36  the grade's levels on the patched sources of 1.2, released margins,
+                     the top still at the routing adjustment of 0.15 (work tree)
 G2          d7dfb36  top routing adjustment 0.10 instead of 0.15 (``ROUTE_ADJUSTMENT``)
 G3          578f014  stage margins derived at 833 ps on G2
 G4          7f1effc  the top's pins taken from the changed top of 1.2 (``PIN_FRAME``)
@@ -34,12 +35,12 @@ levers were judged at placement in the order of the plan.
 
 SLVT on the critical cones comes first, and synthesis and the repairs take
 it by themselves. Synthesis maps every flavor by slack, and the repairs
-size and swap flavors on the paths that miss. On the probe the slice came
-out of synthesis 46 ps short by its own estimate and met its placement
-margin after repair, and the worst endpoints at placement stayed in the
-lanes' Montgomery multipliers (``u_mont_mul.partial``), as at 943 ps. The
-slice then routed with +40.3 ps by the router's estimate and signed off
-with +46.2 ps (G1). The table compares the released slice with the
+size and swap flavors on the paths that miss. On G1 the slice came out of
+synthesis 46 ps short by its own estimate (61 ps on the probe) and met its
+placement margin after repair, and the worst endpoints at placement stayed
+in the lanes' Montgomery multipliers (``u_mont_mul.partial``), as at
+943 ps. The slice then routed with +40.3 ps by the router's estimate and
+signed off with +46.2 ps. The table compares the released slice with the
 grade's.
 
 =============================== ============ ============
@@ -185,3 +186,35 @@ must:
    top: DEF equal d371d54160e6f6b1
    eco: DEF equal 018e9250180ac8a8
    released-compare FAIL: slice-def slice-gds
+
+7 Hand-off timing
+=================
+
+The first hand-off set of the grade (G4, constraints as released) missed
+the 1 ps tolerance in one figure. In shift mode at FF the slice's setup WNS
+read 4,770.8 ps in OpenSTA against 4,757.7 ps at sign-off. Sign-off's
+worst shift path runs from ``wit_valid`` to ``u_bank[2].u_macro/ce_in``,
+a memory behind a clock gate, and OpenSTA found no path to that pin at
+all. With the gate's test enable held at 1 through ``scan_en``, the kit's
+clock gate passes no rising edge in OpenSTA, so every memory behind a gate
+was untimed in shift mode. The reference registers were not the cause:
+sign-off's and the hand-off's lie within 0.04 ps of the mean at FF.
+
+The grade's resolved shift constraints now hold ``scan_en`` at 1 on the
+enable pin of each scan flop (1,700 in the slice, 3,324 at the top) and
+leave the clock gates' test enables out of the checks. The memory paths
+are then timed, and the set matches sign-off:
+
+.. code-block:: text
+
+   design          mode   corner       setup   sign-off    diff       hold   sign-off    diff
+   mle_slice       shift  ss        4608.201   4608.190  +0.011     29.235     29.235  +0.000
+   mle_slice       shift  ff        4757.678   4757.665  +0.013     10.493     10.493  +0.000
+   chiffonier_mle  func   ff         235.935    236.164  -0.229      9.881      9.881  +0.000
+   hand-off timing PASS
+
+The set of release 1.2 keeps its released constraints, and its shift-mode
+memory paths behind the gates are untimed in OpenSTA in the same way. Its
+hand-off timing passed because sign-off's worst shift paths of the 1.2
+slice end at clock gate enables (``u_bank[7].u_clock_gate.u_icg/ENA`` at SS
+and FF), not at a memory.

@@ -56,3 +56,8 @@ v13_g2,chiffonier_mle_1200,routed,0.052,0.000,0.010,0,0,,grade_1200.rst,"Adjustm
 v13_g3,chiffonier_mle_1200,routed,0.068,0.000,0.009,0,0,2732.8,grade_1200.rst,"Derived margins: SIGNOFF FAIL on frozen (333 pins moved against the 1.2 top), levels and record; 28 checks passed."
 v13_g4,mle_slice_1200,routed,0.046,0.000,0.010,0,0,1988.1,grade_1200.rst,"SIGNOFF PASS, 28 checks, recorded; placed utilization 58.7%."
 v13_g4,chiffonier_mle_1200,routed,0.112,0.000,0.010,0,0,2848.1,grade_1200.rst,"Pins framed by the 1.2 top: SIGNOFF PASS, 30 checks, recorded; placed utilization 58.3%."
+v13_release,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,signoff/release_1_3.txt,"Release run of 1.3, fresh clone of 4be9aa2: SIGNOFF PASS, 28 checks; final DEF and GDS equal to the release run of 1.2."
+v13_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,2779.2,signoff/release_1_3.txt,"The 1.1 top rebuilt in the release run of 1.3: SIGNOFF PASS, 29 checks; equal to 1.2's."
+v13_release,chiffonier_mle_eco,routed,0.118,0.000,0.011,0,0,2798.4,signoff/release_1_3.txt,"Changed top in the release run of 1.3: SIGNOFF PASS, 30 checks; equal to 1.2's."
+v13_release,mle_slice_1200,routed,0.046,0.000,0.010,0,0,1988.1,signoff/release_1_3.txt,"Grade slice in the release run of 1.3: SIGNOFF PASS, 28 checks; placed utilization 58.7%."
+v13_release,chiffonier_mle_1200,routed,0.112,0.000,0.010,0,0,2848.1,signoff/release_1_3.txt,"Grade top in the release run of 1.3: SIGNOFF PASS, 30 checks; placed utilization 58.3%."
