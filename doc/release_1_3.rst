@@ -121,6 +121,9 @@ all five configurations in the release run (section 2).
 * The CHAL_STALE checker reaches inside the design, so sign-off's own bench
   and the netlist runs do not take it, and the bench meets a set and a
   clear in one cycle in one run only.
+* The hand-off set of 1.2 keeps its released shift constraints, with which
+  OpenSTA leaves the memories behind the clock gates untimed in shift mode
+  (integration notes, section 11).
 * The layout holds no spare cells. A change after masks would need new
   base layers.
 * The grade keeps the design names ``mle_slice`` and ``chiffonier_mle``, so

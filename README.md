@@ -64,6 +64,10 @@ Known limits:
 * The CHAL_STALE checker reaches inside the design, so only the four-state
   bench runs take it; sign-off's own bench and the netlist runs do not. The
   bench meets a set and a clear in one cycle once, in the `commands` run.
+* The hand-off set of 1.2 keeps its released shift constraints, with which
+  OpenSTA leaves the memories behind the clock gates untimed in shift mode
+  (integration notes, section 11); the grade's set holds `scan_en` at the
+  scan flops instead.
 * The layout holds no spare cells, so a change after masks would need new
   base layers.
 * Chain 16 of the changed top of 1.2 holds 1,066 flops after the change;
