@@ -97,12 +97,12 @@ channel held 1,010 cells against 896 in release 1.2, 888 of them
 ``rebuffer`` buffers of the setup repair. Two routes of G1's clock tree
 database separated the causes:
 
-============================================== ======= =============== ===========
-Trial on G1                                    rounds  overflow        detailed
-============================================== ======= =============== ===========
-60 hold rounds, adjustment 0.15                22      14 edges, 17 tr not reached
-20 hold rounds, adjustment 0.10                7       none            0 violations
-============================================== ======= =============== ===========
+=================================== ======= ====================== ==============
+Trial on G1                         rounds  overflow               detailed route
+=================================== ======= ====================== ==============
+60 hold rounds, adjustment 0.15     22      17 tracks on 14 edges  not reached
+20 hold rounds, adjustment 0.10     7       none                   0 violations
+=================================== ======= ====================== ==============
 
 The holds settle once given rounds, and the overflow stays, so it comes
 from the grade's extra buffers at the channel's mouth, where the tracks
