@@ -82,6 +82,11 @@ Known limits:
 * Six mutants survive, each worked through by reasoning in the run record
   "Surviving mutants". The equivalence job treats the reference's x as
   don't-care.
+* The runs table of the bench notes (`tb/README.rst`, section 2) does not
+  parse as reStructuredText: three rows carry plusargs wider than the first
+  column. The bench patch of release 1.2, which the grade must leave
+  unchanged, edits that table and keeps one of those rows as context, so a
+  wider layout breaks the patched copy of the sources.
 
 ## Targets and results
 
