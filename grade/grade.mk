@@ -90,6 +90,18 @@ STAGE_SETTINGS_slice_1200 := MARGIN_FILE=$(GRADE_MARGINS)
 STAGE_SETTINGS_top_1200   := MARGIN_FILE=$(GRADE_MARGINS) ROUTE_ADJUSTMENT=0.10 PIN_FRAME=$(GRADE_FRAME)
 STAGE_FILES_slice_1200    := $(GRADE_MARGINS)
 STAGE_FILES_top_1200      := $(GRADE_MARGINS)
+
+# Spare clusters in the base of both levels. GRADE_SPARES=0 builds the
+# layouts of release 1.3.
+GRADE_SPARES      ?= 1
+GRADE_SPARE_FILES := flow/common/spares.tcl flow/common/spares_1200.tcl
+ifeq ($(GRADE_SPARES),1)
+  STAGE_SETTINGS_slice_1200 += SPARE_FILE=flow/common/spares_1200.tcl
+  STAGE_SETTINGS_top_1200   += SPARE_FILE=flow/common/spares_1200.tcl
+  STAGE_FILES_slice_1200    += $(GRADE_SPARE_FILES)
+  STAGE_FILES_top_1200      += $(GRADE_SPARE_FILES)
+endif
+
 SCRIPTS_place_top_1200    := $(SCRIPTS_place_top)
 SCRIPTS_pins_top_1200     := $(GRADE_FRAME)
 

@@ -19,6 +19,25 @@ foreach lef [env_or EXTRA_LEFS ""] {
 }
 read_def [env_required DEF]
 
+# Spare clusters are marked by an M5 obstruction 1 um around each, which
+# exists in this session only.
+set clusters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster [$inst getBBox]
+    }
+}
+set mark_layer [[[ord::get_db] getTech] findLayer M5]
+dict for {cluster boxes} $clusters {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    odb::dbObstruction_create [ord::get_db_block] $mark_layer \
+        [expr {$x0 - [dbu 1.0]}] [expr {$y0 - [dbu 1.0]}] [expr {$x1 + [dbu 1.0]}] [expr {$y1 + [dbu 1.0]}]
+}
+puts "spare clusters marked: [dict size $clusters]"
+
 # The supply grid, signal wires and fillers are left out, so that macros,
 # slices, placed cells, channels and the keep-out stay visible. The image
 # only draws instances taller than a pixel or so, which at the top needs

@@ -63,6 +63,12 @@ proc place_cells {signal_layers clock_layers has_timing} {
     report_stage 4_1_global $has_timing
     save_stage 4_1_global
 
+    # Spare clusters, stitched and clocked with the rest
+    if {[env_or SPARE_FILE ""] ne ""} {
+        source [file join $::flow_dir common spares.tcl]
+        insert_spares
+    }
+
     # Scan stitch by location
     set stitch [file join $::flow_dir scan stitch.tcl]
     if {[file exists $stitch]} {
