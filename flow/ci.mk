@@ -67,6 +67,7 @@ ci-layout-1200: place-slice_1200
 	$(SIGNOFF) run $(CONFIG_slice_1200) --early $(BUILD)/pnr/slice_1200/4_place.def --out $(CI_DIR)/early_slice_1200
 	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice_1200/4_place.def --grade 1200 \
 	  $(foreach lef,$(LEF_FILES_slice_1200),--lef $(lef))
+	$(MAKE) --no-print-directory check-spares-place-1200
 
 ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 ci-function-slice ci-function-tops ci-layout ci-early-top \
     ci-layout-1200

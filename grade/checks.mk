@@ -118,14 +118,82 @@ check-margins-1200: $(GRADE_SLACK_FILES)
 	  --miss 10 --check $(GRADE_MARGINS) | tee $(TIMING_DIR)/check_margins_1200.txt
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Tables of a database and the check on them: $(1) level, $(2) database,
+# $(3) stage, $(4) path and stem of the tables, report and log
+define spare_check
+	mkdir -p $(dir $(4))
+	test -s $(2)
+	$(call pnr_run,IN_ODB=$(2) SPARE_TSV=$(4).tsv CELL_TSV=$(4)_cells.tsv AREA_TSV=$(4)_areas.tsv, \
+	  scripts/spare_report.tcl,$(4).log)
+	$(PYTHON) scripts/check_spares.py $(1) --spares $(4).tsv --cells $(4)_cells.tsv --areas $(4)_areas.tsv \
+	  --chains $(call check_chains,$(1)) --stage $(3) | tee $(4).txt
+endef
+
+# The spare inventory of each level, build/checks/spares_<level>.tsv, goes
+# with the hand-off.
+define spare_check_rule
+check-spares-$(1):
+	$$(call spare_check,$(1),$(BUILD)/pnr/$(1)/6_final.odb,final,$(CHECK_DIR)/spares_$(1))
+endef
+
+$(foreach level,$(GRADE_LEVELS),$(eval $(call spare_check_rule,$(level))))
+
+check-spares-1200:
+	$(call run_checks,check-spares-1200,$(foreach level,$(GRADE_LEVELS),check-spares-$(level)))
+
+# The slice as placed, for CI. The spare flops' clock is still the port net.
+check-spares-place-1200:
+	$(call spare_check,slice_1200,$(BUILD)/pnr/slice_1200/4_place.odb,place,$(CHECK_DIR)/spares_slice_1200_place)
+
+# Two bad copies of the final slice: one spare input off its tie, and one
+# cluster deleted whose cells lie more than the reach from the next one.
+# Each must fail the check for its own reason, and the unchanged database
+# must pass it.
+SPARE_FAULT        := $(CHECK_DIR)/spare_fault
+SPARE_FAULT_INPUT  := $(BUILD)/pnr/slice_1200/6_final.odb
+SPARE_FAULT_untie  := spare_core_03_nand/B
+SPARE_FAULT_delete := spare_core_03
+SPARE_REASON_untie  := spare_core_03_nand/B: open input
+SPARE_REASON_delete := cells beyond reach
+
+# $(1) fault
+define spare_fault_run
+	$(call pnr_run,IN_ODB=$(SPARE_FAULT_INPUT) OUT_ODB=$(SPARE_FAULT)/$(1).odb \
+	  SPARE_FAULT=$(1) SPARE_TARGET=$(SPARE_FAULT_$(1)),tests/cases/spare_faults.tcl,$(SPARE_FAULT)/$(1)_copy.log)
+	$(call pnr_run,IN_ODB=$(SPARE_FAULT)/$(1).odb SPARE_TSV=$(SPARE_FAULT)/$(1).tsv \
+	  CELL_TSV=$(SPARE_FAULT)/$(1)_cells.tsv AREA_TSV=$(SPARE_FAULT)/$(1)_areas.tsv, \
+	  scripts/spare_report.tcl,$(SPARE_FAULT)/$(1).log)
+	$(PYTHON) scripts/check_spares.py slice_1200 --spares $(SPARE_FAULT)/$(1).tsv \
+	  --cells $(SPARE_FAULT)/$(1)_cells.tsv --areas $(SPARE_FAULT)/$(1)_areas.tsv \
+	  --chains $(call check_chains,slice_1200) --stage final > $(SPARE_FAULT)/$(1).txt; \
+	  status=$$?; sed -n '/^  /p;/^spare check/p' $(SPARE_FAULT)/$(1).txt; \
+	  if [ $$status -ne 1 ] || ! grep -q '^spare check FAIL' $(SPARE_FAULT)/$(1).txt \
+	     || ! grep -q '$(SPARE_REASON_$(1))' $(SPARE_FAULT)/$(1).txt; then \
+	    echo "SPARE FAULT $(1) NOT CAUGHT (exit $$status), see $(SPARE_FAULT)/$(1).txt"; exit 1; \
+	  fi
+	@echo "spare fault $(1) caught"
+endef
+
+spare-fault-1200:
+	rm -rf $(SPARE_FAULT) && mkdir -p $(SPARE_FAULT)
+	$(call spare_check,slice_1200,$(SPARE_FAULT_INPUT),final,$(SPARE_FAULT)/unchanged) | sed -n '/^  /p;/^spare check/p'
+	$(call spare_fault_run,untie)
+	$(call spare_fault_run,delete)
+
+# ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
 CHECKS_1200 := check-floorplan-1200 check-slvt-1200 check-clock-cells-1200 check-keepout-1200 check-ir-1200 \
-               check-scan-1200 check-xcheck-1200 scan-idle-1200 rc-correlate-1200 flat-timing-1200 check-margins-1200
+               check-scan-1200 check-xcheck-1200 scan-idle-1200 rc-correlate-1200 flat-timing-1200 check-margins-1200 \
+               check-spares-1200 spare-fault-1200
 
 checks-1200:
 	$(call run_checks,checks-1200,$(CHECKS_1200))
 
-.PHONY: checks-1200 $(CHECKS_1200) stage-margins-1200 \
+.PHONY: checks-1200 $(CHECKS_1200) stage-margins-1200 check-spares-place-1200 \
+        $(foreach level,$(GRADE_LEVELS),check-spares-$(level)) \
         $(foreach level,$(GRADE_LEVELS),check-netlist-$(level) equiv-final-$(level) equiv-final-scan-free-$(level))
