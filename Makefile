@@ -357,7 +357,7 @@ SDC_MODE_shift = $(SDC_SHIFT_$(1))
 HANDOFF_LEVELS  ?= slice eco
 HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
 HANDOFF_GRADE   := $(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200)
-HANDOFF_RELEASE := $(if $(HANDOFF_GRADE),1.3,$(if $(filter eco,$(HANDOFF_LEVELS)),1.2,1.1))
+HANDOFF_RELEASE := $(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1)
 HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)
 HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)
 
@@ -381,6 +381,11 @@ $(call handoff_sdc,$(1),$(2)): $(BUILD)/pnr/$(1)/6_final.def $(call handoff_spef
 	$$(PYTHON) scripts/sdc_resolved.py $$@.part || { rm -f $$@.part; exit 1; }
 	mv $$@.part $$@
 endef
+
+# The shift mode's constraints hold scan_en at the scan flops, so that the
+# memories behind the clock gates stay timed in any timer.
+HANDOFF_SDC_SETTINGS_slice_shift := GATES_FREE=1
+HANDOFF_SDC_SETTINGS_eco_shift   := GATES_FREE=1
 
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 

@@ -86,6 +86,33 @@ core_clk    ``g_lane[1].u_lane.entry_delay[4][11]$_DFFE_PP_/CLK`` slice
 The pins change with every new layout, and the file of the same hand-off
 names the right ones.
 
+1.2 Shift constraints
+---------------------
+
+With its test enable held at 1, the kit's clock gate passes no rising edge
+in OpenSTA, so a shift-mode run that holds ``scan_en`` at its port leaves
+every memory behind a gate untimed, while sign-off times them. The shift
+constraints of both hand-off sets of release 1.4, the 1.06 GHz set
+(``make handoff``) and the 1.2 GHz grade's (section 11), therefore hold
+``scan_en`` at 1 on the enable pin of every scan flop instead, and leave
+the test enables of the clock gates, which ``scan_en`` alone drives, out of
+the checks. The functional constraints are unchanged. The table below gives
+the counts of the 1.06 GHz set in OpenSTA at SS and FF.
+
+=================== ========== ============ ===============================
+Design              Scan flops Gate enables Memory inputs timed in shift
+=================== ========== ============ ===============================
+``mle_slice``       1,700      8            328 of 336
+``chiffonier_mle``  3,324      6            394 of 652
+=================== ========== ============ ===============================
+
+The memory inputs that stay untimed are tied to a constant (bit 31 of each
+256x32 bank's write data and the write masks of the 64x64 macros), as at
+sign-off, which times the same 328 and 394. The 1.06 GHz set as shipped
+with releases 1.2 and 1.3 held ``scan_en`` at its port, and OpenSTA timed
+none of these inputs with it. A chip-level run of shift mode that holds
+``scan_en`` at the block's port meets the same gap.
+
 2 Outline and pins
 ==================
 
@@ -306,7 +333,7 @@ or the other, never both in one library.
 
 ``make handoff HANDOFF_LEVELS="slice_1200 top_1200"`` writes the grade's
 set to ``build/handoff_1200/``, with the files of section 1 and a manifest
-of release 1.3. Its ``flow/margins.tcl`` holds the grade's stage margins,
+of release 1.4. Its ``flow/margins.tcl`` holds the grade's stage margins,
 and its wire table is that of the 1.06 GHz part.
 
 The core clock is 833 ps. The budgets outside the block are those of
@@ -325,14 +352,9 @@ against 159.3 mW for release 1.2, and the static drop is 0.43% in the
 slice and 1.43% at the top (1.86% in all). Both figures rest on the
 typical-only memory views and are estimates.
 
-With its test enable held at 1, the kit's clock gate passes no rising edge
-in OpenSTA, so a shift-mode run that holds ``scan_en`` at its port leaves
-the memories behind the gates untimed, while sign-off times them. The
-grade's resolved shift constraints therefore hold ``scan_en`` at 1 on the
-enable pin of every scan flop instead, and leave the gates' test enables,
-which ``scan_en`` alone drives, out of the checks. The shift constraints of
-the release 1.2 set hold ``scan_en`` at its port, as released. A chip-level
-run of shift mode that holds ``scan_en`` at its port meets the same gap.
+The grade's shift constraints hold ``scan_en`` at the scan flops and leave
+the clock gates' test enables out, as section 1.2 describes, with the same
+counts of flops and gates as the 1.06 GHz set.
 
 Loaded alone into OpenSTA, the grade's set gives the setup and hold WNS of
 sign-off within 0.23 ps in both modes at SS and FF (``make handoff-timing
