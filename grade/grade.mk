@@ -102,6 +102,18 @@ ifeq ($(GRADE_SPARES),1)
   STAGE_FILES_top_1200      += $(GRADE_SPARE_FILES)
 endif
 
+# The slice of the spare base is estimated with a wire table refitted on
+# its own layout, laid over the released one. GRADE_RC_FIT=0 builds the
+# spare base with the released table alone, on which make rc-fit-1200
+# fits the grade's table again.
+GRADE_RC_TABLE := flow/common/rc_table_1200.tcl
+GRADE_RC_FIT   ?= 1
+ifeq ($(GRADE_SPARES)$(GRADE_RC_FIT),11)
+  STAGE_SETTINGS_slice_1200 += RC_TABLE=$(GRADE_RC_TABLE)
+  STAGE_FILES_slice_1200    += $(GRADE_RC_TABLE)
+  TIMING_SETTINGS_slice_1200 := RC_TABLE=$(GRADE_RC_TABLE)
+endif
+
 SCRIPTS_place_top_1200    := $(SCRIPTS_place_top)
 SCRIPTS_pins_top_1200     := $(GRADE_FRAME)
 

@@ -69,7 +69,7 @@ check-xcheck:
 TIMING_DIR   := $(BUILD)/timing
 TIMING_ENV    = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_DIR=$(TECH_DIR) \
                 SDC=$(SDC_$(1)) EXTRA_LEFS='$(EXTRA_LEFS_$(1))' EXTRA_LIBS='$(EXTRA_LIBS_$(1))' \
-                GATE_LATENCY=$(GATE_LATENCY_$(1))
+                GATE_LATENCY=$(GATE_LATENCY_$(1)) $(TIMING_SETTINGS_$(1))
 
 # Reference extraction, as sign-off extracts
 $(TIMING_DIR)/%/extracted.spef: $(BUILD)/pnr/%/6_final.def scripts/rc_extract.tcl

@@ -120,6 +120,12 @@ proc set_wire_values {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     source [file join $::flow_dir common rc_table.tcl]
+
+    # A build may lay a table refitted on its own layout over it.
+    set refit [env_or RC_TABLE ""]
+    if {$refit ne ""} {
+        source $refit
+    }
 }
 
 # Setup margin of a repair stage (place, cts, groute) for the loaded block.
