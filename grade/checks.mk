@@ -104,6 +104,13 @@ flat-timing-1200: $(TIMING_DIR)/slice_1200/extracted.spef $(TIMING_DIR)/top_1200
 	  --top-spef $(TIMING_DIR)/top_1200/extracted.spef --slice-spef $(TIMING_DIR)/slice_1200/extracted.spef \
 	  --out $(TIMING_DIR)/flat_1200
 
+# The wire table of the grade's slice, fitted as rc-fit fits the released
+# one, on a spare base built with GRADE_RC_FIT=0
+rc-fit-1200: $(TIMING_DIR)/slice_1200/extracted.spef $(TIMING_DIR)/slice_1200/part_vias.spef
+	test "$(GRADE_RC_FIT)" = 0
+	$(PYTHON) scripts/rc_fit.py --level slice_1200=$(TIMING_DIR)/slice_1200 \
+	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table $(GRADE_RC_TABLE) --clock-weight 3
+
 # Stage margins of the grade, derived and checked as the released ones
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(filter-out synth,$(MARGIN_STAGES)),$(eval $(call stage_slack_rule,$(level),$(stage)))))
 
@@ -148,40 +155,47 @@ check-spares-1200:
 check-spares-place-1200:
 	$(call spare_check,slice_1200,$(BUILD)/pnr/slice_1200/4_place.odb,place,$(CHECK_DIR)/spares_slice_1200_place)
 
-# Two bad copies of the final slice: one spare input off its tie, and one
-# cluster deleted whose cells lie more than the reach from the next one.
-# Each must fail the check for its own reason, and the unchanged database
-# must pass it.
-SPARE_FAULT        := $(CHECK_DIR)/spare_fault
-SPARE_FAULT_INPUT  := $(BUILD)/pnr/slice_1200/6_final.odb
-SPARE_FAULT_untie  := spare_core_03_nand/B
-SPARE_FAULT_delete := spare_core_03
+# Bad copies of the final slice: one spare input off its tie, and one
+# cluster deleted. Each must fail the check for its own reason, and the
+# unchanged database must pass it. Most clusters share their cells with a
+# neighbour, so clusters are deleted one at a time, in order, until the
+# check finds cells beyond the reach; a slice where none is found fails.
+SPARE_FAULT         := $(CHECK_DIR)/spare_fault
+SPARE_FAULT_INPUT   := $(BUILD)/pnr/slice_1200/6_final.odb
+SPARE_FAULT_untie   := spare_core_03_nand/B
 SPARE_REASON_untie  := spare_core_03_nand/B: open input
 SPARE_REASON_delete := cells beyond reach
 
-# $(1) fault
-define spare_fault_run
-	$(call pnr_run,IN_ODB=$(SPARE_FAULT_INPUT) OUT_ODB=$(SPARE_FAULT)/$(1).odb \
-	  SPARE_FAULT=$(1) SPARE_TARGET=$(SPARE_FAULT_$(1)),tests/cases/spare_faults.tcl,$(SPARE_FAULT)/$(1)_copy.log)
-	$(call pnr_run,IN_ODB=$(SPARE_FAULT)/$(1).odb SPARE_TSV=$(SPARE_FAULT)/$(1).tsv \
-	  CELL_TSV=$(SPARE_FAULT)/$(1)_cells.tsv AREA_TSV=$(SPARE_FAULT)/$(1)_areas.tsv, \
-	  scripts/spare_report.tcl,$(SPARE_FAULT)/$(1).log)
-	$(PYTHON) scripts/check_spares.py slice_1200 --spares $(SPARE_FAULT)/$(1).tsv \
-	  --cells $(SPARE_FAULT)/$(1)_cells.tsv --areas $(SPARE_FAULT)/$(1)_areas.tsv \
-	  --chains $(call check_chains,slice_1200) --stage final > $(SPARE_FAULT)/$(1).txt; \
-	  status=$$?; sed -n '/^  /p;/^spare check/p' $(SPARE_FAULT)/$(1).txt; \
-	  if [ $$status -ne 1 ] || ! grep -q '^spare check FAIL' $(SPARE_FAULT)/$(1).txt \
-	     || ! grep -q '$(SPARE_REASON_$(1))' $(SPARE_FAULT)/$(1).txt; then \
-	    echo "SPARE FAULT $(1) NOT CAUGHT (exit $$status), see $(SPARE_FAULT)/$(1).txt"; exit 1; \
-	  fi
-	@echo "spare fault $(1) caught"
-endef
+# $(1) fault, $(2) target, $(3) name of the copy: the copy, its tables and
+# the check, on one line of shell; true when the check fails for the
+# fault's reason
+spare_fault_caught = \
+  { IN_ODB=$(SPARE_FAULT_INPUT) OUT_ODB=$(SPARE_FAULT)/$(3).odb SPARE_FAULT=$(1) SPARE_TARGET=$(2) \
+      $(PNR_TOOL) -threads $(THREADS) -exit tests/cases/spare_faults.tcl > $(SPARE_FAULT)/$(3)_copy.log 2>&1 \
+    && IN_ODB=$(SPARE_FAULT)/$(3).odb SPARE_TSV=$(SPARE_FAULT)/$(3).tsv CELL_TSV=$(SPARE_FAULT)/$(3)_cells.tsv \
+      AREA_TSV=$(SPARE_FAULT)/$(3)_areas.tsv \
+      $(PNR_TOOL) -threads $(THREADS) -exit scripts/spare_report.tcl > $(SPARE_FAULT)/$(3).log 2>&1 \
+    && { $(PYTHON) scripts/check_spares.py slice_1200 --spares $(SPARE_FAULT)/$(3).tsv \
+           --cells $(SPARE_FAULT)/$(3)_cells.tsv --areas $(SPARE_FAULT)/$(3)_areas.tsv \
+           --chains $(call check_chains,slice_1200) --stage final > $(SPARE_FAULT)/$(3).txt; \
+         test $$? -eq 1; } \
+    && grep -q '^spare check FAIL' $(SPARE_FAULT)/$(3).txt \
+    && grep -q '$(SPARE_REASON_$(1))' $(SPARE_FAULT)/$(3).txt; }
 
 spare-fault-1200:
 	rm -rf $(SPARE_FAULT) && mkdir -p $(SPARE_FAULT)
 	$(call spare_check,slice_1200,$(SPARE_FAULT_INPUT),final,$(SPARE_FAULT)/unchanged) | sed -n '/^  /p;/^spare check/p'
-	$(call spare_fault_run,untie)
-	$(call spare_fault_run,delete)
+	if $(call spare_fault_caught,untie,$(SPARE_FAULT_untie),untie); then \
+	  sed -n '/^  /p;/^spare check/p' $(SPARE_FAULT)/untie.txt; echo "spare fault untie caught"; \
+	else echo "SPARE FAULT untie NOT CAUGHT, see $(SPARE_FAULT)/untie.txt"; exit 1; fi
+	for cluster in $$(awk -F'\t' 'NR > 1 && $$2 == "core" {print "spare_core_" $$3}' $(SPARE_FAULT)/unchanged.tsv | sort -u); do \
+	  if $(call spare_fault_caught,delete,$${cluster},delete_$${cluster}); then \
+	    sed -n '/^  /p;/^spare check/p' $(SPARE_FAULT)/delete_$$cluster.txt; \
+	    echo "spare fault delete caught with $$cluster removed"; exit 0; \
+	  fi; \
+	  echo "$$cluster removed: its cells lie within the reach of other clusters"; \
+	done; \
+	echo "SPARE FAULT delete NOT CAUGHT with any one cluster removed"; exit 1
 
 # ------------------------------------------------------------------------------
 # All
@@ -194,6 +208,6 @@ CHECKS_1200 := check-floorplan-1200 check-slvt-1200 check-clock-cells-1200 check
 checks-1200:
 	$(call run_checks,checks-1200,$(CHECKS_1200))
 
-.PHONY: checks-1200 $(CHECKS_1200) stage-margins-1200 check-spares-place-1200 \
+.PHONY: checks-1200 $(CHECKS_1200) stage-margins-1200 check-spares-place-1200 rc-fit-1200 \
         $(foreach level,$(GRADE_LEVELS),check-spares-$(level)) \
         $(foreach level,$(GRADE_LEVELS),check-netlist-$(level) equiv-final-$(level) equiv-final-scan-free-$(level))
