@@ -183,3 +183,4 @@ SIGNOFF_REPORT_top_1200   ?= $(BUILD)/signoff/chiffonier_mle_1200/report.json
         $(foreach stage,$(STAGES),$(foreach level,$(GRADE_LEVELS),$(stage)-$(level)))
 
 include grade/checks.mk
+include grade/metal.mk

@@ -1,0 +1,63 @@
+# ==============================================================================
+# metal.mk : metal-only change of the 1.2 GHz grade
+# ==============================================================================
+
+# A fix after masks keeps the base layers of a grade level and rewires its
+# spare cells on the level's own routing layers. Level <level>_metal is one
+# stage on the final database of <level>, with its results in
+# build/pnr/<level>_metal.
+METAL_BASES  := slice_1200 top_1200
+METAL_LEVELS := $(addsuffix _metal,$(METAL_BASES))
+
+# Change of each level. Until a fix is made, both levels take the trial
+# change of tests/cases, which splices a spare inverter pair into one net
+# and keeps the function.
+METAL_CHANGE_slice_1200 ?= tests/cases/metal_change_slice.txt
+METAL_CHANGE_top_1200   ?= tests/cases/metal_change_top.txt
+
+METAL_SCRIPTS := flow/common/metal_change.tcl flow/common/cts.tcl $(WIRE_FILES)
+
+# The base's GDS, LEF and picture settings serve the changed level too. The
+# top keeps the grade slice as its macro.
+$(foreach base,$(METAL_BASES),$(eval LEF_FILES_$(base)_metal  := $(LEF_FILES_$(base))))
+$(foreach base,$(METAL_BASES),$(eval EXTRA_LEFS_$(base)_metal := $(EXTRA_LEFS_$(base))))
+$(foreach base,$(METAL_BASES),$(eval GDS_FILES_$(base)_metal  := $(GDS_FILES_$(base))))
+$(foreach base,$(METAL_BASES),$(eval RESOLUTION_$(base)_metal := $(RESOLUTION_$(base))))
+
+# ------------------------------------------------------------------------------
+# Stage
+# ------------------------------------------------------------------------------
+
+metal_env = $(call stage_env,$(1)) OUT_DIR=$(BUILD)/pnr/$(1)_metal FLOW_LEVEL=$(FLOW_LEVEL_$(1)) \
+  BASE_ODB=$(BUILD)/pnr/$(1)/6_final.odb CHANGE_FILE=$(METAL_CHANGE_$(1))
+
+# $(1) level of the base
+define metal_rules
+$(STAMPS)/$(1)_metal/metal.sha: $(BUILD)/pnr/$(1)/6_final.odb FORCE
+	@$$(STAMP) $$@ \
+	  --text "$$(TOOL_VERSIONS) $$(THREADS)$$(if $$(STAGE_SETTINGS_$(1)), $$(STAGE_SETTINGS_$(1)))" \
+	  $(BUILD)/pnr/$(1)/6_final.odb $(BUILD)/pnr/$(1)/scan_chains.txt $$(METAL_SCRIPTS) \
+	  flow/$(FLOW_LEVEL_$(1))/routing.tcl $$(METAL_CHANGE_$(1)) \
+	  $$(wildcard $$(SDC_$(1))) $$(SDC_COMMON_$(1)) $$(wildcard $$(TECH_DIR)/*) \
+	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(1)) $$(EXTRA_LIBS_$(1)) $$(EXTRA_LIBS_FAST_$(1)))
+
+$(BUILD)/pnr/$(1)_metal/6_final.odb: $(STAMPS)/$(1)_metal/metal.sha
+	mkdir -p $$(@D)
+	rm -f $$@ $$(@:.odb=.def)
+	start=$$$$(date +%s); \
+	$$(call pnr_run,$$(call metal_env,$(1)),flow/common/metal_change.tcl,$$(@D)/6_final.log); \
+	echo "metal change of $(1): $$$$(( $$$$(date +%s) - start )) s"
+	grep '^metal:' $$(@D)/6_final.log
+	cp $(BUILD)/pnr/$(1)/scan_chains.txt $$(@D)/
+	test -s $$@ && test -s $$(@:.odb=.def)
+
+final-$(1)_metal: $(BUILD)/pnr/$(1)_metal/6_final.gds $(BUILD)/pnr/$(1)_metal/6_final.png
+endef
+
+$(foreach base,$(METAL_BASES),$(eval $(call metal_rules,$(base))))
+
+$(BUILD)/pnr/top_1200_metal/6_final.gds: $(BUILD)/pnr/slice_1200/6_final.gds
+
+final-1200-metal: $(foreach level,$(METAL_LEVELS),final-$(level))
+
+.PHONY: final-1200-metal $(foreach level,$(METAL_LEVELS),final-$(level))

@@ -1,0 +1,102 @@
+# ============================================================================
+# mle_slice_1200_metal.toml : sign-off of the partition's metal-only change
+# ============================================================================
+
+include = "signoff/mle_slice_1200.limits.toml"
+design  = "designs/mle_slice_1200.json"
+
+# The change rewires spare cells only, so the netlist is held against the
+# grade's synthesis as it stands.
+[files]
+synth = "build/synth/slice_1200/synth.v"
+def   = "build/pnr/slice_1200_metal/6_final.def"
+gds   = "build/pnr/slice_1200_metal/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/grade_1200/mle_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mle_slice_shift.sdc"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["build/grade/src/rtl/models/fakeram7_256x32.sv"]
+
+# The top's skid buffer, simulated where the bench places the slice
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["build/grade/src/rtl/models/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition, derived in the specification from the
+# registered boundaries on both sides of the channel
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["rst_n", "ctl_*", "wit_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.280]
+
+[[timing.port]]
+name      = ["sum_*", "sts_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.210]
+
+# Scan data is idle in the functional mode and timed in shift.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.280]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.210]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained in the layout"
+
+# ----------------------------------------------------------------------------
+# Base layers of the grade's partition
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/pnr/slice_1200/6_final.def"
+keep   = ["base_layers", "ports", "pins", "outline"]
+reason = "a fix after masks changes the metal masks only: every cell of the routed grade partition, fill and taps included, keeps its master and place, and the wires change on M1 to M6 alone"
+
+# ----------------------------------------------------------------------------
+# Targets of the change
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
