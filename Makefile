@@ -391,7 +391,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule
 
 # $(1) level
 define handoff_rules
-handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sdc,$(1),$(mode)))
+handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sdc,$(1),$(mode))) $(if $(filter %_1200,$(1)),check-spares-$(1))
 	rm -rf $(HANDOFF_DIR)/$(DESIGN_$(1)) && mkdir -p $(HANDOFF_DIR)/$(DESIGN_$(1))
 	cp $(BUILD)/pnr/$(1)/6_final.gds  $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).gds
 	cp $(BUILD)/pnr/$(1)/6_final.v    $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).v
@@ -400,6 +400,7 @@ handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sd
 	cp $(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner))) \
 	  $(HANDOFF_DIR)/$(DESIGN_$(1))/
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_scan_chains.txt
+	$(if $(filter %_1200,$(1)),cp $(CHECK_DIR)/spares_$(1).tsv $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares.tsv)
 	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
 endef
 
@@ -419,6 +420,7 @@ handoff-flow: $(DONT_USE_FILE) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/timing
 	cp $(TECH_DIR)/clock_cells.txt $(HANDOFF_DIR)/flow/clock_cells.txt
 	tclsh <<< 'source $(TECH_DIR)/tech.tcl; puts [join $$hold_cells \n]' > $(HANDOFF_DIR)/flow/hold_cells.txt
 	cp flow/common/rc_table.tcl $(HANDOFF_DIR)/flow/
+	$(if $(HANDOFF_GRADE),cp $(GRADE_RC_TABLE) $(HANDOFF_DIR)/flow/)
 	cp $(if $(HANDOFF_GRADE),$(GRADE_MARGINS),flow/common/margins.tcl) $(HANDOFF_DIR)/flow/margins.tcl
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)

@@ -100,24 +100,26 @@ picture: final-slice final-top final-eco final-slice_1200 final-top_1200
 # ------------------------------------------------------------------------------
 
 # Each level from its final layout, the slice first because the top's levels
-# check needs the slice's verdict on the same GDS.
+# check needs the slice's verdict on the same GDS. SIGNOFF_FLAGS=--release
+# holds every run to the release bars.
+SIGNOFF_FLAGS ?=
 signoff-slice: final-slice abstract-slice
-	$(SIGNOFF) run $(CONFIG_slice)
+	$(SIGNOFF) run $(CONFIG_slice) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice final-top
-	$(SIGNOFF) run $(CONFIG_top)
+	$(SIGNOFF) run $(CONFIG_top) $(SIGNOFF_FLAGS)
 
 # The changed top of release 1.2 from its own final layout, on the same
 # slice as the 1.1 top
 signoff-eco: signoff-slice eco-src synth-eco final-eco
-	$(SIGNOFF) run $(CONFIG_eco)
+	$(SIGNOFF) run $(CONFIG_eco) $(SIGNOFF_FLAGS)
 
 # The 1.2 GHz grade, its top framed by the changed top of release 1.2
 signoff-slice_1200: final-slice_1200 abstract-slice_1200
-	$(SIGNOFF) run $(CONFIG_slice_1200)
+	$(SIGNOFF) run $(CONFIG_slice_1200) $(SIGNOFF_FLAGS)
 
 signoff-top_1200: signoff-slice_1200 final-top_1200 final-eco
-	$(SIGNOFF) run $(CONFIG_top_1200)
+	$(SIGNOFF) run $(CONFIG_top_1200) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top signoff-eco signoff-top_1200
 	$(MAKE) --no-print-directory checks

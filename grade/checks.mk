@@ -198,6 +198,20 @@ spare-fault-1200:
 	echo "SPARE FAULT delete NOT CAUGHT with any one cluster removed"; exit 1
 
 # ------------------------------------------------------------------------------
+# Layouts of release 1.3
+# ------------------------------------------------------------------------------
+
+# The grade without spares, built in a folder of its own, against a build
+# of release 1.3 (REFERENCE=<its build folder>)
+SPARELESS_BUILD ?= $(BUILD)/spareless
+
+spareless-compare:
+	test -n "$(REFERENCE)" && test -d "$(REFERENCE)/pnr"
+	$(MAKE) --no-print-directory BUILD=$(SPARELESS_BUILD) GRADE_SPARES=0 final-1200
+	$(MAKE) --no-print-directory BUILD=$(SPARELESS_BUILD) GRADE_SPARES=0 released-compare \
+	  RELEASED_LEVELS="slice_1200 top_1200" REFERENCE=$(abspath $(REFERENCE))
+
+# ------------------------------------------------------------------------------
 # All
 # ------------------------------------------------------------------------------
 
@@ -208,6 +222,6 @@ CHECKS_1200 := check-floorplan-1200 check-slvt-1200 check-clock-cells-1200 check
 checks-1200:
 	$(call run_checks,checks-1200,$(CHECKS_1200))
 
-.PHONY: checks-1200 $(CHECKS_1200) stage-margins-1200 check-spares-place-1200 rc-fit-1200 \
+.PHONY: checks-1200 $(CHECKS_1200) stage-margins-1200 check-spares-place-1200 rc-fit-1200 spareless-compare \
         $(foreach level,$(GRADE_LEVELS),check-spares-$(level)) \
         $(foreach level,$(GRADE_LEVELS),check-netlist-$(level) equiv-final-$(level) equiv-final-scan-free-$(level))

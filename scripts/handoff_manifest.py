@@ -46,6 +46,9 @@ def design_files(name, level):
                                + (", keep-out open below M8" if level in TOP_LEVELS else ""),
                                f"abstract-{level}"),
     }
+    if level.endswith("_1200"):
+        files[f"{name}/{name}_spares.tsv"] = ("spare cells: instance, kind, master, place, ties, clock and chain",
+                                              f"check-spares-{level}")
     for mode in ("func", "shift"):
         files[f"{name}/{name}_{mode}.sdc"] = (f"{mode} mode constraints, every value resolved", f"handoff-{level}")
     for corner, text in CORNER_TEXT.items():
@@ -68,6 +71,8 @@ def flow_files(designs):
     if any(level.endswith("_1200") for _, level in designs):
         files["flow/margins.tcl"] = ("setup margins by design and stage of the 1.2 GHz grade",
                                      "stage-margins-1200")
+        files["flow/rc_table_1200.tcl"] = ("wire R and C of the grade's slice, laid over rc_table.tcl",
+                                           "rc-fit-1200")
     for name, level in designs:
         files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
                                               f"build/timing/{level}/paths.tsv")
