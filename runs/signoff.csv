@@ -18,19 +18,19 @@ chiffonier_mle,wire_length_um,188138
 chiffonier_mle_1200,bench_build_cycles,614
 chiffonier_mle_1200,bench_stream_cycles,8212
 chiffonier_mle_1200,bench_tail_cycles,21
-chiffonier_mle_1200,cell_area_um2,2848.07
+chiffonier_mle_1200,cell_area_um2,2791.68
 chiffonier_mle_1200,core_area_um2,67529.4
 chiffonier_mle_1200,die_area_um2,68673
 chiffonier_mle_1200,excepted_endpoints,2686
 chiffonier_mle_1200,exceptions,12
-chiffonier_mle_1200,hold_slack_ns,0.009881
+chiffonier_mle_1200,hold_slack_ns,0.009748
 chiffonier_mle_1200,max_delays_ns,0.833
 chiffonier_mle_1200,period_ns,0.833
-chiffonier_mle_1200,power_mw,183.282
-chiffonier_mle_1200,setup_slack_ns,0.111724
+chiffonier_mle_1200,power_mw,183.441
+chiffonier_mle_1200,setup_slack_ns,0.059685
 chiffonier_mle_1200,synth_cells,14987
-chiffonier_mle_1200,timed_endpoints,15066
-chiffonier_mle_1200,wire_length_um,194739
+chiffonier_mle_1200,timed_endpoints,15144
+chiffonier_mle_1200,wire_length_um,194817
 chiffonier_mle_eco,bench_build_cycles,614
 chiffonier_mle_eco,bench_stream_cycles,8212
 chiffonier_mle_eco,bench_tail_cycles,21
@@ -65,15 +65,15 @@ mle_slice,wire_length_um,73841.1
 mle_slice_1200,bench_build_cycles,614
 mle_slice_1200,bench_stream_cycles,8212
 mle_slice_1200,bench_tail_cycles,21
-mle_slice_1200,cell_area_um2,1988.09
+mle_slice_1200,cell_area_um2,2031.74
 mle_slice_1200,core_area_um2,8288.9
 mle_slice_1200,die_area_um2,8689.21
 mle_slice_1200,excepted_endpoints,0
 mle_slice_1200,exceptions,2
-mle_slice_1200,hold_slack_ns,0.010493
+mle_slice_1200,hold_slack_ns,0.010409
 mle_slice_1200,period_ns,0.833
-mle_slice_1200,power_mw,40.1727
-mle_slice_1200,setup_slack_ns,0.046217
+mle_slice_1200,power_mw,40.2525
+mle_slice_1200,setup_slack_ns,0.033496
 mle_slice_1200,synth_cells,12820
-mle_slice_1200,timed_endpoints,7548
-mle_slice_1200,wire_length_um,79265.6
+mle_slice_1200,timed_endpoints,7592
+mle_slice_1200,wire_length_um,79912.8
