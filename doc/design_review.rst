@@ -350,3 +350,124 @@ A review of the landed release 1.2 found two faults, listed below.
      - The comment now says what the code does.
      - ``make released-compare``: the changed top's final DEF is equal to
        that of release 1.2.
+
+6 Review of the release 1.4 plan
+================================
+
+The plan of the spare cells in the 1.2 GHz grade was reviewed against the
+requirements, the grade's limits and the landed design of release 1.3.
+Three faults were shown before the layout work, and two more were found
+while the spare base was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SP-1
+     - The plan held every cluster by dont_touch, the spare scan flops
+       included. OpenROAD refuses to connect a pin of a dont_touch
+       instance, so the tree builder stops, and the scan stitch, the
+       buffering of scan_en and hold repair on a spare's scan input fail
+       too.
+     - high
+     - dont_touch holds the combinational spares, the ties and the tie
+       nets only. The spare flops stay free. The change stage clears
+       dont_touch on the spares that it takes.
+     - ``make final-1200`` with spares; ``make check-spares-1200`` finds
+       each spare flop on a built leaf of its domain's tree, ungated, and
+       in its chain file, and no dont_touch on a flop.
+   * - SP-2
+     - The reach of 15 and 25 um could not be met where the clusters were
+       planned: the top's registers in the vertical channel and
+       ``u_sequencer.chal`` lie 74 um or more from either band, and cells
+       at the slice's bank pins lie up to about 50 um from a cluster below
+       the banks. The distance measure was not stated.
+     - medium
+     - The reach is 20 um in a slice and 30 um at the top, Manhattan
+       between cell centres, to a spare of each kind of the cell's own
+       clock domain. Clusters stand in the free rows of the vertical
+       channel too. Cells in the slice's bank gaps are measured and their
+       distance stated, and the gaps keep their room for hold buffers.
+     - ``make check-spares-1200`` reports each kind's worst distance over
+       every logic cell and over the gap cells, and ``make
+       spare-fault-1200`` sees it fail with a cluster removed.
+   * - SP-3
+     - The first grade build overflowed by 20 tracks on 19 gcell edges at
+       the centre channel's west mouth, and release 1.3 is still one track
+       over there at an adjustment of 0.15. A cluster there adds ten
+       cells, a clock leaf, scan hops and tie nets under the witness bus's
+       tracks.
+     - medium
+     - No cluster stands in the centre channel or within 2 um of it. The
+       change stage routes incrementally at the level's own adjustment.
+     - The grade top with spares routed at 0.10 without overflow; a
+       global route at 0.15 compared with release 1.3, with the mouth's
+       gcells (run record "Spare cells of the 1.2 GHz grade").
+   * - SP-4
+     - At the top, the centre channel holds repair and hold buffers up to
+       about 65 um from its ends, and no cluster may stand in it, so these
+       cells cannot lie within 30 um of a spare.
+     - low
+     - The channel's cells are measured and their distance stated, as the
+       slice's gap cells are. A change there takes a spare from a band or
+       from the vertical channel.
+     - ``make check-spares-1200``: the excepted cells' worst distance per
+       kind.
+   * - SP-5
+     - On the first spare base the slice's two worst paths of its 1,000
+       read 5.38% and 5.02% fast against extraction with the wire table of
+       release 1.1. Repair had rebuilt the enables of two bank clock gates
+       into chains of x1 inverters whose nets climb a bank gap, where
+       extraction gives 36 to 38% more capacitance than the table.
+     - medium
+     - The slice of the spare base takes a wire table refitted on its own
+       layout (``make rc-fit-1200``, the procedure of ``make rc-fit``),
+       laid over the released one. The top keeps the released table.
+     - ``make rc-correlate-1200`` on the grade's layouts.
+
+7 Review of release 1.3
+=======================
+
+A review of the landed release 1.3 found three items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R13-1
+     - The grade's run record gives the high-table multiplier's worst
+       endpoints as +126.8 ps at both 943 and 833 ps, which looked like a
+       copied figure.
+     - low
+     - Both figures were taken again from sign-off's slack tables
+       (+126.757 ps at 943 ps, +126.767 ps at 833 ps). They agree by
+       coincidence, and the row stands.
+     - Run record "Release 1.3: three review findings", section 2.
+   * - R13-2
+     - The hand-off set of release 1.2 keeps shift constraints that hold
+       scan_en at the port, with which OpenSTA times no memory behind a
+       clock gate.
+     - medium
+     - Both hand-off sets hold scan_en at the scan flops and leave the
+       gates' test enables out. Views and constraints only.
+     - ``make handoff-timing`` on both sets: 328 and 394 memory inputs
+       timed in shift, as at sign-off.
+   * - R13-3
+     - The slice's layout picture shows a void in the middle of its logic
+       area.
+     - low
+     - None needed. The placement density stands at its floor of 0.55,
+       above what the cells below the banks need, and the centre between
+       the two lanes stays empty. No path within 180 ps of the worst
+       crosses it, and it costs at most 1.5% of wire.
+     - Run record "Release 1.3: three review findings", section 4.

@@ -318,8 +318,10 @@ of the 1,000 paths within 5% at both levels.
 10 Known limits
 ===============
 
-Neither level of the layout holds spare cells. A logic change after the
-masks are made therefore needs new base layers, not only new metal masks.
+Neither level of the 1.06 GHz layout holds spare cells. A logic change to
+that part after the masks are made therefore needs new base layers, not
+only new metal masks. The 1.2 GHz grade holds spares from release 1.4
+(section 12).
 
 11 The 1.2 GHz grade
 ====================
@@ -333,8 +335,9 @@ or the other, never both in one library.
 
 ``make handoff HANDOFF_LEVELS="slice_1200 top_1200"`` writes the grade's
 set to ``build/handoff_1200/``, with the files of section 1 and a manifest
-of release 1.4. Its ``flow/margins.tcl`` holds the grade's stage margins,
-and its wire table is that of the 1.06 GHz part.
+of release 1.4. Its ``flow/margins.tcl`` holds the grade's stage margins.
+Its wire table is that of the 1.06 GHz part, with ``rc_table_1200.tcl``
+laid over it for the slice (specification, section 13.4).
 
 The core clock is 833 ps. The budgets outside the block are those of
 section 2, measured from the mean register clock arrival as before, and
@@ -342,10 +345,10 @@ the asynchronous resets and the crossings between the clocks are bounded
 to 833 ps. The resolved constraints of each mode name their own reference
 registers, which differ from those of release 1.2.
 
-The grade's chains are stitched afresh on its layout: 16 slice chains of
-425 flops, chains 16 to 18 of 1,051, 1,052 and 1,052 core-domain flops of
-the top, and the ring chain 19 of 169. The chain file of the set gives
-their order.
+The grade's chains are stitched afresh on its layout, spare flops
+included: 16 slice chains of 430 or 431 flops, chains 16 to 18 of 1,062,
+1,062 and 1,063 core-domain flops of the top, and the ring chain 19 of
+176. The chain file of the set gives their order.
 
 The top with its four slices draws 183.3 mW on the bench's workload
 against 159.3 mW for release 1.2, and the static drop is 0.43% in the
@@ -353,8 +356,7 @@ slice and 1.43% at the top (1.86% in all). Both figures rest on the
 typical-only memory views and are estimates.
 
 The grade's shift constraints hold ``scan_en`` at the scan flops and leave
-the clock gates' test enables out, as section 1.2 describes, with the same
-counts of flops and gates as the 1.06 GHz set.
+the clock gates' test enables out, as section 1.2 describes.
 
 Loaded alone into OpenSTA, the grade's set gives the setup and hold WNS of
 sign-off within 0.23 ps in both modes at SS and FF (``make handoff-timing
@@ -362,3 +364,74 @@ HANDOFF_LEVELS="slice_1200 top_1200"``). With ``scan_en`` held at the port
 instead, the slice's setup WNS in shift mode at FF read 4,770.8 ps against
 4,757.7 ps at sign-off, whose worst shift path ends at a memory input.
 
+
+12 Spare cells and metal-only changes
+=====================================
+
+From release 1.4 both levels of the 1.2 GHz grade hold spare cells in
+their base, so that a logic fix found after the masks are made can be
+wired on metal alone. The specification, section 13, gives the clusters,
+their reach and how they are clocked and chained.
+
+12.1 Spare inventory
+--------------------
+
+Each design folder of the grade's hand-off set holds
+``<design>_spares.tsv``, one line for each spare cell, written by the own
+check (``make check-spares-1200``) from the final database. Its columns
+are listed below.
+
+================ ====================================================================
+Column           Content
+================ ====================================================================
+instance         cell name, ``spare_<domain>_<nn>_<kind>``
+domain           ``core`` or ``ring``, the clock domain that the cluster serves
+cluster, kind    cluster number and kind (tiea, nand, nor, aoi, tieb, xor, inv0,
+                 inv1, buf, flop)
+master           library cell
+x, y, x0 .. y1   centre and outline in um
+orient           orientation in its row
+dont_touch       1 for the combinational spares and ties, 0 for the flop
+inputs           pin, net and driver of each input (the cluster's tie, or for
+                 the flop the clock leaf, scan_en and the previous chain stage)
+outputs          pin, net and loads of each output (open for the logic spares)
+clock_*          for the flop: leaf net, leaf driver, clock port, clock gates
+                 on the way (0) and the tree's buffers from leaf to root
+se_*, si_*       for the flop: scan enable net and its port, scan input net
+                 and its driver
+================ ====================================================================
+
+The flops also stand in the chain file of the set, in the chain of their
+clock. In the slice there are 22 clusters, at the top 32 of the core
+clock and 7 of the ring clock.
+
+12.2 Making a change
+--------------------
+
+A change is a text file of ``take`` and ``connect`` lines. ``take SPARE``
+clears dont_touch on a spare and takes its inputs off the tie, and
+``connect INSTANCE PIN NET`` moves a pin to a net, which is made if it does
+not exist. ``make final-slice_1200_metal`` or ``final-top_1200_metal``
+runs the change stage (``flow/common/metal_change.tcl``) on the routed
+database of the level, with the change file given by
+``METAL_CHANGE_slice_1200`` or ``METAL_CHANGE_top_1200``. The stage
+destroys the wires of every net whose pins changed, routes them again
+incrementally at the level's own global-route adjustment (0.25 in the
+slice, 0.10 at the top), and writes ``build/pnr/<level>_metal/6_final``
+as database, DEF, netlist, constraints and parasitics, then the GDS. It
+stops when a cell of the base changed its master or place, when a shape
+above the routing layers changed, or when detailed routing leaves a
+violation.
+
+The changed level is signed off by ``signoff/mle_slice_1200_metal.toml``
+or ``signoff/chiffonier_mle_1200_metal.toml``. Each includes the grade's
+locked limits and holds, in its frozen table, the base layers (every cell,
+fill and taps included, in its place with its master), the ports, the pins
+and the outline of the level's final layout. A functional change also
+needs the changed RTL and its synthesis as ``[files] synth``, as for the
+changed top of release 1.2. The new metal masks are those of M1 to M6 in a
+slice and M1 to M7 at the top, with their vias.
+
+The stage was tried with an inverter pair spliced into a net with more than
+340 ps of setup slack at each level (``tests/cases/metal_change_*.txt``).
+The run record "Spare cells of the 1.2 GHz grade" gives the results.

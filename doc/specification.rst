@@ -1030,3 +1030,129 @@ the clock tree and misses by more than 10 ps at sign-off. The wire table
 of section 10.4 is used unchanged, and the 1,000 worst setup paths of each
 grade level lie within 5% of extraction (worst -4.00% in the slice and
 +4.18% at the top).
+
+13 Spare cells of release 1.4
+=============================
+
+Release 1.4 lays out both levels of the 1.2 GHz grade again with spare
+cells in the base, so that a fix found after masks costs metal masks only.
+Function, RTL, constraints, cycle figures and frame are those of release
+1.3, and the 1.06 GHz part is unchanged. With ``GRADE_SPARES=0`` the flow
+still gives the layouts of release 1.3.
+
+13.1 Cluster
+------------
+
+Spares come in clusters of ten cells, placed side by side in one row. The
+table below lists them. Every cell is of unit drive or more and of the
+regular threshold flavour, which leaks least.
+
+======== ======================== ======== ====================================
+Kind     Cell                     Inputs   Tied to
+======== ======================== ======== ====================================
+tiea     ``TIELOx1_ASAP7_75t_R``  --       drives ``<cluster>_low_a``
+nand     ``NAND2x1_ASAP7_75t_R``  2        ``<cluster>_low_a``
+nor      ``NOR2x1_ASAP7_75t_R``   2        ``<cluster>_low_a``
+aoi      ``AOI22x1_ASAP7_75t_R``  4        ``<cluster>_low_a``
+tieb     ``TIELOx1_ASAP7_75t_R``  --       drives ``<cluster>_low_b``
+xor      ``XOR2x1_ASAP7_75t_R``   2        ``<cluster>_low_b``
+inv0     ``INVx1_ASAP7_75t_R``    1        ``<cluster>_low_b``
+inv1     ``INVx1_ASAP7_75t_R``    1        ``<cluster>_low_b``
+buf      ``BUFx2_ASAP7_75t_R``    1        ``<cluster>_low_b``
+flop     ``SDFHx1_ASAP7_75t_R``   4        D on ``<cluster>_low_b``, CLK, SE, SI
+======== ======================== ======== ====================================
+
+A cluster is 4.104 um of row and 1.108 um2. Its cells are named
+``spare_<domain>_<nn>_<kind>``, where the domain is ``core`` or ``ring``
+and ``nn`` counts the clusters of a domain from 00. The outputs of the
+combinational spares are left open. The second tie holds the flop's data
+input with the other gates of one input, so that a change that takes the
+flop leaves the tie net of the NAND, NOR and AOI alone.
+
+13.2 Reach and count
+--------------------
+
+Every logic cell of a level lies within a reach of a spare of each kind of
+its own clock domain, 20 um in a slice and 30 um at the top, measured as
+the Manhattan distance between cell centres. A cell belongs to the clock
+domains of the registers whose data cones hold it, and a cell that reaches
+no register belongs to the core clock. Two areas are exceptions, where
+cells are measured and their distance stated but no cluster is placed:
+
+* the slice's bank gaps, from the lower edge of the eight banks up to the
+  core's top edge (the three gaps between bank pairs and the strips beside
+  the outer banks), which keep their room for the memories' hold buffers;
+* the top's centre channel between the slice rows, which keeps its tracks
+  for the witness bus. No cluster stands in the channel or within 2 um of
+  it, which is more than one routing gcell from its mouths.
+
+The count follows from the reach. After global placement, the placement
+stage counts every logic cell in 2 um bins, and also the places where later
+stages add cells: the ports, the pins of the memories and the loads of
+every constant net. Candidate centres lie on a grid of 2.16 um (40 sites by
+8 rows) in the open rows, clear of macros by 2 um, of the bank gaps by
+1 um and of the interface strips. Clusters are chosen greedily, each where
+it covers the most cells not yet covered, until every counted cell of the
+domain lies within the reach less a margin (5 um in the slice, 7 um at the
+top) for legalization and for the buffers that the repairs add. Detailed
+placement then only legalizes them. The table below gives the result.
+
+============= ======== ============= ========= =========== =====================
+Level         Domain   Clusters      Cells     Area        Share of level cells
+============= ======== ============= ========= =========== =====================
+slice         core     22            220       24.4 um2    1.5%
+top           core     32            320       35.5 um2    1.6%
+top           ring     7             70        7.8 um2     0.4%
+============= ======== ============= ========= =========== =====================
+
+The count exceeds the plan's estimate (16 a slice, about 30 and 4 at the
+top) because ports, memory pins and constant loads count as cells and
+because of the margin. The top's core clusters stand in the west band (13),
+the east band (13) and the vertical channel between the slice columns (6),
+and its ring clusters in the west band beside the ring node. Seventeen core
+clusters lie within the reach of the sequencer's registers, seven of the
+core registers and two of the result port, and five ring clusters of the
+ring node.
+
+13.3 Holding, clocking and scan
+-------------------------------
+
+The combinational spares, the ties and the two tie nets of each cluster
+are set dont_touch, so that no repair sizes, buffers or removes them. The
+spare flops stay free, because the clock tree, the scan stitch and hold
+repair must connect their pins. Each spare flop is connected to its
+domain's clock port before the tree is built, so the tree builder makes it
+a sink on an ungated leaf. The stitch then puts it into its domain's scan
+chains with the other flops, which balances the chains again: 430 or 431
+flops in each slice chain, 1,062 or 1,063 in the top's core chains and 176
+in the ring chain, all under 1,500.
+
+13.4 Wire table of the spare base
+---------------------------------
+
+With the wire table of release 1.1, two of the slice's 1,000 worst paths on
+the spare base read 5.38% and 5.02% faster than extracted. Both run from
+``wit_valid`` to the enables of bank clock gates, through chains of x1
+inverters that the repair built and whose nets climb a bank gap on M3 and
+M5, where extraction gives 36 to 38% more capacitance than the table. The
+grade's slice therefore takes a table refitted on that layout by the
+procedure of section 10.4 (``flow/common/rc_table_1200.tcl``, written by
+``make rc-fit-1200`` on a spare base built with ``GRADE_RC_FIT=0``), laid
+over the released table. The top keeps the released table. The 1,000 worst
+paths then lie within 5% at both levels (worst -4.87% in the slice and
++4.48% at the top).
+
+13.5 Metal-only change
+----------------------
+
+A metal-only change keeps every cell of the base in its place with its
+master, fill and taps included, and alters wires and vias only, M1 to M6
+in a slice and M1 to M7 at the top. M8 and M9 carry the supply and do not
+change. The change stage runs on the routed database of a grade level. It
+clears dont_touch on the spares that it takes, removes their ties,
+connects them, destroys the wires of every net whose pins changed, routes
+them again incrementally at the level's own global-route adjustment
+(0.10 at the top), and writes a final database, DEF, netlist and GDS of
+its own. Its sign-off configuration keeps the base layers, ports, pins and
+outline of its start in a frozen table. The integration notes give the
+procedure.
