@@ -67,7 +67,7 @@ spares_s2,chiffonier_mle_1200,routed,0.114,0.000,0.010,0,,,spares_1200.rst,"S2, 
 spares_s3,chiffonier_mle_1200,global route,0.144,0.000,0.010,1,,,spares_1200.rst,"S3, cover margin 8 um at the top: one track over on one gcell edge in the east band, stopped before detailed routing."
 spares_s4,mle_slice_1200,routed,0.034,0.000,0.011,0,0,2058.0,spares_1200.rst,"S4 (65988d5): sign-off passed but for the record; rc-correlate-1200 failed, -5.38% and -5.02% on two paths."
 spares_s4,chiffonier_mle_1200,routed,0.070,0.000,0.010,0,0,2773.8,spares_1200.rst,"S4: sign-off passed but for the record and the slice's verdict; 36 + 6 clusters."
-spares_s5,mle_slice_1200,routed,0.033,0.000,0.010,0,0,2031.7,spares_1200.rst,"S5 (3333191), spare base of release 1.4: SIGNOFF PASS with --record; 22 clusters, placed utilization 59.6%, slice wire table refitted."
+spares_s5,mle_slice_1200,routed,0.033,0.000,0.010,0,0,2031.7,spares_1200.rst,"S5 (3333191), spare base of release 1.4: SIGNOFF PASS with --record; 22 clusters, placed utilization 59.3%, slice wire table refitted."
 spares_s5,chiffonier_mle_1200,routed,0.060,0.000,0.010,0,0,2791.7,spares_1200.rst,"S5: SIGNOFF PASS with --record; 32 + 7 clusters, routed at adjustment 0.10 without overflow."
 spares_s5_015,chiffonier_mle_1200,routed,0.065,0.000,,0,0,,spares_1200.rst,"S5's top from its placement at adjustment 0.15 (trial): no overflow after ten hold rounds, no routing violation; global-route slack."
 review_1_3,chiffonier_mle_eco,hand-off,,,,,,,review_1_3.rst,"Hand-off of the 1.06 GHz part rewritten with scan_en held at the scan flops: 328 and 394 memory inputs timed in shift, handoff-timing within 0.57 ps."

@@ -105,7 +105,7 @@ spare clusters                      --             22             --            
 spare cells, area                   --             220, 24.4 um2  --             390, 43.2 um2
 final cells                         14,242         14,586         20,176         19,841
 cell area at sign-off               1,988.1 um2    2,031.7 um2    2,848.1 um2    2,791.7 um2
-placed utilization                  58.7%          59.6%          58.3%          58.4%
+placed utilization                  58.7%          59.3%          58.3%          58.3%
 SLVT share of cells                 14.8%          13.1%          21.3%          7.3%
 clock pins                          1,708          1,730          3,334          3,373
 register arrival spread, tree stage 39.2 ps        43.0 ps        66.8 ps        63.3 ps
