@@ -350,19 +350,21 @@ included: 16 slice chains of 430 or 431 flops, chains 16 to 18 of 1,062,
 1,062 and 1,063 core-domain flops of the top, and the ring chain 19 of
 176. The chain file of the set gives their order.
 
-The top with its four slices draws 183.3 mW on the bench's workload
-against 159.3 mW for release 1.2, and the static drop is 0.43% in the
-slice and 1.43% at the top (1.86% in all). Both figures rest on the
+The top with its four slices draws 183.4 mW on the bench's workload
+against 159.3 mW for release 1.2, and the static drop is 0.30% in the
+slice and 1.43% at the top (1.73% in all), with the spares of release 1.4. Both figures rest on the
 typical-only memory views and are estimates.
 
 The grade's shift constraints hold ``scan_en`` at the scan flops and leave
 the clock gates' test enables out, as section 1.2 describes.
 
 Loaded alone into OpenSTA, the grade's set gives the setup and hold WNS of
-sign-off within 0.23 ps in both modes at SS and FF (``make handoff-timing
-HANDOFF_LEVELS="slice_1200 top_1200"``). With ``scan_en`` held at the port
-instead, the slice's setup WNS in shift mode at FF read 4,770.8 ps against
-4,757.7 ps at sign-off, whose worst shift path ends at a memory input.
+sign-off within 0.74 ps in both modes at SS and FF on the spare base of
+release 1.4 (``make handoff-timing HANDOFF_LEVELS="slice_1200 top_1200"``),
+and the 1.06 GHz set within 0.57 ps. In release 1.3, with ``scan_en`` held
+at the port instead, the grade slice's setup WNS in shift mode at FF read
+4,770.8 ps against 4,757.7 ps at sign-off, whose worst shift path ended at
+a memory input.
 
 
 12 Spare cells and metal-only changes

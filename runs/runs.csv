@@ -71,3 +71,10 @@ spares_s5,mle_slice_1200,routed,0.033,0.000,0.010,0,0,2031.7,spares_1200.rst,"S5
 spares_s5,chiffonier_mle_1200,routed,0.060,0.000,0.010,0,0,2791.7,spares_1200.rst,"S5: SIGNOFF PASS with --record; 32 + 7 clusters, routed at adjustment 0.10 without overflow."
 spares_s5_015,chiffonier_mle_1200,routed,0.065,0.000,,0,0,,spares_1200.rst,"S5's top from its placement at adjustment 0.15 (trial): no overflow after ten hold rounds, no routing violation; global-route slack."
 review_1_3,chiffonier_mle_eco,hand-off,,,,,,,review_1_3.rst,"Hand-off of the 1.06 GHz part rewritten with scan_en held at the scan flops: 328 and 394 memory inputs timed in shift, handoff-timing within 0.57 ps."
+v14_release,mle_slice,routed,0.027,0.000,0.010,0,0,1851.5,signoff/release_1_4.txt,"1.06 GHz slice in the release run of 1.4: SIGNOFF PASS with --release, 28 checks; equal to 1.3's."
+v14_release,chiffonier_mle,routed,0.118,0.000,0.011,0,0,2779.2,signoff/release_1_4.txt,"The 1.1 top in the release run of 1.4: SIGNOFF PASS with --release, 29 checks; equal to 1.3's."
+v14_release,chiffonier_mle_eco,routed,0.118,0.000,0.011,0,0,2798.4,signoff/release_1_4.txt,"Changed top in the release run of 1.4: SIGNOFF PASS with --release, 30 checks; equal to 1.3's."
+v14_release,mle_slice_1200,routed,0.033,0.000,0.010,0,0,2031.7,signoff/release_1_4.txt,"Grade slice with spares in the release run of 1.4: SIGNOFF PASS with --release, 28 checks; 22 clusters, placed utilization 59.3%."
+v14_release,chiffonier_mle_1200,routed,0.060,0.000,0.010,0,0,2791.7,signoff/release_1_4.txt,"Grade top with spares in the release run of 1.4: SIGNOFF PASS with --release, 30 checks; 32 + 7 clusters."
+v14_metal,mle_slice_1200_metal,routed,0.033,0.000,0.010,0,0,2031.7,spares_1200.rst,"Trial metal-only change of the grade slice: SIGNOFF PASS, 28 checks; frozen base layers, ports, pins and outline unchanged; 4 nets rerouted; stage 5 s."
+v14_metal,chiffonier_mle_1200_metal,routed,0.060,0.000,0.010,0,0,2791.7,spares_1200.rst,"Trial metal-only change of the grade top: SIGNOFF PASS, 29 checks; frozen base layers, ports, pins and outline unchanged; 4 nets rerouted; stage 10 s."

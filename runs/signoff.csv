@@ -31,6 +31,22 @@ chiffonier_mle_1200,setup_slack_ns,0.059685
 chiffonier_mle_1200,synth_cells,14987
 chiffonier_mle_1200,timed_endpoints,15144
 chiffonier_mle_1200,wire_length_um,194817
+chiffonier_mle_1200_metal,bench_build_cycles,614
+chiffonier_mle_1200_metal,bench_stream_cycles,8212
+chiffonier_mle_1200_metal,bench_tail_cycles,21
+chiffonier_mle_1200_metal,cell_area_um2,2791.68
+chiffonier_mle_1200_metal,core_area_um2,67529.4
+chiffonier_mle_1200_metal,die_area_um2,68673
+chiffonier_mle_1200_metal,excepted_endpoints,2686
+chiffonier_mle_1200_metal,exceptions,12
+chiffonier_mle_1200_metal,hold_slack_ns,0.009728
+chiffonier_mle_1200_metal,max_delays_ns,0.833
+chiffonier_mle_1200_metal,period_ns,0.833
+chiffonier_mle_1200_metal,power_mw,183.441
+chiffonier_mle_1200_metal,setup_slack_ns,0.059685
+chiffonier_mle_1200_metal,synth_cells,14987
+chiffonier_mle_1200_metal,timed_endpoints,15144
+chiffonier_mle_1200_metal,wire_length_um,194821
 chiffonier_mle_eco,bench_build_cycles,614
 chiffonier_mle_eco,bench_stream_cycles,8212
 chiffonier_mle_eco,bench_tail_cycles,21
@@ -77,3 +93,18 @@ mle_slice_1200,setup_slack_ns,0.033496
 mle_slice_1200,synth_cells,12820
 mle_slice_1200,timed_endpoints,7592
 mle_slice_1200,wire_length_um,79912.8
+mle_slice_1200_metal,bench_build_cycles,614
+mle_slice_1200_metal,bench_stream_cycles,8212
+mle_slice_1200_metal,bench_tail_cycles,21
+mle_slice_1200_metal,cell_area_um2,2031.74
+mle_slice_1200_metal,core_area_um2,8288.9
+mle_slice_1200_metal,die_area_um2,8689.21
+mle_slice_1200_metal,excepted_endpoints,0
+mle_slice_1200_metal,exceptions,2
+mle_slice_1200_metal,hold_slack_ns,0.010409
+mle_slice_1200_metal,period_ns,0.833
+mle_slice_1200_metal,power_mw,40.2528
+mle_slice_1200_metal,setup_slack_ns,0.033498
+mle_slice_1200_metal,synth_cells,12820
+mle_slice_1200_metal,timed_endpoints,7592
+mle_slice_1200_metal,wire_length_um,79913.5

@@ -161,7 +161,57 @@ within 2 um of the channel. The grade keeps 0.10, with which S5's top
 routed without overflow in eight hold rounds (worst setup +63.7 ps at
 global route).
 
-6 Not checked
+6 Metal-only change
+===================
+
+The change stage (``flow/common/metal_change.tcl``, ``make
+final-1200-metal``) ran on S5 in the release run, with a trial change at
+each level that splices the spare inverter pair of one cluster into a net
+with large setup slack, so that the function stays:
+
+================ ========================================= =============================
+Level            Change                                    Net, slack on the base
+================ ========================================= =============================
+slice_1200       ``spare_core_10`` inv0 and inv1 before     ``_12039_`` (OAI22 to
+                 ``a_q[0]`` of lane 0's multiplier          ``a_q[0]``), 360 ps
+top_1200         ``spare_core_20`` inv0 and inv1 before     ``_04739_`` (INVx1 to
+                 the repair buffer ``rebuffer1325``         ``rebuffer1325``), 346 ps
+================ ========================================= =============================
+
+Each stage touched four nets (the spliced net, the two new nets and the
+tie net that lost its loads), routed them without overflow or violation
+and moved no neighbour aside::
+
+    metal: 4 nets rerouted, 4 touched by the change and 0 moved aside
+    metal: cells unchanged: 1, shapes above the routing layers unchanged: 1
+    metal change of slice_1200: 5 s
+    metal change of top_1200: 10 s
+
+Sign-off of the changed levels (``signoff/mle_slice_1200_metal.toml``,
+``signoff/chiffonier_mle_1200_metal.toml``, run with ``--record``) gave the
+figures below.
+
+=============================== ======================== ========================
+Figure                          slice_1200_metal         top_1200_metal
+=============================== ======================== ========================
+verdict                         SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
+frozen: base layers, ports,     0 changes each           0 changes each
+pins, outline
+cells added, removed, resized,  0, 0, 0, 0               0, 0, 0, 0
+moved
+nets rerouted                   4                        4
+equivalence with the synthesis  pass                     pass
+setup SS / hold FF              +33.5 / +10.4 ps         +59.7 / +9.7 ps
+DRC, LVS                        pass, pass               pass, pass
+stage run time                  5 s                      10 s
+sign-off run time               9 min                    17 min
+=============================== ======================== ========================
+
+The slack of each level equals that of its base, because the spliced nets
+had over 340 ps to spare. A real fix would also bring its own RTL and
+synthesis as the reference of the equivalence check.
+
+7 Not checked
 =============
 
 The counts of the plan (about 16 clusters a slice, 30 and 4 at the top)
