@@ -162,8 +162,8 @@ The figure ``build_cycles`` counts the cycles from the cycle in which the
 BUILD is accepted to the first cycle in which ``wit_ready`` is 1, both
 included, for a BUILD that starts at once. Its limit is 800.
 
-3.3 Stale challenges (release 1.2)
-----------------------------------
+3.3 Stale challenges (releases 1.2 and 1.5)
+-------------------------------------------
 
 The changed top of release 1.2 flags a build that uses a challenge which
 no CHAL has written for its session. The top of release 1.1 has no such
@@ -204,6 +204,50 @@ ring reset                                      changes neither
 
 The ring reads CHAL_STALE through the copy of the core registers, like the
 other STATUS bits (section 5.4).
+
+The changed top of release 1.5 adds a mask, CTRL bit 1 (STALE_MASK), for
+firmware that evaluates several sessions over one set of challenges on
+purpose. While the mask is 1, a build start does not set CHAL_STALE. The
+written flags are tested and cleared at every build start whatever the
+mask, and the mask does not clear a CHAL_STALE that is set. The mask's
+value in the cycle of the build start decides, so a CTRL write performed
+in that cycle counts for the next build. Every other level has no mask
+(section 5.3).
+
+The following cases and outcomes hold in the changed top of release 1.5.
+
+=============================================== ===============================
+Case                                            Outcome
+=============================================== ===============================
+mask 1, BUILD with one of 0 to 11 + h not       CHAL_STALE unchanged, every
+written since the last build start              written flag cleared
+mask 0, the same BUILD                          CHAL_STALE set at build start
+mask set by a CTRL write while CHAL_STALE is    CHAL_STALE stays set
+set
+ERR_CLEAR write with bit 4 while the mask is 1  clears CHAL_STALE, the mask
+                                                stays 1
+ERR_CLEAR bit 4 in the cycle of a build start   clears CHAL_STALE, since the
+with the mask 1                                 masked start sets nothing
+CTRL write performed in the cycle of a build    the mask's value before the
+start                                           write decides for that build,
+                                                the written value for the next
+CTRL write of 0x3 (bits written together)       CMD_EN and STALE_MASK both 1
+CTRL write of 0x1 or 0x2 (bits written apart)   each bit takes its own value,
+                                                ``cmd_ready`` follows CMD_EN
+                                                alone, so 0x2 holds it at 0
+core reset with the mask 1                      CTRL reads 0x1 while the ring
+                                                sees the core domain in reset
+                                                and after it, with the mask 0
+ring reset with the mask 1                      the mask stays 1, CTRL reads
+                                                it back once a fresh copy has
+                                                been loaded
+CTRL write in flight when a core reset begins   not performed, NACK = 1, CTRL
+                                                reads 0x1 after the reset
+                                                whatever the written value
+CTRL write in flight when a ring reset begins   no response, CTRL holds its
+                                                old value or the new one in
+                                                both bits, never a mixture
+=============================================== ===============================
 
 4 Witness stream and results
 ============================
@@ -276,10 +320,11 @@ a table is accepted to the first cycle with ``res_valid`` 1 for that
 table, both included, when the result slots are free. Its limit is 24.
 The datapath gives 21 (the stage allocation is in the specification).
 
-The 1.2 GHz grade of release 1.3 has the pipeline of release 1.2, so
-every cycle figure of this document holds for it unchanged: a build of
-both tables takes 614 cycles, a 2^16-entry table 8,212 and the tail 21.
-Only the core clock period differs (833 ps).
+The 1.2 GHz grade of releases 1.3 and 1.4 and its changed top of release
+1.5 have the pipeline of release 1.2, so every cycle figure of this
+document holds for them unchanged: a build of both tables takes 614
+cycles, a 2^16-entry table 8,212 and the tail 21. Only the core clock
+period differs (833 ps).
 
 5 Register ring
 ===============
@@ -339,7 +384,11 @@ ignored on write.
 ======= ============= ===== ====== =============================================
 ADDR    Name          Acc   Reset  Fields
 ======= ============= ===== ====== =============================================
-0x00    CTRL          RW    0x1    bit 0 CMD_EN: 0 holds cmd_ready low
+0x00    CTRL          RW    0x1    bit 0 CMD_EN: 0 holds cmd_ready low;
+                                   from release 1.5, in the changed top
+                                   only, bit 1 STALE_MASK: 1 keeps a
+                                   build start from setting STATUS bit
+                                   12 (section 3.3)
 0x01    SCRATCH       RW    0x0    bits 29:0, no function
 0x02    ERR_CLEAR     WO    --     a 1 in bit k clears STATUS bit 8+k,
                                    k = 0 to 3; from release 1.2 a 1 in
@@ -371,8 +420,22 @@ Bit   Name            Meaning
 ===== =============== ==========================================================
 
 A sticky bit that is set and cleared in the same cycle stays set. Bit 12
-and ERR_CLEAR bit 4 exist only in the changed top of release 1.2. In the
-top of release 1.1, STATUS bit 12 reads as 0 and ERR_CLEAR bit 4 is ignored.
+and ERR_CLEAR bit 4 exist in the changed top of release 1.2 and in every
+later level. In the top of release 1.1, STATUS bit 12 reads as 0 and
+ERR_CLEAR bit 4 is ignored.
+
+CTRL bits 1:0 act in each level as the table below gives. In the changed
+top of release 1.5 every performed CTRL write loads both bits.
+
+======================= ============================= ====== ================
+Release and level       Configuration                 Bit 0  Bit 1
+======================= ============================= ====== ================
+1.1 top                 ``chiffonier_mle``            CMD_EN reads 0, ignored
+1.2 changed top         ``chiffonier_mle_eco``        CMD_EN reads 0, ignored
+1.3 and 1.4 grade top   ``chiffonier_mle_1200``       CMD_EN reads 0, ignored
+1.4 metal-only trial    ``chiffonier_mle_1200_metal`` CMD_EN reads 0, ignored
+1.5 changed top         ``chiffonier_mle_1200_mask``  CMD_EN STALE_MASK
+======================= ============================= ====== ================
 
 5.4 Access outcomes
 -------------------
@@ -423,7 +486,8 @@ both clocks running.
 A core reset alone clears the command register, challenges, the written
 flags of release 1.2, sessions, the skid buffer, the datapath, the result
 slots, CTRL, SCRATCH, STATUS, RESULT_COUNT and the core side of both
-crossings. ``wit_ready`` and
+crossings. CTRL takes its reset value 0x1, so in the changed top of
+release 1.5 the mask is 0 after a core reset. ``wit_ready`` and
 ``cmd_ready`` are 0 from the cycle in which the core domain enters reset,
 and ``res_valid`` is 0 from the next cycle. A beat or command accepted in
 the two cycles before that is discarded with everything else. The core
@@ -434,8 +498,9 @@ values and writes are not performed, while frames keep moving.
 A ring reset alone clears the node, its copy of the core registers and the
 ring side of both crossings. ``ring_in_ready`` and ``ring_out_valid`` are 0
 from the cycle in which the ring domain enters reset. The core domain keeps
-CTRL and SCRATCH and evaluation goes on. The first read after the reset
-waits for a fresh copy (section 5.4).
+CTRL and SCRATCH and evaluation goes on. In the changed top of release
+1.5 the kept CTRL includes the mask. The first read after the reset waits
+for a fresh copy (section 5.4).
 
 In the first cycle after a reset ends, each port behaves as after power-up:
 ``cmd_ready`` rises with CTRL.CMD_EN at its reset value 1, and the ring

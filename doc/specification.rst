@@ -1156,3 +1156,93 @@ them again incrementally at the level's own global-route adjustment
 its own. Its sign-off configuration keeps the base layers, ports, pins and
 outline of its start in a frozen table. The integration notes give the
 procedure.
+
+14 Stale-challenge mask of release 1.5
+======================================
+
+Release 1.5 adds a mask for the stale-challenge flag to the top of the
+1.2 GHz grade. Firmware that evaluates several sessions over one set of
+challenges on purpose (a batch of witness tables opened at the same point)
+gets CHAL_STALE on every session after the first and must clear it each
+time, which hides a real stale session. CTRL bit 1, STALE_MASK, keeps a
+build start from setting the flag. The change is made on the signed-off top
+of release 1.4 as a metal-only change (section 13.5). The grade slice and
+the 1.06 GHz part are not touched.
+
+14.1 Function
+-------------
+
+STALE_MASK is read-write and sits beside CMD_EN, which one CTRL write
+loads with it. A core reset clears the mask and a ring reset keeps it.
+While the mask is 1, a build start does not set CHAL_STALE, and
+everything else at a build start is as in release 1.2. The interface
+specification defines the bit in section 3.3, with its cases and
+outcomes, and in section 5.3. Everything else at the ports and registers,
+the cycle figures included, is as in release 1.4.
+
+14.2 Registers
+--------------
+
+The change adds the three registers listed below. The snapshot grows from
+77 to 78 bits, with the mask as bit 77 above CHAL_STALE.
+
+================= ====== ============= ====================================
+Register          Domain Reset         Loaded
+================= ====== ============= ====================================
+``stale_mask``    core   0, core reset by a performed CTRL write, from bit 1
+``snap_data[77]`` core   none          with the other snapshot bits
+``copy[77]``      ring   none          at the ring's capture of a snapshot
+================= ====== ============= ====================================
+
+The mask lives in the core registers, the snapshot bit beside the other
+snapshot bits, and the copy bit in the ring node. The write of the mask
+and the snapshot bit into the copy are qualified crossings like the other
+bits of their handshakes, bounded to 833 ps.
+
+14.3 Logic
+----------
+
+The base infers no clock gate on these registers and loads them by enable,
+so each of the three has a hold multiplexer. The mask has in addition the
+synchronous term of the core reset. Two terms carry the function, as the
+table below gives.
+
+=================== ============================================================
+Term                Logic
+=================== ============================================================
+stale set           CHAL_STALE is set by the build start's stale set AND NOT
+                    the mask
+CTRL bit 1 read     CTRL decode AND NOT the ring's view of the core reset AND
+                    the copy bit
+=================== ============================================================
+
+Bit 1 needs its own read term. Bit 0's term forces a 1 during a core reset
+and cannot be shared, and the copy bit is never reset, so without the reset
+term CTRL would read 0x3 during a core reset once the mask had been set.
+In all, the change takes three flops and about fifteen gates.
+
+14.4 Levels and sources
+-----------------------
+
+The mask exists only in the changed top, level ``top_1200_mask``, signed off
+by the configuration ``chiffonier_mle_1200_mask``, with the grade slice
+``mle_slice_1200`` as its macro. In every earlier level (the 1.06 GHz part
+and the grade of releases 1.3 and 1.4) CTRL bit 1 reads 0 and is ignored
+on write, and each level keeps building from its own sources. The change's
+patches of the RTL, the model and the testbench stand in ``eco/mask/``, and
+``make mask-src`` applies them to a copy of the grade's sources. The patch
+lists of the release 1.2 change and of the grade stay as they are, so no
+released level sees the mask. The patched copy is synthesized as the
+reference of the change.
+
+14.5 Metal-only change
+----------------------
+
+Every cell of the release 1.4 top keeps its place and its master, fill and
+taps included, and only wires and vias change. The new logic is taken from
+spares of release 1.4 within their reach of the core registers, the
+sequencer's stale set and the ring node. The frame and the abstract of the
+top are those of release 1.4. Sign-off proves the changed top equal to the
+synthesis of the patched copy and to the changed RTL. The engineering
+change note "Engineering change: stale-challenge mask (1.5)" gives the
+spares, nets, rerouted nets, changed masks and timing of the new paths.
