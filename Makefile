@@ -351,13 +351,15 @@ SDC_MODE_shift = $(SDC_SHIFT_$(1))
 
 # Release 1.2 ships the slice and the changed top (level eco), which keeps
 # the top's design name and folder. HANDOFF_LEVELS="slice top" writes the
-# set of release 1.1 from the frozen top instead, and "slice_1200 top_1200"
-# the 1.2 GHz grade of release 1.3 into a folder of its own. The rules of
-# levels eco and *_1200 are made in eco/eco.mk and grade/grade.mk.
+# set of release 1.1 from the frozen top instead, "slice_1200 top_1200"
+# the 1.2 GHz grade of release 1.3 into a folder of its own, and
+# "slice_1200 top_1200_mask" the grade's changed top of release 1.5 into
+# another. The rules of levels eco, *_1200 and *_mask are made in
+# eco/eco.mk, grade/grade.mk and eco/mask/checks.mk.
 HANDOFF_LEVELS  ?= slice eco
 HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
-HANDOFF_GRADE   := $(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200)
-HANDOFF_RELEASE := $(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1)
+HANDOFF_GRADE   := $(if $(filter %_mask,$(HANDOFF_LEVELS)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200))
+HANDOFF_RELEASE := $(if $(filter %_mask,$(HANDOFF_LEVELS)),1.5,$(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1))
 HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)
 HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)
 
@@ -391,7 +393,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule
 
 # $(1) level
 define handoff_rules
-handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sdc,$(1),$(mode))) $(if $(filter %_1200,$(1)),check-spares-$(1))
+handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sdc,$(1),$(mode))) $(if $(filter %_1200 %_mask,$(1)),check-spares-$(1))
 	rm -rf $(HANDOFF_DIR)/$(DESIGN_$(1)) && mkdir -p $(HANDOFF_DIR)/$(DESIGN_$(1))
 	cp $(BUILD)/pnr/$(1)/6_final.gds  $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).gds
 	cp $(BUILD)/pnr/$(1)/6_final.v    $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1)).v
@@ -400,7 +402,7 @@ handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sd
 	cp $(call view_lef,$(1)) $(foreach corner,$(CORNERS_VIEW),$(call view_lib,$(1),$(corner))) \
 	  $(HANDOFF_DIR)/$(DESIGN_$(1))/
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_scan_chains.txt
-	$(if $(filter %_1200,$(1)),cp $(CHECK_DIR)/spares_$(1).tsv $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares.tsv)
+	$(if $(filter %_1200 %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).tsv $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares.tsv)
 	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
 endef
 

@@ -184,3 +184,4 @@ SIGNOFF_REPORT_top_1200   ?= $(BUILD)/signoff/chiffonier_mle_1200/report.json
 
 include grade/checks.mk
 include grade/metal.mk
+include eco/mask/mask.mk

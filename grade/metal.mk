@@ -28,33 +28,33 @@ $(foreach base,$(METAL_BASES),$(eval RESOLUTION_$(base)_metal := $(RESOLUTION_$(
 # Stage
 # ------------------------------------------------------------------------------
 
-metal_env = $(call stage_env,$(1)) OUT_DIR=$(BUILD)/pnr/$(1)_metal FLOW_LEVEL=$(FLOW_LEVEL_$(1)) \
-  BASE_ODB=$(BUILD)/pnr/$(1)/6_final.odb CHANGE_FILE=$(METAL_CHANGE_$(1))
+metal_env = $(call stage_env,$(1)) OUT_DIR=$(BUILD)/pnr/$(2) FLOW_LEVEL=$(FLOW_LEVEL_$(1)) \
+  BASE_ODB=$(BUILD)/pnr/$(1)/6_final.odb CHANGE_FILE=$(3)
 
-# $(1) level of the base
+# $(1) level of the base, $(2) changed level, $(3) change file
 define metal_rules
-$(STAMPS)/$(1)_metal/metal.sha: $(BUILD)/pnr/$(1)/6_final.odb FORCE
+$(STAMPS)/$(2)/metal.sha: $(BUILD)/pnr/$(1)/6_final.odb FORCE
 	@$$(STAMP) $$@ \
 	  --text "$$(TOOL_VERSIONS) $$(THREADS)$$(if $$(STAGE_SETTINGS_$(1)), $$(STAGE_SETTINGS_$(1)))" \
 	  $(BUILD)/pnr/$(1)/6_final.odb $(BUILD)/pnr/$(1)/scan_chains.txt $$(METAL_SCRIPTS) \
-	  flow/$(FLOW_LEVEL_$(1))/routing.tcl $$(METAL_CHANGE_$(1)) \
+	  flow/$(FLOW_LEVEL_$(1))/routing.tcl $(3) \
 	  $$(wildcard $$(SDC_$(1))) $$(SDC_COMMON_$(1)) $$(wildcard $$(TECH_DIR)/*) \
 	  $$(filter $$(BUILD)/%,$$(EXTRA_LEFS_$(1)) $$(EXTRA_LIBS_$(1)) $$(EXTRA_LIBS_FAST_$(1)))
 
-$(BUILD)/pnr/$(1)_metal/6_final.odb: $(STAMPS)/$(1)_metal/metal.sha
+$(BUILD)/pnr/$(2)/6_final.odb: $(STAMPS)/$(2)/metal.sha
 	mkdir -p $$(@D)
 	rm -f $$@ $$(@:.odb=.def)
 	start=$$$$(date +%s); \
-	$$(call pnr_run,$$(call metal_env,$(1)),flow/common/metal_change.tcl,$$(@D)/6_final.log); \
-	echo "metal change of $(1): $$$$(( $$$$(date +%s) - start )) s"
+	$$(call pnr_run,$$(call metal_env,$(1),$(2),$(3)),flow/common/metal_change.tcl,$$(@D)/6_final.log); \
+	echo "metal change of $(1) into $(2): $$$$(( $$$$(date +%s) - start )) s"
 	grep '^metal:' $$(@D)/6_final.log
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $$(@D)/
 	test -s $$@ && test -s $$(@:.odb=.def)
 
-final-$(1)_metal: $(BUILD)/pnr/$(1)_metal/6_final.gds $(BUILD)/pnr/$(1)_metal/6_final.png
+final-$(2): $(BUILD)/pnr/$(2)/6_final.gds $(BUILD)/pnr/$(2)/6_final.png
 endef
 
-$(foreach base,$(METAL_BASES),$(eval $(call metal_rules,$(base))))
+$(foreach base,$(METAL_BASES),$(eval $(call metal_rules,$(base),$(base)_metal,$(METAL_CHANGE_$(base)))))
 
 $(BUILD)/pnr/top_1200_metal/6_final.gds: $(BUILD)/pnr/slice_1200/6_final.gds
 

@@ -119,6 +119,7 @@ puts "metal: base of [dict size $base_cells] cells, [dict size $base_sums] wired
 # One statement a line, words apart by blanks, # to the end of a line:
 #   take SPARE                clear its dont_touch and free its inputs of the tie
 #   connect INST PIN NET      move the pin onto NET, which is made if it is new
+#   layers LOW HIGH           route the touched nets on LOW to HIGH alone
 set change_file [env_required CHANGE_FILE]
 set statements {}
 set handle [open $change_file r]
@@ -129,7 +130,7 @@ while {[gets $handle line] >= 0} {
     if {[llength $words] == 0} {
         continue
     }
-    set expected [dict create take 2 connect 4]
+    set expected [dict create take 2 connect 4 layers 3]
     set verb [lindex $words 0]
     if {![dict exists $expected $verb] || [llength $words] != [dict get $expected $verb]} {
         error "$change_file:$line_number: cannot read '$line'"
@@ -139,13 +140,30 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "metal: [llength $statements] statements in $change_file"
 
+# The stage destroys the whole wire of every touched net, so the layers that
+# the new routes may use decide which masks change.
+set change_layers $signal_layers
+foreach statement $statements {
+    lassign $statement line_number verb low high
+    if {$verb ne "layers"} {
+        continue
+    }
+    foreach layer [list $low $high] {
+        if {[$tech findLayer $layer] eq "NULL" || [[$tech findLayer $layer] getType] ne "ROUTING"} {
+            error "$change_file:$line_number: $layer is no routing layer"
+        }
+    }
+    set change_layers $low-$high
+}
+puts "metal: touched nets routed on $change_layers"
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $change_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
-set_route_adjustments $signal_layers
+set_route_adjustments $change_layers
 puts "metal: global route adjustment $route_adjustment"
 
 global_route -start_incremental
@@ -164,6 +182,9 @@ set taken {}
 set created {}
 foreach statement $statements {
     set arguments [lassign $statement line_number verb name]
+    if {$verb eq "layers"} {
+        continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "$change_file:$line_number: no cell $name"
