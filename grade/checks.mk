@@ -129,14 +129,16 @@ check-margins-1200: $(GRADE_SLACK_FILES)
 # ------------------------------------------------------------------------------
 
 # Tables of a database and the check on them: $(1) level, $(2) database,
-# $(3) stage, $(4) path and stem of the tables, report and log
+# $(3) stage, $(4) path and stem of the tables, report and log, $(5) change
+# files of a level made by the metal-only change stage
 define spare_check
 	mkdir -p $(dir $(4))
 	test -s $(2)
 	$(call pnr_run,IN_ODB=$(2) SPARE_TSV=$(4).tsv CELL_TSV=$(4)_cells.tsv AREA_TSV=$(4)_areas.tsv, \
 	  scripts/spare_report.tcl,$(4).log)
 	$(PYTHON) scripts/check_spares.py $(1) --spares $(4).tsv --cells $(4)_cells.tsv --areas $(4)_areas.tsv \
-	  --chains $(call check_chains,$(1)) --stage $(3) | tee $(4).txt
+	  --chains $(call check_chains,$(1)) --stage $(3) \
+	  $(if $(5),$(foreach change,$(5),--change $(change)) --lost $(4)_lost.tsv) | tee $(4).txt
 endef
 
 # The spare inventory of each level, build/checks/spares_<level>.tsv, goes

@@ -51,8 +51,20 @@ $(BUILD)/pnr/$(2)/6_final.odb: $(STAMPS)/$(2)/metal.sha
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $$(@D)/
 	test -s $$@ && test -s $$(@:.odb=.def)
 
-final-$(2): $(BUILD)/pnr/$(2)/6_final.gds $(BUILD)/pnr/$(2)/6_final.png
+final-$(2): $(BUILD)/pnr/$(2)/6_final.gds $(BUILD)/pnr/$(2)/6_final.png $(BUILD)/pnr/$(2)/6_final_change.png
 endef
+
+# Picture of a changed level: taken spares and rerouted nets, whole and zoomed
+$(BUILD)/pnr/%/6_final_change.png $(BUILD)/pnr/%/6_final_change_zoom.png: \
+  $(BUILD)/pnr/%/6_final.odb flow/common/image_change.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' OUT_DIR=$(BUILD)/pnr/$* \
+	  DEF=$(BUILD)/pnr/$*/6_final.def RESOLUTION=$(RESOLUTION_$*) \
+	  REROUTED=$(BUILD)/pnr/$*/reports/metal_rerouted_nets.txt SPARES=$(BUILD)/pnr/$*/6_final.log \
+	  IMAGE=$(BUILD)/pnr/$*/6_final_change.png ZOOM_IMAGE=$(BUILD)/pnr/$*/6_final_change_zoom.png \
+	  EXTRA_LEFS='$(EXTRA_LEFS_$*)' \
+	  $(OPENROAD) -exit flow/common/image_change.tcl > $(BUILD)/pnr/$*/6_final_change_png.log 2>&1 \
+	  || { tail -20 $(BUILD)/pnr/$*/6_final_change_png.log; exit 1; }
+	grep '^image:' $(BUILD)/pnr/$*/6_final_change_png.log
 
 $(foreach base,$(METAL_BASES),$(eval $(call metal_rules,$(base),$(base)_metal,$(METAL_CHANGE_$(base)))))
 

@@ -3,10 +3,13 @@
 # check_spares.py : spare clusters, ties, reach and clocking
 # ============================================================================
 """Usage: check_spares.py LEVEL --spares TSV --cells TSV --areas TSV --chains FILE --stage STAGE
+                        [--change FILE ...] [--lost TSV]
 
 The tables are those that spare_report.tcl writes from one database.
 STAGE place checks the spare flops' clock on the port net, any later stage
-checks it on a built leaf of the tree.
+checks it on a built leaf of the tree. A level made by the metal-only
+change stage is checked with the change files that made it: the spares of
+their take lines must be in use, and no other spare may be.
 """
 
 import argparse
@@ -42,11 +45,12 @@ BESIDE = [("u_sequencer", "core"), ("u_core_regs", "core"), ("u_result_port", "c
 
 SPARE_COLUMNS = ["instance", "domain", "cluster", "kind", "master", "x", "y", "x0", "y0", "x1", "y1",
                  "orient", "dont_touch", "inputs", "outputs", "clock_net", "clock_driver", "clock_root",
-                 "clock_gates", "clock_path", "se_net", "se_root", "si_net", "si_driver"]
+                 "clock_gates", "clock_path", "se_net", "se_root", "si_net", "si_driver", "input_masters"]
 CELL_COLUMNS = ["name", "master", "x", "y", "domains", "register", "excepted"]
 AREA_FIELDS = {"design": 1, "database": 1, "core": 4, "registers": 1, "untraced": 1, "clock": 2,
                "bank": 5, "bank_band": 4, "channel": 4, "slice": 5, "slices": 2, "vertical_channel": 2}
 AREA_REQUIRED = {"mle_slice": ["bank_band"], "chiffonier_mle": ["channel", "slices", "vertical_channel"]}
+CHANGE_WORDS = {"take": 2, "connect": 4, "layers": 3}
 
 
 # ----------------------------------------------------------------------------
@@ -122,6 +126,37 @@ def read_chains(path, failures):
     return chains
 
 
+def read_changes(paths, failures):
+    """Spares of the take lines, each with the file and line that takes it"""
+    taken = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            failures.append("cannot read %s (%s)" % (path, error.strerror))
+            continue
+        count = 0
+        for number, line in enumerate(lines, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if CHANGE_WORDS.get(words[0]) != len(words):
+                failures.append("%s:%d: cannot read '%s'" % (path, number, line))
+                continue
+            if words[0] != "take":
+                continue
+            count += 1
+            place = "%s:%d" % (path, number)
+            if words[1] in taken:
+                failures.append("%s: taken at %s and again at %s" % (words[1], taken[words[1]], place))
+                continue
+            taken[words[1]] = place
+        if not count:
+            failures.append("%s: no take lines" % path)
+    return taken
+
+
 def number(row, key, path, failures):
     try:
         return float(row[key])
@@ -152,9 +187,91 @@ def overlaps(a, b):
 
 
 # ----------------------------------------------------------------------------
+# Use
+# ----------------------------------------------------------------------------
+def sources(spare):
+    """Master of each input's driver, by pin"""
+    result = {}
+    for entry in spare["input_masters"].split(" ") if spare["input_masters"] else []:
+        pin, _, master = entry.partition("|")
+        result[pin] = master
+    return result
+
+
+def is_tie(master):
+    return master.startswith("TIE")
+
+
+def signs_of_use(spare):
+    """What shows a spare in use: a driven input off the ties, or a load
+    outside its cluster. An open input alone is a fault, not a use."""
+    kind = spare["kind"]
+    prefix = "spare_%s_%s_" % (spare["domain"], spare["cluster"])
+    inputs = pins(spare["inputs"]) or []
+    outputs = pins(spare["outputs"]) or []
+    masters = sources(spare)
+    signs = []
+    if kind in TIES:
+        for pin, net, loads in outputs:
+            foreign = [load for load in loads.split(",") if load != "-" and not load.startswith(prefix)]
+            if foreign:
+                signs.append("%s drives %s" % (net, foreign[0]))
+        return signs
+    for pin, net, driver in inputs:
+        if kind == "flop" and pin in FLOP_FREE_PINS:
+            continue
+        master = masters.get(pin, "-")
+        if net != "-" and master != "-" and not is_tie(master):
+            signs.append("%s on %s from %s" % (pin, net, driver))
+    if kind != "flop":
+        for pin, net, loads in outputs:
+            if loads != "-":
+                signs.append("%s drives %s" % (pin, loads.split(",")[0]))
+    return signs
+
+
+def check_used(spare, failures):
+    """A spare that a change takes: every input off the ties and driven,
+    and its output loaded, or for the flop its D"""
+    name, kind = spare["instance"], spare["kind"]
+    inputs = pins(spare["inputs"])
+    outputs = pins(spare["outputs"])
+    if inputs is None or outputs is None:
+        failures.append("%s: unparsed pin list" % name)
+        return
+    masters = sources(spare)
+    if kind in TIES:
+        if not signs_of_use(spare):
+            failures.append("%s: taken, but its tie net drives only its own cluster" % name)
+        return
+    for pin, net, driver in inputs:
+        if kind == "flop" and pin in FLOP_FREE_PINS:
+            continue
+        master = masters.get(pin, "-")
+        if net == "-" or master == "-":
+            failures.append("%s/%s: taken, input open or undriven" % (name, pin))
+        elif is_tie(master):
+            failures.append("%s/%s: taken, still on tie net %s" % (name, pin, net))
+    if kind != "flop":
+        for pin, net, loads in outputs:
+            if net == "-":
+                failures.append("%s/%s: taken, output open" % (name, pin))
+            elif loads == "-":
+                failures.append("%s/%s: taken, output %s has no load" % (name, pin, net))
+
+
+def output_summary(spare):
+    outputs = pins(spare["outputs"]) or []
+    if spare["kind"] in TIES or not outputs:
+        return "-"
+    pin, net, loads = outputs[0]
+    return "%s, %d" % (net, 0 if loads == "-" else len(loads.split(",")))
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_cluster_cells(spares, failures):
+def check_cluster_cells(spares, used, failures):
     clusters = defaultdict(dict)
     for spare in spares:
         name = spare["instance"]
@@ -167,7 +284,7 @@ def check_cluster_cells(spares, failures):
         if spare["master"] != KINDS[kind]:
             failures.append("%s: master %s, expected %s" % (name, spare["master"], KINDS[kind]))
         expected = "0" if kind == "flop" else "1"
-        if spare["dont_touch"] != expected:
+        if name not in used and spare["dont_touch"] != expected:
             failures.append("%s: dont_touch %s, expected %s" % (name, spare["dont_touch"], expected))
 
     for (domain, cluster), members in sorted(clusters.items()):
@@ -183,7 +300,7 @@ def check_cluster_cells(spares, failures):
     return clusters
 
 
-def check_connections(spares, stage, clock_ports, chains, failures):
+def check_connections(spares, used, stage, clock_ports, chains, failures):
     tally = defaultdict(int)
     leaves = defaultdict(set)
     chain_ids = defaultdict(set)
@@ -199,13 +316,13 @@ def check_connections(spares, stage, clock_ports, chains, failures):
             continue
 
         # Ties
-        if kind in TIES:
+        if kind in TIES and name not in used:
             if inputs:
                 failures.append("%s: tie with inputs" % name)
             for pin, net, loads in outputs:
                 if net != prefix + TIE_NET[kind]:
                     failures.append("%s: output net %s, expected %s" % (name, net, prefix + TIE_NET[kind]))
-        else:
+        elif kind not in TIES and name not in used:
             tie = prefix + TIE_OF[kind]
             tied = [entry for entry in inputs if not (kind == "flop" and entry[0] in FLOP_FREE_PINS)]
             if not tied:
@@ -220,7 +337,7 @@ def check_connections(spares, stage, clock_ports, chains, failures):
                     tally["tied"] += 1
 
         # Open outputs
-        if kind not in TIES and kind != "flop":
+        if kind not in TIES and kind != "flop" and name not in used:
             for pin, net, loads in outputs:
                 tally["outputs"] += 1
                 if loads != "-":
@@ -228,6 +345,7 @@ def check_connections(spares, stage, clock_ports, chains, failures):
                 else:
                     tally["open"] += 1
 
+        # A taken flop keeps its clock and scan pins, so every flop is checked below
         if kind != "flop":
             continue
         tally["flops"] += 1
@@ -270,8 +388,14 @@ def check_connections(spares, stage, clock_ports, chains, failures):
     return tally, leaves, chain_ids
 
 
-def distances(cells, spares_of, domain_clock, reach):
-    """Worst distance to the nearest spare of each kind, per domain"""
+def nearest(x, y, places):
+    return min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
+
+
+def distances(cells, spares_of, base_of, domain_clock, reach):
+    """Worst distance to the nearest spare of each kind, per domain, over
+    spares_of. Counted cells beyond the reach of base_of fail, and those
+    within it but beyond that of spares_of have lost their reach."""
     results = []
     for domain, clock in domain_clock.items():
         members = [cell for cell in cells if clock in cell["domains"]]
@@ -279,16 +403,28 @@ def distances(cells, spares_of, domain_clock, reach):
             continue
         for kind in KINDS:
             places = spares_of.get((domain, kind), [])
-            counted = {"cells": 0, "beyond": 0, "worst": 0.0, "cell": "-"}
+            base_places = base_of.get((domain, kind), [])
+            whole = base_places == places
+            counted = {"cells": 0, "beyond": 0, "worst": 0.0, "cell": "-",
+                       "failing": 0, "base_worst": 0.0, "base_cell": "-", "lost": []}
             excepted = {"cells": 0, "beyond": 0, "worst": 0.0, "cell": "-"}
             for cell in members:
                 x, y = cell["x"], cell["y"]
-                nearest = min((abs(x - px) + abs(y - py) for px, py in places), default=float("inf"))
+                distance = nearest(x, y, places)
                 bucket = excepted if cell["excepted"] else counted
                 bucket["cells"] += 1
-                bucket["beyond"] += nearest > reach
-                if nearest > bucket["worst"] or bucket["cell"] == "-":
-                    bucket.update(worst=nearest, cell=cell["name"], x=x, y=y)
+                bucket["beyond"] += distance > reach
+                if distance > bucket["worst"] or bucket["cell"] == "-":
+                    bucket.update(worst=distance, cell=cell["name"], x=x, y=y)
+                if cell["excepted"]:
+                    continue
+                base = distance if whole else nearest(x, y, base_places)
+                if base > reach:
+                    counted["failing"] += 1
+                elif distance > reach:
+                    counted["lost"].append((distance, cell["name"], x, y, base))
+                if base > counted["base_worst"] or counted["base_cell"] == "-":
+                    counted.update(base_worst=base, base_cell=cell["name"], base_x=x, base_y=y)
             results.append((clock, kind, counted, excepted))
     return results
 
@@ -301,8 +437,12 @@ def main():
     parser.add_argument("--areas", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--stage", required=True, choices=["place", "cts", "route", "final"])
+    parser.add_argument("--change", action="append", default=[], metavar="FILE",
+                        help="change file whose take lines name spares in use, once for each file")
+    parser.add_argument("--lost", metavar="TSV", help="table of the cells that the spares in use leave beyond the reach")
     args = parser.parse_args()
     failures = []
+    taken = read_changes(args.change, failures)
 
     areas = read_areas(args.areas, failures)
     spare_rows = read_table(args.spares, SPARE_COLUMNS, failures)
@@ -344,11 +484,30 @@ def main():
     if not cells:
         failures.append("%s: no logic cells" % args.cells)
 
-    clusters = check_cluster_cells(spares, failures)
+    # Spares in use, taken by a change file or found so
+    present = {spare["instance"] for spare in spares}
+    for name, place in sorted(taken.items()):
+        if name not in present:
+            failures.append("%s: taken at %s, not in the database" % (name, place))
+    used = {}
+    for spare in spares:
+        name = spare["instance"]
+        if spare["domain"] not in DOMAINS or spare["kind"] not in KINDS:
+            continue
+        if name in taken:
+            check_used(spare, failures)
+            used[name] = taken[name]
+            continue
+        signs = signs_of_use(spare)
+        if signs:
+            failures.append("%s: in use (%s) but taken in no change file" % (name, signs[0]))
+            used[name] = "no change file"
+
+    clusters = check_cluster_cells(spares, used, failures)
     if not clusters:
         failures.append("no spare clusters in the database")
         return report(args.level, failures)
-    tally, leaves, chain_ids = check_connections(spares, args.stage, clock_ports, chains, failures)
+    tally, leaves, chain_ids = check_connections(spares, used, args.stage, clock_ports, chains, failures)
 
     # Areas closed to spares, and regions for the counts
     if design == "mle_slice":
@@ -399,30 +558,83 @@ def main():
                 print("%-18s %-6s %s" % (region, domain, " ".join("%5d" % n for n in row)))
 
     print()
-    print("Inputs on their cluster's tie: %d of %d. Open outputs: %d of %d." % (
-        tally["tied"], tally["inputs"], tally["open"], tally["outputs"]))
+    print("%s on their cluster's tie: %d of %d. Open outputs: %d of %d." % (
+        "Inputs of the unused spares" if used else "Inputs", tally["tied"], tally["inputs"], tally["open"], tally["outputs"]))
     for domain, port in sorted(clock_ports.items()):
         flops = sum(1 for spare in spares if spare["kind"] == "flop" and spare["domain"] == domain)
         drivers = ", ".join(sorted(leaves.get(port, []))) if args.stage != "place" else "not checked at place"
         chain_list = " ".join(str(chain) for chain in sorted(chain_ids.get(port, []))) or "none"
         print("Spare flops of %s: %d, leaf drivers %s, chains %s." % (port, flops, drivers, chain_list))
 
+    # Used list
+    if used:
+        by_name = {spare["instance"]: spare for spare in spares}
+        files = sorted({place.rsplit(":", 1)[0] for place in used.values() if place != "no change file"})
+        print()
+        count = len({(by_name[name]["domain"], by_name[name]["cluster"]) for name in used})
+        print("Spares in use: %d in %d %s, taken in %s" % (
+            len(used), count, "cluster" if count == 1 else "clusters", ", ".join(files) if files else "no change file"))
+        print("%-20s %-6s %-7s %-5s %8s %8s  %-16s %-28s %s" % (
+            "spare", "domain", "cluster", "kind", "x", "y", "region", "output, loads", "taken at"))
+        for name in sorted(used):
+            spare = by_name[name]
+            print("%-20s %-6s %-7s %-5s %8.3f %8.3f  %-16s %-28s %s" % (
+                name, spare["domain"], spare["cluster"], spare["kind"], spare["x"], spare["y"],
+                region_of(spare), output_summary(spare), used[name]))
+
     # Reach
     spares_of = defaultdict(list)
+    base_of = defaultdict(list)
     for spare in spares:
         if spare["domain"] in DOMAINS and spare["kind"] in KINDS and not overlaps(spare["box"], closed[1]):
-            spares_of[(spare["domain"], spare["kind"])].append((spare["x"], spare["y"]))
+            base_of[(spare["domain"], spare["kind"])].append((spare["x"], spare["y"]))
+            if spare["instance"] not in used:
+                spares_of[(spare["domain"], spare["kind"])].append((spare["x"], spare["y"]))
+    results = distances(cells, spares_of, base_of, clock_ports, reach)
     print()
-    print("Distance to the nearest spare of each kind, reach %.0f um (Manhattan between centres)" % reach)
+    print("Distance to the nearest %sspare of each kind, reach %.0f um (Manhattan between centres)" % (
+        "unused " if used else "", reach))
     print("%-9s %-5s %6s %6s %7s  %-40s %8s %6s %7s  %s" % (
         "domain", "kind", "cells", "beyond", "worst", "cell", "excepted", "beyond", "worst", "cell"))
-    for clock, kind, counted, excepted in distances(cells, spares_of, clock_ports, reach):
+    for clock, kind, counted, excepted in results:
         print("%-9s %-5s %6d %6d %7.2f  %-40s %8d %6d %7.2f  %s" % (
             clock, kind, counted["cells"], counted["beyond"], counted["worst"], counted["cell"][:40],
             excepted["cells"], excepted["beyond"], excepted["worst"], excepted["cell"]))
-        if counted["beyond"]:
+        if counted["failing"]:
             failures.append("%s %s: %d cells beyond reach, worst %s at %.2f %.2f, %.2f um from the nearest %s spare" % (
-                clock, kind, counted["beyond"], counted["cell"], counted["x"], counted["y"], counted["worst"], kind))
+                clock, kind, counted["failing"], counted["base_cell"], counted["base_x"], counted["base_y"],
+                counted["base_worst"], kind))
+
+    # Reach lost to the spares in use
+    rows = []
+    if used:
+        print()
+        print("Reach lost to the spares in use. These cells lie within the reach of the base's spares and")
+        print("are stated, not failed, because a metal-only change cannot add spares. A cell beyond the")
+        print("reach of every spare of the base fails as on an unchanged level.")
+        for clock, kind, counted, excepted in results:
+            lost = sorted(counted["lost"], reverse=True)
+            if not lost:
+                continue
+            domain = [name for name, port in DOMAINS.items() if port == clock][0]
+            takers = [spare for spare in spares if spare["instance"] in used
+                      and spare["domain"] == domain and spare["kind"] == kind]
+            if not rows:
+                print("%-9s %-5s %6s %7s  %-40s %s" % ("domain", "kind", "cells", "worst", "cell", "given up by, cells"))
+            given = defaultdict(int)
+            for distance, name, x, y, base in lost:
+                taker = min(takers, key=lambda spare: abs(x - spare["x"]) + abs(y - spare["y"]))
+                given[taker["instance"]] += 1
+                rows.append((clock, kind, name, x, y, distance, base, taker["instance"]))
+            print("%-9s %-5s %6d %7.2f  %-40s %s" % (clock, kind, len(lost), lost[0][0], lost[0][1][:40],
+                  ", ".join("%s %d" % item for item in sorted(given.items()))))
+        if not rows:
+            print("none, every counted cell keeps a spare of each kind within the reach")
+    if args.lost:
+        with open(args.lost, "w") as handle:
+            handle.write("domain\tkind\tcell\tx\ty\tunused\tbase\tgiven_up_by\n")
+            for clock, kind, name, x, y, distance, base, taker in rows:
+                handle.write("%s\t%s\t%s\t%.3f\t%.3f\t%.2f\t%.2f\t%s\n" % (clock, kind, name, x, y, distance, base, taker))
 
     # Clusters beside the named units
     if design == "chiffonier_mle":

@@ -78,6 +78,16 @@ proc driver_name {net} {
     }
 }
 
+# Master of the cell that drives a net, PORT for an input port
+proc driver_master {net} {
+    set source [driver $net]
+    switch -- [lindex $source 0] {
+        port    { return PORT }
+        pin     { return [[[[lindex $source 1] getInst] getMaster] getName] }
+        default { return - }
+    }
+}
+
 proc loads_of {net} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -360,7 +370,8 @@ close $out
 
 set out [open $::env(SPARE_TSV) w]
 puts $out [join {instance domain cluster kind master x y x0 y0 x1 y1 orient dont_touch inputs outputs
-                 clock_net clock_driver clock_root clock_gates clock_path se_net se_root si_net si_driver} \t]
+                 clock_net clock_driver clock_root clock_gates clock_path se_net se_root si_net si_driver
+                 input_masters} \t]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares] {
     set name [$inst getName]
     if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z0-9]+)$} $name -> domain cluster kind]} {
@@ -368,12 +379,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     set inputs {}
     set outputs {}
+    set input_masters {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
         if {[$iterm isInputSignal]} {
             lappend inputs "$pin|$net_name|[driver_name $net]"
+            lappend input_masters "$pin|[driver_master $net]"
         } elseif {[$iterm isOutputSignal]} {
             set loads [expr {$net eq "NULL" ? {} : [loads_of $net]}]
             lappend outputs "$pin|$net_name|[expr {$loads eq {} ? "-" : [join $loads ,]}]"
@@ -398,7 +411,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     lassign [centre $inst] x y
     puts $out [join [list $name $domain $cluster $kind [[$inst getMaster] getName] $x $y \
-        {*}[box_um [$inst getBBox]] [$inst getOrient] [$inst isDoNotTouch] [join $inputs " "] [join $outputs " "] {*}$flop_columns] \t]
+        {*}[box_um [$inst getBBox]] [$inst getOrient] [$inst isDoNotTouch] [join $inputs " "] [join $outputs " "] {*}$flop_columns \
+        [join $input_masters " "]] \t]
 }
 close $out
 
