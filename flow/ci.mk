@@ -9,6 +9,9 @@ CONFIG_top   := signoff/chiffonier_mle.toml
 CONFIG_eco   := signoff/chiffonier_mle_eco.toml
 CONFIG_slice_1200 := signoff/mle_slice_1200.toml
 CONFIG_top_1200   := signoff/chiffonier_mle_1200.toml
+CONFIG_slice_1200_metal := signoff/mle_slice_1200_metal.toml
+CONFIG_top_1200_metal   := signoff/chiffonier_mle_1200_metal.toml
+CONFIG_top_1200_mask    := signoff/chiffonier_mle_1200_mask.toml
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -51,11 +54,11 @@ ci-layout: ci-flow
 ci-early-top: synth-top
 	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
 
-# The function runs of the three tops go side by side. Each keeps about
-# four cores busy, so the three take the time of one. Each run's output is
-# printed whole when it ends.
+# The function runs of the four tops go side by side. Each keeps three to
+# four cores busy. Each run's output is printed whole when it ends.
 ci-function-tops:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function-top ci-function-eco ci-function-1200
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
+	  ci-function-mask
 
 # The 1.2 GHz grade: its lock, design and bench on the grade's copy of the
 # sources at 833 ps, and its slice through placement with the grade's
@@ -63,14 +66,18 @@ ci-function-tops:
 ci-function-1200: grade-src
 	$(SIGNOFF) run $(CONFIG_top_1200) --only lock,design,bench --out $(CI_DIR)/function_1200
 
+# The grade's changed top of release 1.5 on the mask's copy of the sources
+ci-function-mask: mask-src
+	$(SIGNOFF) run $(CONFIG_top_1200_mask) --only lock,design,bench --out $(CI_DIR)/function_mask
+
 ci-layout-1200: place-slice_1200
 	$(SIGNOFF) run $(CONFIG_slice_1200) --early $(BUILD)/pnr/slice_1200/4_place.def --out $(CI_DIR)/early_slice_1200
 	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice_1200/4_place.def --grade 1200 \
 	  $(foreach lef,$(LEF_FILES_slice_1200),--lef $(lef))
 	$(MAKE) --no-print-directory check-spares-place-1200
 
-ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 ci-function-slice ci-function-tops ci-layout ci-early-top \
-    ci-layout-1200
+ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask ci-function-slice \
+    ci-function-tops ci-layout ci-early-top ci-layout-1200
 
 # ------------------------------------------------------------------------------
 # Picture for the README
@@ -121,9 +128,21 @@ signoff-slice_1200: final-slice_1200 abstract-slice_1200
 signoff-top_1200: signoff-slice_1200 final-top_1200 final-eco
 	$(SIGNOFF) run $(CONFIG_top_1200) $(SIGNOFF_FLAGS)
 
-signoff: signoff-top signoff-eco signoff-top_1200
+# The metal-only stage's trial changes and the grade top's stale-challenge
+# mask, each on the level that its grade sign-off passed
+signoff-slice_1200_metal: signoff-slice_1200 final-slice_1200_metal
+	$(SIGNOFF) run $(CONFIG_slice_1200_metal) $(SIGNOFF_FLAGS)
+
+signoff-top_1200_metal: signoff-top_1200 final-top_1200_metal
+	$(SIGNOFF) run $(CONFIG_top_1200_metal) $(SIGNOFF_FLAGS)
+
+signoff-top_1200_mask: signoff-top_1200 mask-src synth-top_1200_mask final-top_1200_mask
+	$(SIGNOFF) run $(CONFIG_top_1200_mask) $(SIGNOFF_FLAGS)
+
+signoff: signoff-top signoff-eco signoff-top_1200 signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask
 	$(MAKE) --no-print-directory checks
 
 .PHONY: ci ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
-        ci-function-1200 ci-layout-1200 signoff-slice_1200 signoff-top_1200 \
+        ci-function-1200 ci-function-mask ci-layout-1200 signoff-slice_1200 signoff-top_1200 \
+        signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask \
         $(foreach level,$(LEVELS) eco,ci-function-$(level))

@@ -29,8 +29,10 @@ LEVELS = {
     "slice_1200": ("hardened partition of the 1.2 GHz grade, placed four times in its top",
                    "finish-slice_1200", "place-slice_1200"),
     "top_1200": ("top of the 1.2 GHz grade", "finish-top_1200", "place-top_1200"),
+    "top_1200_mask": ("changed top of release 1.5, made by a metal-only change of the top of the 1.2 GHz grade",
+                      "final-top_1200_mask", "place-top_1200"),
 }
-TOP_LEVELS = ("top", "eco", "top_1200")
+TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask")
 
 
 def design_files(name, level):
@@ -46,9 +48,12 @@ def design_files(name, level):
                                + (", keep-out open below M8" if level in TOP_LEVELS else ""),
                                f"abstract-{level}"),
     }
-    if level.endswith("_1200"):
+    if level.endswith(("_1200", "_mask")):
         files[f"{name}/{name}_spares.tsv"] = ("spare cells: instance, kind, master, place, ties, clock and chain",
                                               f"check-spares-{level}")
+    if level.endswith("_mask"):
+        files[f"{name}/{name}_spares_check.txt"] = ("spare check: spares in use by the change, reach of the rest",
+                                                    f"check-spares-{level}")
     for mode in ("func", "shift"):
         files[f"{name}/{name}_{mode}.sdc"] = (f"{mode} mode constraints, every value resolved", f"handoff-{level}")
     for corner, text in CORNER_TEXT.items():
@@ -68,7 +73,7 @@ def flow_files(designs):
         "flow/margins.tcl": ("setup margins by design and stage", "stage-margins"),
         "flow/rc_correlate.txt": ("estimated against extracted delay, verdict of both levels", "handoff-flow"),
     }
-    if any(level.endswith("_1200") for _, level in designs):
+    if any(level.endswith(("_1200", "_mask")) for _, level in designs):
         files["flow/margins.tcl"] = ("setup margins by design and stage of the 1.2 GHz grade",
                                      "stage-margins-1200")
         files["flow/rc_table_1200.tcl"] = ("wire R and C of the grade's slice, laid over rc_table.tcl",

@@ -40,6 +40,26 @@ check-abstract-mask: abstract-$(MASK_LEVEL) abstract-top_1200
 	cmp $(call view_lef,top_1200) $(call view_lef,$(MASK_LEVEL))
 	@echo "abstract of $(MASK_LEVEL) equal to that of top_1200"
 
+# The spares that the change takes are reported as used, and the reach of
+# the spares left is stated.
+define spare_change_check_rule
+check-spares-$(1):
+	$$(call spare_check,$(1),$(BUILD)/pnr/$(1)/6_final.odb,final,$(CHECK_DIR)/spares_$(1),$(2))
+endef
+
+$(eval $(call spare_change_check_rule,$(MASK_LEVEL),$(MASK_CHANGE)))
+
+check-spares-mask: check-spares-$(MASK_LEVEL)
+
+# Masks that the change alters, counted from the GDS of release 1.4 and of
+# the changed top. The list is the trial's, and any other layer fails.
+MASK_LAYERS := V1 M2 V2 M3 V3 M4 V4 M5
+
+mask-layers:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/mask_layers.py $(BUILD)/pnr/top_1200/6_final.gds $(BUILD)/pnr/$(MASK_LEVEL)/6_final.gds \
+	  --tech $(LAYER_MAP) --expect-only '$(MASK_LAYERS)' --report $(CHECK_DIR)/mask_layers_$(MASK_LEVEL).txt
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -65,11 +85,35 @@ mask-model-test: mask-src
 # ------------------------------------------------------------------------------
 
 # The final netlist against the changed RTL, equal with scan_en low and
-# different with it free
-$(eval $(call grade_final_equiv_rules,$(MASK_LEVEL)))
+# different with it free. The checker pairs registers by name before it
+# searches, and with the spare flops under their own names it gave no answer
+# within its budget. Its copy of the netlist therefore gives each taken
+# spare flop the name of the register that it holds (eco/mask/registers.txt).
+# The pairing is still proved, and the layout keeps the spares' names.
+MASK_REGISTERS := eco/mask/registers.txt
+
+# $(1) work folder
+define mask_equiv_inputs
+	test -s $(BUILD)/pnr/$(MASK_LEVEL)/6_final.v
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call synth_reference,$(MASK_LEVEL),$(1)/in/ref.v,scan_out)
+	$(PYTHON) flow/lib/strip_ports.py $(BUILD)/pnr/$(MASK_LEVEL)/6_final.v $(DESIGN_$(MASK_LEVEL)) scan_out \
+	  | awk 'NR == FNR { if (!/^#/ && NF == 2) name[$$1] = $$2; next } \
+	         $$1 ~ /^SDFH/ && ($$2 in name) { $$2 = "\\" name[$$2] " "; renamed++ } { print } \
+	         END { if (renamed != 3) { print "renamed " renamed " of 3 spare flops" > "/dev/stderr"; exit 1 } }' \
+	    $(MASK_REGISTERS) - > $(1)/in/net.v
+	cp -r $(BUILD)/synth/$(MASK_LEVEL)/stages $(1)/in/stages
+endef
 
 equiv-final-$(MASK_LEVEL) equiv-final-scan-free-$(MASK_LEVEL): private RTL_FILES = $(MASK_RTL_FILES)
-equiv-final-$(MASK_LEVEL) equiv-final-scan-free-$(MASK_LEVEL): mask-src
+
+equiv-final-$(MASK_LEVEL): mask-src
+	$(call mask_equiv_inputs,$(call EQ_FINAL_DIR,$(MASK_LEVEL)))
+	$(call eq_run,$(MASK_LEVEL),$(call EQ_FINAL_DIR,$(MASK_LEVEL)),scan_en: 0,'in/stages')
+
+equiv-final-scan-free-$(MASK_LEVEL): mask-src
+	$(call mask_equiv_inputs,$(call EQ_FINAL_SCAN_FREE_DIR,$(MASK_LEVEL)))
+	$(call eq_run_differs,$(MASK_LEVEL),$(call EQ_FINAL_SCAN_FREE_DIR,$(MASK_LEVEL)),,'in/stages')
 
 scan-idle-mask: equiv-final-$(MASK_LEVEL) equiv-final-scan-free-$(MASK_LEVEL)
 
@@ -106,7 +150,7 @@ $(eval $(call handoff_rules,$(MASK_LEVEL)))
 
 CHECKS_MASK := mask-model-test bench-sim-mask check-slvt-mask check-clock-cells-mask check-keepout-mask \
                check-ir-mask check-abstract-mask check-scan-mask check-xcheck-mask scan-idle-mask \
-               rc-correlate-mask flat-timing-mask check-spares-mask
+               rc-correlate-mask flat-timing-mask check-spares-mask mask-layers
 
 checks-mask:
 	$(call run_checks,checks-mask,$(CHECKS_MASK))
