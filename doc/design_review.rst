@@ -471,3 +471,98 @@ A review of the landed release 1.3 found three items.
        the two lanes stays empty. No path within 180 ps of the worst
        crosses it, and it costs at most 1.5% of wire.
      - Run record "Release 1.3: three review findings", section 4.
+
+8 Review of the release 1.5 plan
+================================
+
+A review of the plan for the stale-challenge mask as a metal-only change of
+the grade's top found four items before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - SM-1
+     - The change of release 1.2 applies every ``eco/*.patch`` in sorted
+       order and the grade copies the result. A mask patch there would
+       enter the 1.06 GHz changed top and the release 1.4 sources, or stop
+       every change and grade build.
+     - high
+     - The mask's RTL, model and bench patches stand in ``eco/mask/``, and
+       ``make mask-src`` applies them to a copy of the grade's sources,
+       with a synthesis and design file of its own. The patch lists of
+       release 1.2 and of the grade are unchanged.
+     - ``make released-compare`` of all five released levels against the
+       release 1.4 build, and the changed top's equivalence with its own
+       synthesis (release record of 1.5).
+   * - SM-2
+     - The stage destroys the whole wire of every touched net, so a layer
+       list or a rerouted-net ceiling fixed in advance cannot hold.
+     - medium
+     - Tap points were chosen on short nets of the west band, and the
+       change file routes the touched nets on M2 to M5 (a ``layers``
+       statement of the stage). The trial gave 33 rerouted nets, none moved
+       aside, and no change above M5. The frozen table names V5 to M9, the
+       ceiling is 66, and the masks are counted from both GDS files.
+     - The changed top's sign-off (frozen with ``layers``, goals) and
+       ``make mask-layers`` (8 masks: V1 to V4 and M2 to M5).
+   * - SM-3
+     - The trial change and the mask change would share one change file
+       and one output folder, and whichever ran last would overwrite the
+       other.
+     - medium
+     - The changed top is level ``top_1200_mask`` with its own change
+       file, synthesis, design file and output folder. The stage's rules
+       take the changed level and its change file as arguments.
+     - ``make signoff`` signs off both trial configurations and
+       ``chiffonier_mle_1200_mask`` in one build.
+   * - SM-4
+     - CTRL bit 1 could read 1 during a core reset once the mask had been
+       set, since the copy is never reset and bit 0's term forces a 1.
+     - low
+     - Bit 1's read term is the CTRL decode AND NOT the ring's view of the
+       core reset AND the copy bit, built from spares on the read
+       multiplexer's qualified enable.
+     - The patched bench sets the mask, asserts a core reset and reads
+       CTRL as 0x1 during and after it.
+
+9 Review of release 1.4
+=======================
+
+A review of the landed release 1.4 raised two items, which were examined
+without changing its base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R14-1
+     - The grade top lost 52 ps of setup (+111.7 to +59.7 ps) at its tree
+       stage, which the release notes put down to 16 hold misses left by
+       the setup repair's hold pass.
+     - medium
+     - The 16 endpoints are write-data pins of the two witness skid
+       memories, and the hold pass mended all of them. The loss comes from
+       the repair's step that sizes every cell down for area, which release
+       1.3 took back and release 1.4 kept. The next base build is planned
+       with that step switched off at the grade top's tree stage.
+     - Run record "Release 1.4: two review findings" and the flow notes,
+       section 1.1. The 1.4 base is unchanged.
+   * - R14-2
+     - The grade slice's refitted wire table was only correlated on the
+       layout that it was fitted on.
+     - low
+     - None needed. On the release 1.3 grade slice and on the 1.06 GHz
+       slice the 1,000 worst paths lie within 5% with it (worst -4.33% and
+       -2.30%).
+     - Run record "Release 1.4: two review findings". No table changed.

@@ -413,7 +413,8 @@ clock and 7 of the ring clock.
 A change is a text file of ``take`` and ``connect`` lines. ``take SPARE``
 clears dont_touch on a spare and takes its inputs off the tie, and
 ``connect INSTANCE PIN NET`` moves a pin to a net, which is made if it does
-not exist. ``make final-slice_1200_metal`` or ``final-top_1200_metal``
+not exist. From release 1.5 a line ``layers LOW HIGH`` keeps the routes of
+the touched nets on those layers, which decides the masks that change. ``make final-slice_1200_metal`` or ``final-top_1200_metal``
 runs the change stage (``flow/common/metal_change.tcl``) on the routed
 database of the level, with the change file given by
 ``METAL_CHANGE_slice_1200`` or ``METAL_CHANGE_top_1200``. The stage
@@ -437,3 +438,30 @@ slice and M1 to M7 at the top, with their vias.
 The stage was tried with an inverter pair spliced into a net with more than
 340 ps of setup slack at each level (``tests/cases/metal_change_*.txt``).
 The run record "Spare cells of the 1.2 GHz grade" gives the results.
+
+12.3 The changed top of release 1.5
+-----------------------------------
+
+Release 1.5 adds the stale-challenge mask (CTRL bit 1) to the grade's top
+as a metal-only change of its release 1.4 layout, level ``top_1200_mask``
+(specification, section 14, and the engineering change note "Engineering
+change: stale-challenge mask (1.5)"). The grade's slice is unchanged. The
+die, ports, pins, pin order, keep-out and abstract are those of release
+1.4: ``make check-abstract-mask`` finds the changed top's LEF equal to that
+of the release 1.4 top.
+
+``make handoff HANDOFF_LEVELS="slice_1200 top_1200_mask"`` writes the set
+to ``build/handoff_1200_mask/`` with a manifest of release 1.5. The top's
+folder holds, beside the files of section 1, ``chiffonier_mle_spares.tsv``
+of the changed layout and ``chiffonier_mle_spares_check.txt``, the spare
+check's report, which lists the 14 spares that the change took and the
+reach of those left. The change uses clusters ``spare_core_10``,
+``spare_core_11`` and ``spare_ring_05`` in the west band. After it, the
+ring-domain cells beside the register ring node lie up to 49 um from the
+nearest free NAND, NOR or AOI22 of their clock (30 um before), so a later
+fix there would take spares from further away.
+
+The masks that change are those of M2 to M5 and of V1 to V4, eight in all,
+counted from the GDS of both releases (``make mask-layers``). M1 and
+everything from V5 up, the base layers included, are those of release 1.4.
+

@@ -150,7 +150,7 @@ $(eval $(call handoff_rules,$(MASK_LEVEL)))
 
 CHECKS_MASK := mask-model-test bench-sim-mask check-slvt-mask check-clock-cells-mask check-keepout-mask \
                check-ir-mask check-abstract-mask check-scan-mask check-xcheck-mask scan-idle-mask \
-               rc-correlate-mask flat-timing-mask check-spares-mask mask-layers
+               rc-correlate-mask flat-timing-mask check-spares-mask mask-layers mask-paths
 
 checks-mask:
 	$(call run_checks,checks-mask,$(CHECKS_MASK))
@@ -178,9 +178,14 @@ mask-paths:
 	$(call change_paths_run,top_1200,$(SIGNOFF_NAME_top_1200),$(MASK_PATH_DIR)/before.tsv)
 	$(call change_paths_run,$(MASK_LEVEL),$(SIGNOFF_NAME_top_1200_mask),$(MASK_PATH_DIR)/after.tsv)
 	paste $(MASK_PATH_DIR)/before.tsv $(MASK_PATH_DIR)/after.tsv \
-	  | awk -F'\t' '{ if ($$1 != $$4) { print "path lists differ at " $$1; exit 1 } \
-	                  printf "%-20s %12s %12s %12s %12s\n", $$1, $$2, $$5, $$3, $$6 }' \
-	  | sed '1s/.*/path                  setup before  setup after  hold before   hold after/' \
+	  | awk -F'\t' 'NR == 1 { printf "%-20s %12s %12s %12s %12s\n", "path", "setup before", "setup after", \
+	                                  "hold before", "hold after"; next } \
+	                $$1 != $$4 { print "path lists differ at " $$1; bad = 1; exit } \
+	                { printf "%-20s %12s %12s %12s %12s\n", $$1, $$2, $$5, $$3, $$6 } \
+	                $$5 == "-" || $$5 < 0 || ($$6 != "-" && $$6 < 0) { missed = missed " " $$1 } \
+	                END { if (bad) exit 1; \
+	                      if (missed != "") { print "paths of the change FAIL, untimed or negative after:" missed; exit 1 } \
+	                      print "paths of the change PASS, slack in ps" }' \
 	  | tee $(MASK_PATH_DIR)/paths.txt
 
 .PHONY: mask-paths
