@@ -94,13 +94,18 @@ PICTURE_eco     := chiffonier_mle_eco
 PICTURE_slice_1200 := mle_slice_1200
 PICTURE_top_1200   := chiffonier_mle_1200
 
-picture: final-slice final-top final-eco final-slice_1200 final-top_1200
+# The changed grade top of release 1.5 is drawn with the spares that it
+# takes framed and its rerouted nets alone, whole and zoomed.
+picture: final-slice final-top final-eco final-slice_1200 final-top_1200 final-top_1200_mask
 	commit=$$(git rev-parse HEAD) && \
 	state=$$(git status --porcelain --untracked-files=no | grep -q . && echo "with local changes" || echo clean) && \
 	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(PICTURE_$(level)).png && \
 	  echo "$(PICTURE_$(level)): routed layout drawn by make picture from pnr/$(level)/6_final.def at $(RESOLUTION_$(level)) um a pixel, commit $$commit, work tree $$state" \
-	  > doc/$(PICTURE_$(level)).txt && ) true
-	cat $(foreach level,$(PICTURE_LEVELS),doc/$(PICTURE_$(level)).txt)
+	  > doc/$(PICTURE_$(level)).txt && ) \
+	$(foreach view,change change_zoom,cp $(BUILD)/pnr/top_1200_mask/6_final_$(view).png doc/chiffonier_mle_1200_mask$(subst change,,$(view)).png && ) \
+	echo "chiffonier_mle_1200_mask: changed grade top drawn by make picture from pnr/top_1200_mask/6_final.def with the taken spares framed and only the rerouted nets' wires, whole and zoomed (_zoom), commit $$commit, work tree $$state" \
+	  > doc/chiffonier_mle_1200_mask.txt
+	cat $(foreach level,$(PICTURE_LEVELS),doc/$(PICTURE_$(level)).txt) doc/chiffonier_mle_1200_mask.txt
 
 # ------------------------------------------------------------------------------
 # Full sign-off
