@@ -31,6 +31,22 @@ chiffonier_mle_1200,setup_slack_ns,0.059685
 chiffonier_mle_1200,synth_cells,14987
 chiffonier_mle_1200,timed_endpoints,15144
 chiffonier_mle_1200,wire_length_um,194817
+chiffonier_mle_1200_mask,bench_build_cycles,614
+chiffonier_mle_1200_mask,bench_stream_cycles,8212
+chiffonier_mle_1200_mask,bench_tail_cycles,21
+chiffonier_mle_1200_mask,cell_area_um2,2791.68
+chiffonier_mle_1200_mask,core_area_um2,67529.4
+chiffonier_mle_1200_mask,die_area_um2,68673
+chiffonier_mle_1200_mask,excepted_endpoints,2696
+chiffonier_mle_1200_mask,exceptions,12
+chiffonier_mle_1200_mask,hold_slack_ns,0.009748
+chiffonier_mle_1200_mask,max_delays_ns,0.833
+chiffonier_mle_1200_mask,period_ns,0.833
+chiffonier_mle_1200_mask,power_mw,183.441
+chiffonier_mle_1200_mask,setup_slack_ns,0.059685
+chiffonier_mle_1200_mask,synth_cells,15303
+chiffonier_mle_1200_mask,timed_endpoints,15150
+chiffonier_mle_1200_mask,wire_length_um,194984
 chiffonier_mle_1200_metal,bench_build_cycles,614
 chiffonier_mle_1200_metal,bench_stream_cycles,8212
 chiffonier_mle_1200_metal,bench_tail_cycles,21
