@@ -168,7 +168,7 @@ MASK_PATHS    := eco/mask/paths.txt
 MASK_PATH_DIR := $(TIMING_DIR)/mask_paths
 
 # $(1) level, $(2) sign-off name, $(3) table
-change_paths_run = $(call pnr_run,$(call TIMING_ENV,$(1)) EXTRA_LIBS_SLOW='$(EXTRA_LIBS_$(1))' \
+change_paths_run = $(call pnr_run,$(call TIMING_ENV,$(1)) OUT_DIR=$(MASK_PATH_DIR) EXTRA_LIBS_SLOW='$(EXTRA_LIBS_$(1))' \
   EXTRA_LIBS_FAST='$(EXTRA_LIBS_FAST_$(1))' IN_ODB=$(BUILD)/pnr/$(1)/6_final.odb \
   SPEF_SLOW=$(BUILD)/signoff/$(2)/parasitics/SS.spef SPEF_FAST=$(BUILD)/signoff/$(2)/parasitics/FF.spef \
   PATH_FILE=$(MASK_PATHS) OUT_TSV=$(3),scripts/change_paths.tcl,$(basename $(3)).log)
