@@ -461,6 +461,10 @@ ring-domain cells beside the register ring node lie up to 49 um from the
 nearest free NAND, NOR or AOI22 of their clock (30 um before), so a later
 fix there would take spares from further away.
 
+Loaded alone into OpenSTA, the set gives the setup and hold WNS of
+sign-off within 0.87 ps in both modes at SS and FF (``make handoff-timing
+HANDOFF_LEVELS="slice_1200 top_1200_mask"``).
+
 The masks that change are those of M2 to M5 and of V1 to V4, eight in all,
 counted from the GDS of both releases (``make mask-layers``). M1 and
 everything from V5 up, the base layers included, are those of release 1.4.

@@ -78,3 +78,6 @@ v14_release,mle_slice_1200,routed,0.033,0.000,0.010,0,0,2031.7,signoff/release_1
 v14_release,chiffonier_mle_1200,routed,0.060,0.000,0.010,0,0,2791.7,signoff/release_1_4.txt,"Grade top with spares in the release run of 1.4: SIGNOFF PASS with --release, 30 checks; 32 + 7 clusters."
 v14_metal,mle_slice_1200_metal,routed,0.033,0.000,0.010,0,0,2031.7,spares_1200.rst,"Trial metal-only change of the grade slice: SIGNOFF PASS, 28 checks; frozen base layers, ports, pins and outline unchanged; 4 nets rerouted; stage 5 s."
 v14_metal,chiffonier_mle_1200_metal,routed,0.060,0.000,0.010,0,0,2791.7,spares_1200.rst,"Trial metal-only change of the grade top: SIGNOFF PASS, 29 checks; frozen base layers, ports, pins and outline unchanged; 4 nets rerouted; stage 10 s."
+v15_mask_t1,chiffonier_mle_1200_mask,routed,0.050,0.000,0.010,0,0,2791.7,stale_mask_1200.rst,"First trial of the mask's change file with the touched nets on M2 to M7: 35 nets rerouted, 2 moved aside, M6 and M7 touched; stage 10 s; slack from the stage's own timing."
+v15_mask_t2,chiffonier_mle_1200_mask,routed,0.050,0.000,0.010,0,0,2791.7,stale_mask_1200.rst,"Change file as released, touched nets on M2 to M5: 33 nets rerouted, none moved aside, nothing above M5; stage 8 s; slack from the stage's own timing."
+v15_release,chiffonier_mle_1200_mask,routed,0.060,0.000,0.010,0,0,2791.7,signoff/release_1_5.txt,"Changed grade top in the release run of 1.5: SIGNOFF PASS with --release, 30 checks; 14 spares taken, 0 cells changed, 33 nets rerouted, 8 masks changed."

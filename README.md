@@ -18,43 +18,53 @@ clusters. The 1.06 GHz tops and both slices are drawn beside it in `doc/`.
 
 ## Status
 
-This is release 1.4 (release note: [doc/release_1_4.rst](doc/release_1_4.rst);
-earlier notes [doc/release_1_3.rst](doc/release_1_3.rst),
+This is release 1.5 (release note: [doc/release_1_5.rst](doc/release_1_5.rst);
+earlier notes [doc/release_1_4.rst](doc/release_1_4.rst),
+[doc/release_1_3.rst](doc/release_1_3.rst),
 [doc/release_1_2.rst](doc/release_1_2.rst),
 [doc/release_1_1.rst](doc/release_1_1.rst) and
-[doc/release_1_0.rst](doc/release_1_0.rst)). It lays out both levels of the
-1.2 GHz grade (`mle_slice_1200`, `chiffonier_mle_1200`) again with spare
-cells in their base: clusters of a NAND, a NOR, an AOI, an XOR, two
-inverters, a buffer and a scan flop on two ties, 22 in each slice and 32
-core-clock and 7 ring-clock clusters at the top, so that every cell
-outside the slice's bank gaps and the top's centre channel lies within
-20 um (slice) or 30 um (top) of a spare of each kind of its clock domain. It adds the metal-only change stage (`make final-1200-metal`) that
-rewires spares on a routed level with every base cell kept, and its
-sign-off configurations. The grade's function, RTL, cycle figures,
-constraints and frame are those of release 1.3, and the 1.06 GHz part
-(slice, 1.1 top, changed top of 1.2) is unchanged. With `GRADE_SPARES=0`
-the flow still gives the grade's layouts of release 1.3.
+[doc/release_1_0.rst](doc/release_1_0.rst)). It adds a stale-challenge mask
+(CTRL bit 1, STALE_MASK) to the top of the 1.2 GHz grade as a metal-only
+change of its release 1.4 layout: the changed top, `chiffonier_mle_1200_mask`
+(level `top_1200_mask`), takes 14 spare cells of three clusters, and every
+cell of the release 1.4 top keeps its place and its master, fill and taps
+included. Only wires and vias change, on eight masks (V1 to V4, M2 to M5),
+and the frame and abstract are those of release 1.4. The engineering change
+note is [doc/eco_stale_mask.rst](doc/eco_stale_mask.rst). The 1.06 GHz part
+(slice, 1.1 top, changed top of 1.2) and both levels of the grade's release
+1.4 base are unchanged and keep building, and `GRADE_SPARES=0` still gives
+the grade's layouts of release 1.3.
 
 The release is signed off as a whole: in one clean-checkout `make signoff`,
 run with `SIGNOFF_FLAGS=--release` so that every sign-off run is held to
-the release bars, the five configurations give SIGNOFF PASS and every own
-check of `make checks` passes on them, so nothing stands in `tb/pending`.
+the release bars, the eight configurations (the five of release 1.4, the
+two trial configurations of the metal-only stage and the changed top) give
+SIGNOFF PASS and every own check of `make checks` passes on them, so
+nothing stands in `tb/pending`. One own check, `mask-paths`, failed in that
+run only because its rule gave the timing script no output folder; with
+that make rule fixed (commit `0bbdb20`) it passed on the same build.
 
-The figures below come from that run in a fresh clone of commit `e177c4e`
-with an empty `build/` (83 minutes, the first 16 of them beside a CI run),
-recorded in `runs/signoff.csv` and `runs/signoff/release_1_4.txt`, with
-`make handoff` and `make handoff-timing` for both hand-off sets, `make
-released-compare` and `make spareless-compare` against the release build
-of 1.3, and the metal-only stage with its sign-off on the same build. Later
-commits change documents, records and pictures only.
+The figures below come from that run in a fresh clone of commit `95ee121`
+with an empty `build/`, recorded in `runs/signoff.csv` and
+`runs/signoff/release_1_5.txt`, with `make handoff` and `make
+handoff-timing` for all three hand-off sets, `make released-compare`
+against the release build of 1.4 and `make spareless-compare` against that
+of 1.3 on the same build. The changed top's recorded figures and the
+picture rule were committed during the run (`a0e081c`, `61a0ad2`) and
+pulled into the clone before the changed top's sign-off started; no build
+input changed. Later commits change documents,
+records and pictures only.
 
-Closed for this release: spare cells in both grade levels with their own
-check (counts, ties, open outputs, dont_touch, reach, clock leaves and
-chains), the metal-only change stage tried on both levels, the review
-findings SP-1 to SP-3 and two found on the way (SP-4, SP-5), a wire table
-refitted for the grade's slice, the 1.06 GHz hand-off set's shift
-constraints (memories behind clock gates now timed in OpenSTA), and the
-three findings of the review of release 1.3.
+Closed for this release: the mask's function from specification, model,
+RTL and bench patches in `eco/mask/` applied to a copy of the grade's
+sources (SM-1), the hand-written gate-level change on spares with its own
+level, synthesis, design file and sign-off configuration (SM-3), the
+change's routes held to M2 to M5 by a new `layers` line of the metal-only
+stage, with the untouched layers frozen and the changed masks counted from
+both GDS files (SM-2), the read term of CTRL bit 1 with its own core-reset
+term (SM-4), the changed top's own checks and hand-off set, and two
+findings of a review of release 1.4 (the grade top's tree-stage sizing,
+and the refitted wire table on other layouts).
 
 Known limits:
 
@@ -63,8 +73,12 @@ Known limits:
   slice needs a table refitted on its spare base; with the table of 1.1
   two of its paths read 5.38% and 5.02% fast (run record "Spare cells of
   the 1.2 GHz grade").
-* The grade top's setup slack is +59.7 ps against +111.7 ps in 1.3: its
-  tree-stage repair sized every cell for area once hold misses stood. The
+* The grade top's setup slack is +59.7 ps against +111.7 ps in 1.3: the
+  setup repair of its tree stage kept the step that sizes every cell down
+  for area, which release 1.3 took back. The 16 hold near misses that the
+  notes of 1.4 blamed were mended and are not the cause (run record
+  "Release 1.4: two review findings"). The next base build is planned
+  without that step at the grade top (flow notes, section 1.1). The
   stage-margin listing exceeds margin + 10 ps at all four stages of the
   grade's top and at four of eight stages of the 1.06 GHz part, while no
   endpoint escapes its margin.
@@ -76,8 +90,16 @@ Known limits:
   memory pins and constant loads count as cells. Cells in the slice's bank
   gaps and the top's centre channel, where no cluster may stand, lie up to
   64 and 57 um from a spare. The 1.06 GHz part has no spares.
-* The metal-only stage was tried on trial changes only (an inverter pair
-  spliced into one net at each level).
+* The changed top used the ring node's nearest cluster: 611 of its 872
+  ring-domain cells now lie beyond 30 um of a free NAND of their clock (up
+  to 49 um), which a later ring fix must allow for. The spare check lists
+  such cells and does not fail on them.
+* The changed top's own equivalence check (`make scan-idle-mask`) gives
+  the three spare flops of the change their registers' names in the
+  checker's copy of the netlist, because the checker found no pairing
+  under the spare names. Sign-off's equivalence takes the netlist as it is.
+* The bench takes at most twelve runs, which the locked bench fills, so
+  the mask's cases close the `commands` run.
 * The CHAL_STALE checker reaches inside the design, so only the four-state
   bench runs take it; sign-off's own bench and the netlist runs do not.
 * The memories have typical-only timing views and no layout, so every
@@ -126,9 +148,11 @@ run gives those of release 1.1.
 | Bench, coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass (changed top 100% lines, 99.4% branches) | pass (top 100% lines, 99.4% branches) | full sign-off |
 | DRC and LVS | no class beyond a stock block's | no new markers, LVS clean | no new markers, LVS clean | full sign-off |
 | Scan chains | ≤ 1,500 flops, one clock each | 4 x 425 a slice; top 1,066, 1,044, 1,045, 169 | 4 x 430 or 431 a slice; top 1,062, 1,062, 1,063, 176 | `make checks` (scan flush) |
-| Hand-off views reproduce sign-off | within 1 ps | within 0.57 ps (corrected shift constraints) | within 0.74 ps | `make handoff-timing` |
+| Hand-off views reproduce sign-off | within 1 ps | within 0.57 ps (corrected shift constraints) | within 0.74 ps; changed top's set within 0.87 ps | `make handoff-timing` |
 | Power on the workload | recorded | slice 34.8 mW, top 159.3 mW (estimate) | slice 40.3 mW, top 183.4 mW (estimate) | full sign-off (power) |
 | Spare cells (grade only) | every cell within 20 um (slice) or 30 um (top) of each kind of its domain, outside the bank gaps and the centre channel | -- | slice 22 clusters, worst 17.2 um; top 32 + 7 clusters, worst 29.8 um | `make checks-1200` (`check-spares-1200`, `spare-fault-1200`) |
+| Changed grade top of 1.5: metal-only | no cell added, removed, resized or moved; ≤ 66 nets rerouted; base layers, ports, pins, pin order, outline and V5 to M9 kept | -- | 0, 0, 0, 0; 33 nets rerouted, none moved aside; 8 masks change (V1 to V4, M2 to M5); 14 spares taken; stage 8 s | changed top's sign-off (frozen, goals); `make mask-layers`, `make check-spares-mask` |
+| Changed grade top of 1.5: timing of the new paths | slack ≥ 0 at SS and FF | -- | top +59.7 / +9.7 ps as before; new paths at least +341.4 ps setup and +38.9 ps hold | changed top's sign-off; `make mask-paths` |
 | Metal-only change: base layers, ports, pins, outline kept | no cell added, removed, resized or moved | -- | slice and top SIGNOFF PASS on trial changes: base layers, ports, pins, outline 0 changes; 0 cells added, removed, resized or moved; 4 nets rerouted; stage 5 s and 10 s | metal change sign-off |
 
 ## Building
@@ -140,18 +164,20 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the patched model's tests, every bench run in the four-state simulator for the 1.06 GHz part, its change and the grade, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
+| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade and the grade's changed top, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top and of its changed top, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make` | both levels of 1.1 from RTL to GDS, the changed top on the 1.1 top, and both levels of the 1.2 GHz grade |
 | `make final-eco` | the changed top of 1.2: patched copy (`make eco-src`), its synthesis, and the change on the routed 1.1 top |
 | `make final-1200` | both levels of the 1.2 GHz grade from the grade's copy of the sources (`make grade-src`) |
 | `make final-1200-metal` | the metal-only change stage on both routed grade levels, with the change files `METAL_CHANGE_slice_1200` and `METAL_CHANGE_top_1200` (the trial changes of `tests/cases/` by default); sign-off with `signoff/*_1200_metal.toml` |
+| `make final-top_1200_mask` | the stale-challenge mask of release 1.5: the mask's copy of the sources (`make mask-src`), its synthesis (`make synth-top_1200_mask`), and the metal-only change `eco/mask/change_top_1200.txt` on the routed grade top, with a picture of the taken spares and rerouted nets |
+| `make checks-mask` | the changed top's own checks, among them `check-spares-mask`, `scan-idle-mask`, `check-abstract-mask`, `mask-layers` (the masks that change, from both GDS files) and `mask-paths` (the change's paths before and after) |
 | `make check-spares-1200`, `make spare-fault-1200` | the spare check of both grade levels and its runs on bad copies |
 | `make spareless-compare REFERENCE=<build>` | the grade built without spares (`GRADE_SPARES=0`) in a folder of its own, against a build of release 1.3 |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the five configurations, and the project's own checks (`make checks`, with `make checks-eco` and `make checks-1200`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, and `"slice top"` the set of 1.1 |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the eight configurations (the five of release 1.4, both trial configurations of the metal-only stage and the changed grade top), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200` and `make checks-mask`) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, and `"slice top"` the set of 1.1 |
 | `make handoff-timing` | the hand-off set timed on its own at SS and FF in both modes, against sign-off |
 | `make picture` | the layout pictures of every level in `doc/` |
-| `make scan-idle`, `make scan-idle-eco`, `make scan-idle-1200` | placed and final netlists against the RTL, with `scan_en` held low (equal) and free (different) |
+| `make scan-idle`, `make scan-idle-eco`, `make scan-idle-1200`, `make scan-idle-mask` | placed and final netlists against the RTL, with `scan_en` held low (equal) and free (different) |
 | `make released-compare REFERENCE=<build>` | the released levels' final DEF and GDS against another build |
 | `make rc-fit`, `make rc-fit-1200`, `make gate-latency` | the wire tables of the 1.06 GHz part and of the grade's slice (on a spare base built with `GRADE_RC_FIT=0`) and the clock gate latencies, fitted and measured on the current final layouts |
 
@@ -163,11 +189,13 @@ count, at which runs repeat exactly.
 
 | Document | Content |
 | --- | --- |
-| [doc/specification.rst](doc/specification.rst) | function, units, cycle budgets, memories, clocks and resets, floorplan, power grid, clock tree, scan, timing budgets, margins and correlation, the changed top, the 1.2 GHz grade and its spare cells |
+| [doc/specification.rst](doc/specification.rst) | function, units, cycle budgets, memories, clocks and resets, floorplan, power grid, clock tree, scan, timing budgets, margins and correlation, the changed top, the 1.2 GHz grade, its spare cells and the stale-challenge mask |
 | [doc/interface.rst](doc/interface.rst) | ports, commands, register ring, registers, reset behaviour, the bench figures |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration: the hand-off sets, constraints, keep-out, power, scan, spare inventory and metal-only changes |
 | [doc/eco_chal_stale.rst](doc/eco_chal_stale.rst) | engineering change note of the stale-challenge flag |
+| [doc/eco_stale_mask.rst](doc/eco_stale_mask.rst) | engineering change note of the stale-challenge mask, a metal-only change |
+| [doc/release_1_5.rst](doc/release_1_5.rst) | release note of 1.5 |
 | [doc/release_1_4.rst](doc/release_1_4.rst) | release note of 1.4 |
 | [doc/release_1_3.rst](doc/release_1_3.rst) | release note of 1.3 |
 | [doc/release_1_2.rst](doc/release_1_2.rst) | release note of 1.2 |
