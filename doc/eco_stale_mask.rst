@@ -163,6 +163,10 @@ V4     45/0         28 / 50       0.0449
 M5     50/0         44 / 76       3.9635
 ====== ============ ============= ================
 
+The pictures ``doc/chiffonier_mle_1200_mask.png`` and
+``doc/chiffonier_mle_1200_mask_zoom.png`` show the changed top with the
+taken spares framed and only the rerouted nets' wires drawn.
+
 M1 has 50 shapes only in the base and 59 only in the changed top, the
 landing pads of the rerouted nets' V1 vias. They lie inside the cells' M1
 pins, so the XOR of the layer is empty and its mask is equal.

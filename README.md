@@ -12,9 +12,12 @@ with 38 SRAM macros in all, in two speed grades: 1.06 GHz (943 ps) and
 ![Top of the 1.2 GHz grade: four slices in a 2x2 array between the west band (skid buffer macros) and the east band (high-table banks), keep-out at the northeast corner, spare clusters marked](doc/chiffonier_mle_1200.png)
 
 The picture is the routed top of the 1.2 GHz grade without its supply grid
-and signal wires, drawn by `make picture` from commit `5543c10` (caption in
+and signal wires, drawn by `make picture` from commit `9dff093` (caption in
 `doc/chiffonier_mle_1200.txt`). The small dark red boxes mark its 39 spare
-clusters. The 1.06 GHz tops and both slices are drawn beside it in `doc/`.
+clusters. The 1.06 GHz tops and both slices are drawn beside it in `doc/`,
+and the changed grade top of release 1.5 with the spares that it takes
+framed and only its rerouted nets drawn in
+`doc/chiffonier_mle_1200_mask.png` and `doc/chiffonier_mle_1200_mask_zoom.png`.
 
 ## Status
 
