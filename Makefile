@@ -354,12 +354,13 @@ SDC_MODE_shift = $(SDC_SHIFT_$(1))
 # set of release 1.1 from the frozen top instead, "slice_1200 top_1200"
 # the 1.2 GHz grade of release 1.3 into a folder of its own, and
 # "slice_1200 top_1200_mask" the grade's changed top of release 1.5 into
-# another. The rules of levels eco, *_1200 and *_mask are made in
-# eco/eco.mk, grade/grade.mk and eco/mask/checks.mk.
+# another, and "slice_lp top_lp" the low-power revision of release 1.6 into
+# a third. The rules of levels eco, *_1200, *_mask and *_lp are made in
+# eco/eco.mk, grade/grade.mk, eco/mask/checks.mk and lp/lp.mk.
 HANDOFF_LEVELS  ?= slice eco
 HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
-HANDOFF_GRADE   := $(if $(filter %_mask,$(HANDOFF_LEVELS)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200))
-HANDOFF_RELEASE := $(if $(filter %_mask,$(HANDOFF_LEVELS)),1.5,$(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1))
+HANDOFF_GRADE   := $(if $(filter %_lp,$(HANDOFF_LEVELS)),_lp,$(if $(filter %_mask,$(HANDOFF_LEVELS)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200)))
+HANDOFF_RELEASE := $(if $(filter %_lp,$(HANDOFF_LEVELS)),1.6,$(if $(filter %_mask,$(HANDOFF_LEVELS)),1.5,$(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1)))
 HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)
 HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)
 
@@ -423,8 +424,9 @@ handoff-flow: $(DONT_USE_FILE) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/timing
 	cp $(TECH_DIR)/clock_cells.txt $(HANDOFF_DIR)/flow/clock_cells.txt
 	tclsh <<< 'source $(TECH_DIR)/tech.tcl; puts [join $$hold_cells \n]' > $(HANDOFF_DIR)/flow/hold_cells.txt
 	cp flow/common/rc_table.tcl $(HANDOFF_DIR)/flow/
-	$(if $(HANDOFF_GRADE),cp $(GRADE_RC_TABLE) $(HANDOFF_DIR)/flow/)
-	cp $(if $(HANDOFF_GRADE),$(GRADE_MARGINS),flow/common/margins.tcl) $(HANDOFF_DIR)/flow/margins.tcl
+	$(if $(filter _1200%,$(HANDOFF_GRADE)),cp $(GRADE_RC_TABLE) $(HANDOFF_DIR)/flow/)
+	$(if $(filter _lp,$(HANDOFF_GRADE)),$(foreach table,$(LP_RC_TABLE_slice_lp) $(LP_RC_TABLE_top_lp),cp $(table) $(HANDOFF_DIR)/flow/;))
+	cp $(if $(filter _lp,$(HANDOFF_GRADE)),$(LP_MARGINS),$(if $(HANDOFF_GRADE),$(GRADE_MARGINS),flow/common/margins.tcl)) $(HANDOFF_DIR)/flow/margins.tcl
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)
 	$(PYTHON) scripts/rc_fit.py $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(BUILD)/timing/$(level)) \
@@ -524,3 +526,4 @@ include scripts/checks.mk
 include flow/ci.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk

@@ -12,6 +12,8 @@ CONFIG_top_1200   := signoff/chiffonier_mle_1200.toml
 CONFIG_slice_1200_metal := signoff/mle_slice_1200_metal.toml
 CONFIG_top_1200_metal   := signoff/chiffonier_mle_1200_metal.toml
 CONFIG_top_1200_mask    := signoff/chiffonier_mle_1200_mask.toml
+CONFIG_slice_lp := signoff/mle_slice_lp.toml
+CONFIG_top_lp   := signoff/chiffonier_mle_lp.toml
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -54,11 +56,12 @@ ci-layout: ci-flow
 ci-early-top: synth-top
 	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
 
-# The function runs of the four tops go side by side. Each keeps three to
-# four cores busy. Each run's output is printed whole when it ends.
+# The function runs of the tops and of the revision's slice go side by
+# side. Each keeps two to four cores busy. Each run's output is printed
+# whole when it ends.
 ci-function-tops:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
-	  ci-function-mask
+	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
+	  ci-function-mask ci-function-slice_lp ci-function-top_lp
 
 # The 1.2 GHz grade: its lock, design and bench on the grade's copy of the
 # sources at 833 ps, and its slice through placement with the grade's
@@ -70,14 +73,21 @@ ci-function-1200: grade-src
 ci-function-mask: mask-src
 	$(SIGNOFF) run $(CONFIG_top_1200_mask) --only lock,design,bench --out $(CI_DIR)/function_mask
 
+# Both levels of the low-power revision on its own sources
+ci-function-slice_lp: eco-src
+	$(SIGNOFF) run $(CONFIG_slice_lp) --only lock,design,bench --out $(CI_DIR)/function_slice_lp
+
+ci-function-top_lp: eco-src
+	$(SIGNOFF) run $(CONFIG_top_lp) --only lock,design,bench --out $(CI_DIR)/function_top_lp
+
 ci-layout-1200: place-slice_1200
 	$(SIGNOFF) run $(CONFIG_slice_1200) --early $(BUILD)/pnr/slice_1200/4_place.def --out $(CI_DIR)/early_slice_1200
 	$(PYTHON) scripts/check_floorplan.py slice $(BUILD)/pnr/slice_1200/4_place.def --grade 1200 \
 	  $(foreach lef,$(LEF_FILES_slice_1200),--lef $(lef))
 	$(MAKE) --no-print-directory check-spares-place-1200
 
-ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask ci-function-slice \
-    ci-function-tops ci-layout ci-early-top ci-layout-1200
+ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask bench-sim-lp \
+    ci-function-slice ci-function-tops ci-layout ci-early-top ci-layout-1200
 
 # ------------------------------------------------------------------------------
 # Picture for the README
@@ -87,16 +97,18 @@ ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-te
 # The state of the work tree is read before the pictures are copied.
 # The changed top of release 1.2 keeps the top's design name, so its picture
 # takes a name of its own.
-PICTURE_LEVELS  := slice top eco slice_1200 top_1200
+PICTURE_LEVELS  := slice top eco slice_1200 top_1200 slice_lp top_lp
 PICTURE_slice   := mle_slice
 PICTURE_top     := chiffonier_mle
 PICTURE_eco     := chiffonier_mle_eco
 PICTURE_slice_1200 := mle_slice_1200
 PICTURE_top_1200   := chiffonier_mle_1200
+PICTURE_slice_lp   := mle_slice_lp
+PICTURE_top_lp     := chiffonier_mle_lp
 
 # The changed grade top of release 1.5 is drawn with the spares that it
 # takes framed and its rerouted nets alone, whole and zoomed.
-picture: final-slice final-top final-eco final-slice_1200 final-top_1200 final-top_1200_mask
+picture: final-slice final-top final-eco final-slice_1200 final-top_1200 final-top_1200_mask final-slice_lp final-top_lp
 	commit=$$(git rev-parse HEAD) && \
 	state=$$(git status --porcelain --untracked-files=no | grep -q . && echo "with local changes" || echo clean) && \
 	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(PICTURE_$(level)).png && \
@@ -144,10 +156,19 @@ signoff-top_1200_metal: signoff-top_1200 final-top_1200_metal
 signoff-top_1200_mask: signoff-top_1200 mask-src synth-top_1200_mask final-top_1200_mask
 	$(SIGNOFF) run $(CONFIG_top_1200_mask) $(SIGNOFF_FLAGS)
 
-signoff: signoff-top signoff-eco signoff-top_1200 signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask
+# The low-power revision, its top framed by the changed top of release 1.2
+signoff-slice_lp: eco-src final-slice_lp abstract-slice_lp
+	$(SIGNOFF) run $(CONFIG_slice_lp) $(SIGNOFF_FLAGS)
+
+signoff-top_lp: signoff-slice_lp final-top_lp final-eco
+	$(SIGNOFF) run $(CONFIG_top_lp) $(SIGNOFF_FLAGS)
+
+signoff: signoff-top signoff-eco signoff-top_1200 signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask \
+         signoff-top_lp
 	$(MAKE) --no-print-directory checks
 
 .PHONY: ci ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
         ci-function-1200 ci-function-mask ci-layout-1200 signoff-slice_1200 signoff-top_1200 \
-        signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask \
+        signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask signoff-slice_lp signoff-top_lp \
+        ci-function-slice_lp ci-function-top_lp \
         $(foreach level,$(LEVELS) eco,ci-function-$(level))

@@ -31,8 +31,11 @@ LEVELS = {
     "top_1200": ("top of the 1.2 GHz grade", "finish-top_1200", "place-top_1200"),
     "top_1200_mask": ("changed top of release 1.5, made by a metal-only change of the top of the 1.2 GHz grade",
                       "final-top_1200_mask", "place-top_1200"),
+    "slice_lp": ("hardened partition of the low-power revision of release 1.6, placed four times in its top",
+                 "finish-slice_lp", "place-slice_lp"),
+    "top_lp": ("top of the low-power revision of release 1.6", "finish-top_lp", "place-top_lp"),
 }
-TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask")
+TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask", "top_lp")
 
 
 def design_files(name, level):
@@ -78,6 +81,11 @@ def flow_files(designs):
                                      "stage-margins-1200")
         files["flow/rc_table_1200.tcl"] = ("wire R and C of the grade's slice, laid over rc_table.tcl",
                                            "rc-fit-1200")
+    if any(level.endswith("_lp") for _, level in designs):
+        files["flow/margins.tcl"] = ("setup margins by design and stage of the low-power revision",
+                                     "stage-margins-lp")
+        files["flow/barred_cells.txt"] = ("cells that synthesis and repair may not use, under their reasons",
+                                          "build/tech_lp/dont_use.txt")
     for name, level in designs:
         files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
                                               f"build/timing/{level}/paths.tsv")

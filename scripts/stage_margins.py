@@ -23,7 +23,8 @@ from pathlib import Path
 STAGES = ("synth", "place", "cts", "groute")
 STAGE_NAMES = {"synth": "synthesis", "place": "placement", "cts": "CTS", "groute": "global route"}
 DESIGNS = {"slice": "mle_slice", "top": "chiffonier_mle",
-           "slice_1200": "mle_slice", "top_1200": "chiffonier_mle"}
+           "slice_1200": "mle_slice", "top_1200": "chiffonier_mle",
+           "slice_lp": "mle_slice", "top_lp": "chiffonier_mle"}
 BINS = (-math.inf, -20, -10, 0, 10, 20, 40, 80, 160, math.inf)
 ROUND_PS = 5
 

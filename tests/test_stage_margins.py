@@ -109,3 +109,14 @@ def test_check_fails_on_unreadable_margins(tmp_path):
     result = run("--level", f"slice={folder}", "--check", str(margins))
     assert result.returncode == 1
     assert "cannot read" in result.stderr
+
+
+def test_revision_level_takes_its_design_margins(tmp_path):
+    # slice_lp is judged by the mle_slice line, and b/D escapes there
+    final = {"a/D": 20.0, "b/D": -30.0}
+    cts = {"a/D": 40.0, "b/D": 60.0}
+    folder = level(tmp_path / "slice_lp", final, {"cts": cts})
+    margins = margins_file(tmp_path / "margins_lp.tcl", "synth 0 place 0 cts 50 groute 0")
+    result = run("--level", f"slice_lp={folder}", "--check", str(margins))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "ESCAPE b/D" in result.stdout
