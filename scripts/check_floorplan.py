@@ -2,11 +2,14 @@
 # ============================================================================
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ============================================================================
-"""Usage: check_floorplan.py LEVEL DEF --lef LEF... [--limits TOML] [--flow DIR] [--grade 1200]
+"""Usage: check_floorplan.py LEVEL DEF --lef LEF... [--limits TOML] [--flow DIR]
+       [--grade 1200 | --revision lp] [--frame DEF]
 
 LEVEL is slice or top. A speed grade takes its own limits file and its own
-utilization ceiling. Every check prints one line, and the exit status is
-1 when any check fails or cannot be made.
+utilization ceiling. A revision takes its own limits file and the released
+ceiling. With --frame, the die, the core rows and the slice array must be
+those of the given layout. Every check prints one line, and the exit status
+is 1 when any check fails or cannot be made.
 """
 
 import argparse
@@ -25,6 +28,7 @@ SLICE_UTILIZATION = 54.0
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 4.0
 GRADE_UTILIZATION_MAX = {"1200": 60.0}
+REVISIONS = ("lp",)
 SLICE_ASPECT = 1.25
 TOP_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
@@ -430,6 +434,72 @@ def check_keepout(report, layout, masters, keepout):
 
 
 # ----------------------------------------------------------------------------
+# Frame
+# ----------------------------------------------------------------------------
+def read_frame(path):
+    """Die, rows and slices of a layout, without its nets and wires."""
+    text = Path(path).read_text()
+    frame = Layout()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    frame.units = int(units.group(1)) if units else 1000
+    scale = 1.0 / frame.units
+    die = re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text)
+    if not die:
+        raise ValueError("the frame %s has no DIEAREA" % path)
+    frame.die = tuple(float(v) * scale for v in die.groups())
+
+    for row in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) (\S+) DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y = float(row.group(2)) * scale, float(row.group(3)) * scale
+        frame.rows.append((x, y, x + int(row.group(5)) * float(row.group(7)) * scale, y + SITES[row.group(1)]))
+
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        if words[2] != "mle_slice":
+            continue
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (float(words[at + 2]) * scale, float(words[at + 3]) * scale, words[at + 5])
+                frame.components[unescape(words[1])] = (words[2], place)
+    return frame
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 1e-3 for a, b in zip(first, second))
+
+
+def box_text(box):
+    return "(%.3f %.3f) (%.3f %.3f)" % box
+
+
+def check_frame(report, layout, frame_path, level):
+    frame = read_frame(frame_path)
+    core, frame_core = core_box(layout), core_box(frame)
+    kept = same_box(layout.die, frame.die) and same_box(core, frame_core)
+    if kept:
+        detail = "die %s and core %s as in the frame" % (box_text(layout.die), box_text(core))
+    else:
+        detail = "die %s and core %s, the frame has %s and %s" % (
+            box_text(layout.die), box_text(core), box_text(frame.die), box_text(frame_core))
+    report.check("frame outline", kept, detail)
+    if level != "top":
+        return
+
+    wanted = instances_of(frame, "mle_slice")
+    placed = instances_of(layout, "mle_slice")
+    moved = []
+    for name in wanted:
+        place = layout.components.get(name, (None, None))[1]
+        frame_place = frame.components[name][1]
+        if place is None or not same_box(place[:2], frame_place[:2]) or place[2] != frame_place[2]:
+            moved.append(name)
+    kept = bool(wanted) and not moved and placed == wanted
+    report.check("frame slices", kept, "%d slices placed as in the frame" % len(placed) if kept
+                 else "the frame has %d slices and this layout %d, moved or missing: %s"
+                 % (len(wanted), len(placed), ", ".join(moved) or "none"))
+
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 def pin_side(layout, place):
@@ -631,12 +701,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limits")
     parser.add_argument("--flow")
-    parser.add_argument("--grade", choices=sorted(GRADE_UTILIZATION_MAX))
+    variant = parser.add_mutually_exclusive_group()
+    variant.add_argument("--grade", choices=sorted(GRADE_UTILIZATION_MAX))
+    variant.add_argument("--revision", choices=REVISIONS)
+    parser.add_argument("--frame", metavar="DEF")
     arguments = parser.parse_args()
 
     design = "mle_slice" if arguments.level == "slice" else "chiffonier_mle"
-    if arguments.grade:
-        design += "_" + arguments.grade
+    if arguments.grade or arguments.revision:
+        design += "_" + (arguments.grade or arguments.revision)
     limits = Path(arguments.limits or ROOT / "signoff" / ("%s.limits.toml" % design))
     flow_dir = Path(arguments.flow or ROOT / "flow" / arguments.level)
 
@@ -652,6 +725,8 @@ def main():
     report.run("placed", check_placed, layout, masters)
     report.run("utilization", check_utilization, layout, masters, arguments.level, arguments.grade)
     report.run("aspect", check_aspect, layout, arguments.level)
+    if arguments.frame:
+        report.run("frame", check_frame, layout, arguments.frame, arguments.level)
     if arguments.level == "slice":
         report.run("banks", check_slice_banks, layout, masters)
     else:
