@@ -28,7 +28,7 @@
     "top": "chiffonier_mle_tb",
     "files": [
       "build/eco/src/rtl/sync_bit.sv",
-      "lp/rtl/reset_sync.sv",
+      "build/eco/src/rtl/reset_sync.sv",
       "build/eco/src/rtl/regfile_64x64.sv",
       "lp/rtl/core_regs.sv",
       "build/eco/src/rtl/ring_node.sv",

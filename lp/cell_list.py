@@ -10,7 +10,12 @@ import sys
 from pathlib import Path
 
 # The kit's clock gates of x4 and up are the clock cells of kind "gates".
+# The DC variants stay barred. Their clock pin takes 2.7 times the
+# capacitance of ICGx4, and with the repairs free to size gates up to them
+# the tree left six of the slice's eight memory clocks 30 to 41 ps behind
+# the registers.
 GATE = re.compile(r"^ICGx")
+KEPT_BARRED = re.compile(r"^ICGx[0-9p]+DC_")
 
 
 def fail(message):
@@ -41,7 +46,9 @@ def main():
     gates = section((args.source / "clock_cells.txt").read_text().splitlines(), "gates")
     if not gates or not all(GATE.match(name) for name in gates):
         fail("the clock cell list has no clock gates, or other cells among them")
-    allowed = set(gates)
+    allowed = {name for name in gates if not KEPT_BARRED.match(name)}
+    if not allowed:
+        fail("no clock gate is left to allow")
 
     # Barred list, one name a line under comment headings
     barred = (args.source / "dont_use.txt").read_text().splitlines()

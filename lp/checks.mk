@@ -168,7 +168,7 @@ check-gate-latency-lp:
 
 CHECKS_LP := check-floorplan-lp check-slvt-lp check-clock-cells-lp check-keepout-lp check-ir-lp \
              check-scan-lp check-xcheck-lp scan-idle-lp rc-correlate-lp flat-timing-lp check-margins-lp \
-             check-gate-latency-lp
+             check-gate-latency-lp check-xoutputs-lp gate-fault-lp
 
 checks-lp:
 	$(call run_checks,checks-lp,$(CHECKS_LP))
@@ -186,7 +186,3 @@ checks-lp:
 check-xoutputs-lp: eco-src
 	$(PYTHON) scripts/xcheck.py --simulator $(SIMULATE) --work $(CHECK_DIR)/xoutputs_lp \
 	  --design $(LP_DESIGN) --models $(ECO_SRC)/rtl/models --bench lp/tb/xcheck_outputs_tb.sv
-
-CHECKS_LP += check-xoutputs-lp
-
-.PHONY: check-xoutputs-lp

@@ -47,12 +47,11 @@ module chiffonier_mle (
   logic       ring_port_block;
   logic [3:0] slice_rst_n;
 
-  reset_sync #(.GATE_BRANCH(1'b1)) u_core_reset_sync (
+  reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_pin (core_rst_n),
     .scan_mode  (scan_mode),
     .rst        (core_rst),
-    .gate_rst   (core_gate_rst),
     .port_block (core_port_block)
   );
 
@@ -61,9 +60,14 @@ module chiffonier_mle (
     .rst_n_pin (ring_rst_n),
     .scan_mode  (scan_mode),
     .rst        (ring_rst),
-    .gate_rst   (),
     .port_block (ring_port_block)
   );
+
+  // The clock gates take their reset term from the port block, which equals
+  // the core reset outside scan mode. Their enables then load neither
+  // stage2_n nor the reset net that starts the worst paths to the result
+  // port.
+  assign core_gate_rst = core_port_block;
 
   // Slice reset, one register per slice so each can sit by its slice
   always_ff @(posedge core_clk) begin
