@@ -405,6 +405,8 @@ handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sd
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_scan_chains.txt
 	$(if $(filter %_1200 %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).tsv $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares.tsv)
 	$(if $(filter %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares_check.txt)
+	$(if $(filter %_lp,$(1)),$(PYTHON) scripts/handoff_power.py $(SIGNOFF_REPORT_$(1)) --limits $(LIMITS_$(1)) \
+	  > $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_power.txt)
 	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
 endef
 

@@ -57,6 +57,9 @@ def design_files(name, level):
     if level.endswith("_mask"):
         files[f"{name}/{name}_spares_check.txt"] = ("spare check: spares in use by the change, reach of the rest",
                                                     f"check-spares-{level}")
+    if level.endswith("_lp"):
+        files[f"{name}/{name}_power.txt"] = ("power on the bench's workload at TT, with the fixed memory power",
+                                             f"signoff-{level}")
     for mode in ("func", "shift"):
         files[f"{name}/{name}_{mode}.sdc"] = (f"{mode} mode constraints, every value resolved", f"handoff-{level}")
     for corner, text in CORNER_TEXT.items():
