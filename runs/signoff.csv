@@ -79,6 +79,22 @@ chiffonier_mle_eco,setup_slack_ns,0.117613
 chiffonier_mle_eco,synth_cells,14577
 chiffonier_mle_eco,timed_endpoints,15066
 chiffonier_mle_eco,wire_length_um,189250
+chiffonier_mle_lp,bench_build_cycles,614
+chiffonier_mle_lp,bench_stream_cycles,8212
+chiffonier_mle_lp,bench_tail_cycles,21
+chiffonier_mle_lp,cell_area_um2,2700.93
+chiffonier_mle_lp,core_area_um2,67529.4
+chiffonier_mle_lp,die_area_um2,68673
+chiffonier_mle_lp,excepted_endpoints,2686
+chiffonier_mle_lp,exceptions,12
+chiffonier_mle_lp,hold_slack_ns,0.003653
+chiffonier_mle_lp,max_delays_ns,0.943
+chiffonier_mle_lp,period_ns,0.943
+chiffonier_mle_lp,power_mw,151.276
+chiffonier_mle_lp,setup_slack_ns,0.062773
+chiffonier_mle_lp,synth_cells,13975
+chiffonier_mle_lp,timed_endpoints,15102
+chiffonier_mle_lp,wire_length_um,193447
 mle_slice,bench_build_cycles,614
 mle_slice,bench_stream_cycles,8212
 mle_slice,bench_tail_cycles,21
@@ -124,3 +140,18 @@ mle_slice_1200_metal,setup_slack_ns,0.033498
 mle_slice_1200_metal,synth_cells,12820
 mle_slice_1200_metal,timed_endpoints,7592
 mle_slice_1200_metal,wire_length_um,79913.5
+mle_slice_lp,bench_build_cycles,614
+mle_slice_lp,bench_stream_cycles,8212
+mle_slice_lp,bench_tail_cycles,21
+mle_slice_lp,cell_area_um2,1786.84
+mle_slice_lp,core_area_um2,8288.9
+mle_slice_lp,die_area_um2,8689.21
+mle_slice_lp,excepted_endpoints,0
+mle_slice_lp,exceptions,2
+mle_slice_lp,hold_slack_ns,0.00864
+mle_slice_lp,period_ns,0.943
+mle_slice_lp,power_mw,33.8079
+mle_slice_lp,setup_slack_ns,0.17124
+mle_slice_lp,synth_cells,11163
+mle_slice_lp,timed_endpoints,7584
+mle_slice_lp,wire_length_um,72913.2
