@@ -566,3 +566,112 @@ without changing its base.
        slice the 1,000 worst paths lie within 5% with it (worst -4.33% and
        -2.30%).
      - Run record "Release 1.4: two review findings". No table changed.
+
+10 Review of the release 1.6 plan
+=================================
+
+The plan of the low-power revision of the 1.06 GHz part was reviewed
+against the requirements, the locked limits, the RTL of the result port,
+the core registers and the slice, the flow's set-up, margin and gate
+latency files, the bench's workload run and the memories' timing views.
+The baseline of the release 1.5 build (34.84 mW a slice, 159.28 mW for
+the unit) agreed with the run records. Five faults were shown, and the
+plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - LP-1
+     - Every level's synthesis reads all of ``rtl/*.sv`` and the grade
+       copies it, so a changed unit added there would either redefine a
+       module that the released levels and the locked bench use or change
+       every released synthesis. The technology set-up bars the kit's
+       clock gates for every level, the stage margins and the gate latency
+       file are found by block name, and the latency file names only the
+       memories' gates, so new gates would be timed with ideal clocks
+       before the tree.
+     - high
+     - The revision has its own sources, cell list, stage margins, latency
+       files naming every gate, wire-table setting and output folders,
+       each chosen by a level setting as the grade's are. No released file
+       is edited.
+     - The source folder ``lp/rtl`` with its file list in ``lp/lp.mk``,
+       the cell list ``build/tech_lp`` from ``lp/cell_list.py``, the
+       margins ``flow/common/margins_lp.tcl``, the latency files
+       ``flow/slice/clock_gate_latency_lp.tcl`` and
+       ``flow/top/clock_gate_latency_lp.tcl`` (``make
+       check-gate-latency-lp`` holds them to every gate), the wire-table
+       settings ``LP_RC_TABLE_slice_lp`` and ``LP_RC_TABLE_top_lp``, and
+       the results in ``build/*/slice_lp``
+       and ``top_lp``. ``make released-compare`` of the six released
+       levels against release 1.5 in the release run. The revision's
+       stage-margin check at 943 ps (``make check-margins-lp``).
+   * - LP-2
+     - With the result port's clock stopped while it holds (``res_valid``
+       1, ``res_ready`` 0), a core reset leaves ``res_valid`` set and the
+       bench's ``core_reset`` run fails. Under back-pressure across three
+       tables at h = 0, result 1 must load the pending slot and the slot
+       count must move while the port holds, so a gate per unit or phase
+       loses a result and releases a last beat with no free slot (DR-1).
+     - high
+     - Each gate's enable is the OR of every load condition of the
+       registers behind it, the synchronous reset included, taken per
+       register group and never per unit or phase.
+     - The enables per register group in the gate tables of the
+       specification, sections 15.5 and 15.6. Sign-off's gate simulation of the ``core_reset``, ``backpressure``
+       and ``reset_min`` runs on the gated netlists, and ``make
+       check-xcheck-lp``. ``make gate-fault-lp`` plants nine short
+       enables and each is caught: no pending term in the result slot
+       gate, no ``result_entered``, no ``session_go``, a shortened
+       multiplier enable, no buffer count, no reset term in the count
+       gate, no level end in the slice's challenge select and the entry
+       delay on the write strobe fail bench runs. The result slot gate
+       without its reset term passes the locked bench, which reads
+       ``res_data`` only with ``res_valid``, and fails ``make
+       check-xoutputs-lp``, which holds ``res_data`` at 0 after a core
+       reset.
+   * - LP-3
+     - A 256x32 bank's timing view charges 1.345 pJ on both clock edges,
+       2.85 mW when it is clocked every cycle, and leaks 0.13 mW. Each
+       lane reads one bank for every beat and the banks are already gated
+       by their chip enables, so about 6.9 mW of a slice's 14.84 mW above
+       the allowance cannot move, and a goal of 85% of those 14.84 mW
+       asked about 28% of the slice's standard-cell power.
+     - high
+     - The goal is set on the unit at 153.3 mW, a cut of 5.98 mW or 14.9%
+       of its 40.15 mW of standard-cell power. The split is measured from
+       sign-off's breakdown of the release 1.5 build before any change.
+     - ``runs/power/baseline_1_5.txt`` (``make power-baseline``).
+   * - LP-4
+     - The workload streams four 2^16-entry tables with no gap and no
+       back-pressure, 32,788 of its 34,027 core cycles. Gating in idle
+       phases, stalls and the tail barely moves the figure, and hold
+       multiplexers on the multiplier stages would sit on the slice's
+       +26.8 ps paths for no gain.
+     - medium
+     - Register groups are gated by how long they stay idle while a table
+       streams. No hold multiplexer is added to the multiplier cones.
+     - ``runs/power/idle_registers_1_5.txt``, and no hold multiplexer on
+       the multiplier cones.
+   * - LP-5
+     - The top's worst correlated paths run from
+       ``u_core_reset_sync.stage2_n`` to ``u_result_port.result_taken``
+       (+4.99%) and to ``pending_valid`` (+4.65%). A reset term of a new
+       gate enable taken from that net adds load and wire to these paths,
+       and the plan had no course for a miss of the released wire table
+       on a new layout.
+     - medium
+     - The gates take their reset term from the synchronizer's
+       ``port_block`` branch, which equals the core reset outside scan
+       mode, so ``stage2_n`` and the core reset net carry no new load. The
+       released wire table is used first, and a miss is refitted only with
+       its cause, on one build of the revision, checked on another and
+       laid over the released table for that level alone.
+     - ``gate_rst`` taken from ``port_block`` in ``lp/rtl/chiffonier_mle.sv``,
+       and ``make rc-correlate-lp`` on both levels of the revision.

@@ -469,3 +469,50 @@ The masks that change are those of M2 to M5 and of V1 to V4, eight in all,
 counted from the GDS of both releases (``make mask-layers``). M1 and
 everything from V5 up, the base layers included, are those of release 1.4.
 
+
+13 The low-power revision of release 1.6
+========================================
+
+Release 1.6 adds a low-power revision of the 1.06 GHz part for chips that
+carry many units and need less power from each. It has the function of
+release 1.2 (the stale-challenge flag, without the mask of release 1.5)
+and drops into the same chip floorplan: the die, every port, its pin and
+the pins' order are those of the release 1.2 top, the keep-out stands
+where it did, and the slice keeps its outline and place in the array.
+The designs keep their names, ``chiffonier_mle`` and ``mle_slice``, so a
+chip uses the revision or the part of release 1.2, never both in one
+library.
+
+``make handoff HANDOFF_LEVELS="slice_lp top_lp"`` writes the revision's
+set to ``build/handoff_lp/``, with the files of section 1, a manifest of
+release 1.6 and, for each design, ``<design>_power.txt``. Its
+``flow/margins.tcl`` holds the revision's stage margins and its
+``flow/barred_cells.txt`` the revision's cell list, in which the kit's
+clock gates of x4 and up other than the DC variants may be used. The
+budgets outside the block and the clock are those of release 1.2. The
+shift constraints hold ``scan_en`` at the scan flops and leave the clock
+gates' test enables out, as section 1.2 describes, and the reference
+register of each mode is chosen in that state.
+
+The power file gives sign-off's figure for the bench's workload run
+(``test=workload``) in the functional mode at the typical corner, with
+the activity of the final netlist and extracted parasitics, by component
+and by class, and the fixed power that the limits add for each memory
+macro: 2.5 mW for each 256x32 bank and 1.5 mW for each 64x64 register
+file. The unit draws 151.3 mW on that run, each slice 33.8 mW, against
+159.3 mW and 34.8 mW for release 1.2, and 91.0 mW of the unit's figure is
+that fixed memory power. The static drop is 0.29% in the slice and 1.20%
+at the top, 1.50% in all. Power and drop rest on the typical-only memory
+views and are estimates.
+
+The revision adds 16 clock gates to each slice and 18 to the top, besides
+the memories' gates of every release, each stopping the clock of a
+register group while it holds. Every gate's test enable is ``scan_en``, so shift
+clocks every flop. The chains are stitched afresh: 16 slice chains of 425
+or 426 flops, chains 16 to 18 of 1,052 core-domain flops each at the top,
+and the ring chain 19 of 169.
+
+Loaded alone into OpenSTA, the revision's set gives the setup and hold
+WNS of sign-off within 0.67 ps in both modes at SS and FF (``make
+handoff-timing HANDOFF_LEVELS="slice_lp top_lp"`` on the development
+build).

@@ -298,7 +298,8 @@ through the skid buffer.
 Each table gives one result word, in table order. ``res_data[30:0]`` is the
 result in Montgomery form, below p. ``res_data[31]`` is 1 when any element
 of the table was p or more. ``res_valid`` stays 1 and ``res_data`` stays
-unchanged until the transfer.
+unchanged until the transfer. After a core reset ``res_data`` reads 0 until
+the next result reaches the port.
 
 The unit has two result slots, the port register and one pending register.
 A slot is reserved when the last beat of a table enters the datapath and
@@ -435,6 +436,7 @@ Release and level       Configuration                 Bit 0  Bit 1
 1.3 and 1.4 grade top   ``chiffonier_mle_1200``       CMD_EN reads 0, ignored
 1.4 metal-only trial    ``chiffonier_mle_1200_metal`` CMD_EN reads 0, ignored
 1.5 changed top         ``chiffonier_mle_1200_mask``  CMD_EN STALE_MASK
+1.6 low-power top       ``chiffonier_mle_lp``         CMD_EN reads 0, ignored
 ======================= ============================= ====== ================
 
 5.4 Access outcomes

@@ -1246,3 +1246,411 @@ top are those of release 1.4. Sign-off proves the changed top equal to the
 synthesis of the patched copy and to the changed RTL. The engineering
 change note "Engineering change: stale-challenge mask (1.5)" gives the
 spares, nets, rerouted nets, changed masks and timing of the new paths.
+
+15 Low-power revision of release 1.6
+====================================
+
+The accelerator carries sixteen of these units, and its power budget at
+1.06 GHz asks each of them for less. Release 1.6 therefore implements the
+1.06 GHz part again as a low-power revision, a drop-in for the part of
+release 1.2. The saving comes from clock gates on the register groups that
+are loaded by an enable and hold while a witness table streams. The
+released levels are not changed and keep building: the 1.06 GHz part of
+releases 1.1 and 1.2 and every level of the 1.2 GHz grade.
+
+15.1 Levels and sources
+-----------------------
+
+The revision has two levels, ``slice_lp`` and ``top_lp``, signed off by the
+configurations ``mle_slice_lp`` and ``chiffonier_mle_lp``. Each includes
+the locked limits of its name, which are those of the 1.06 GHz part with a
+power measurement on the workload and, at the top, the power goal of
+section 15.3. The designs keep their names, ``mle_slice`` and
+``chiffonier_mle``, so a chip uses either the revision or the part of
+release 1.2, never both in one library.
+
+The units that change are files of their own in ``lp/rtl``. The revision's
+file list (``lp/lp.mk``) is that of the patched copy of release 1.2 with
+each of these files in place of its namesake, and the released sources are
+not edited. The table below lists the files that the revision's levels
+read in place of the released ones. Each is chosen by a level setting, as
+for the grade, so no released level reads any of them (design review,
+LP-1).
+
+=============== ==================================== ======================================
+Item            1.06 GHz part of release 1.2         Revision
+=============== ==================================== ======================================
+Sources         ``rtl/*.sv``, patched by ``eco/``    the patched copy, with the units of
+                for the changed top                  ``lp/rtl``
+Cell list       ``build/tech``                       ``build/tech_lp``, written by
+                                                     ``lp/cell_list.py``
+Stage margins   ``flow/common/margins.tcl``          ``flow/common/margins_lp.tcl``
+Gate latency    ``flow/*/clock_gate_latency.tcl``    ``flow/*/clock_gate_latency_lp.tcl``
+Wire table      ``flow/common/rc_table.tcl``         the same, with ``LP_RC_TABLE_<level>``
+                                                     laid over it when set
+Results         ``build/*/slice``, ``eco``           ``build/*/slice_lp``, ``top_lp``
+=============== ==================================== ======================================
+
+The revision's cell list is the set-up of every level with the kit's clock
+gates of x4 drive and up taken off the barred list, so that synthesis and
+the repairs may use and size them. The released set-up bars them for every
+level, because there they stand only in the memory wrappers. The DC
+variants stay barred. Their clock pin takes 2.7 times the capacitance of
+ICGx4, and in a first build, where the repairs sized gates up to them, six
+of the slice's eight memory clocks arrived 30 to 41 ps after the mean of
+its registers and the top's registers 50 ps after the slices'.
+
+15.2 Function and frame
+-----------------------
+
+The revision has the function of release 1.2, with the stale-challenge
+flag and without the mask of release 1.5, so CTRL bit 1 reads 0 and is
+ignored on write. Its ports, registers, commands and cycle budgets are
+those of release 1.2 (sections 3 and 11, and the interface specification).
+A clock gate stops the clock of registers only in cycles in which they
+would hold, and it adds no register stage, so the build, stream and tail
+cycles are unchanged. The testbench is the locked bench with its release
+1.2 patch and the CHAL_STALE checker. ``make bench-sim-lp`` runs each of
+its runs on the revision's sources in the simulator.
+
+Every target of the requirements holds as for release 1.2: the 943 ps core
+clock at SS with OCV, hold at FF, the uncertainties, the ring clock, scan
+shift, the port budgets, at most 28% SLVT cells, a static IR drop of 1.0%
+in the slice and 2.0% at the top, the cell rules, clock cells of x4 and
+up, the routing layers and the channels.
+
+The revision drops into the chip floorplan of release 1.2. The top keeps
+the die of 310.176 x 221.400 um, every port with its pin position and pin
+order, and the keep-out. It takes its signal pins from the final layout of
+the changed top of release 1.2, and its sign-off configuration holds the
+ports, pins, pin order and outline to that layout in a frozen table. The
+slice keeps its core of 81.648 x 101.520 um and its place in the 2 x 2
+array, so the channels stay at 11.664 and 11.880 um. Every cell is placed
+afresh inside this frame by the floorplan of section 6.
+
+15.3 Baseline and goal
+----------------------
+
+Power is sign-off's figure on the workload run of the locked bench, in the
+functional mode at the typical corner, over the whole run, with the
+activity of the final netlist and extracted parasitics. The top counts
+each slice at the slice's own run of the same workload. The run loads
+sixteen challenges, builds both tables at h = 4, streams four 2^16-entry
+tables with no gap and no back-pressure, and ends with two ring reads. Of
+its 34,027 core cycles, 32,788 stream.
+
+The baseline is sign-off's breakdown of the release 1.5 build of
+``mle_slice`` and ``chiffonier_mle_eco`` by unit and class, taken before
+any change (``runs/power/baseline_1_5.txt``, written by ``make
+power-baseline``). The table below splits it by what the revision can
+move. The memories' own power is the clock energy and leakage that their
+timing views charge, and their allowance is the fixed power of section 4,
+which the limits add for each macro.
+
+================= ============== ============== ============== ==========
+Level             Standard cells Memories, own  Allowance      Total
+================= ============== ============== ============== ==========
+Slice, each       8.008 mW       6.836 mW       20.000 mW      34.844 mW
+Top, own          8.121 mW       0.783 mW       11.000 mW      19.904 mW
+Unit              40.153 mW      28.127 mW      91.000 mW      159.280 mW
+================= ============== ============== ============== ==========
+
+The memories' power cannot move (design review, LP-3). Each lane must
+read one bank for every beat, and every bank and skid buffer macro is
+already clocked only through its enable. Their own power rests on the
+typical-only views and is an estimate. Registers and their clock tree take
+4.035 mW of a slice's standard-cell power and 6.384 mW of the top's.
+
+The goal is at most 153.3 mW for the unit on the workload, set on
+``power_mw`` of ``chiffonier_mle_lp`` in the locked limits. It asks a cut
+of 5.98 mW, 14.9% of the unit's standard-cell power. The slice's figure is
+recorded, and the cut may be taken in either level, since the top counts
+the slice four times.
+
+A monitor bound into the bench on the release 1.5 sources counted, for
+every register group, the cycles of each phase of the workload in which
+any of its bits changed (``runs/power/idle_registers_1_5.txt``). Of the
+unit's 10,124 flops, 4,943 never change while streaming, and they draw
+6.252 mW of its 17.280 mW of register power. The table below lists the
+largest of these groups, with the slice's groups counted four times.
+
+======= ============================================== ========= ==========
+Level   Register group                                 Flops     Power
+======= ============================================== ========= ==========
+slice   ``g_lane[].u_lane.entry_delay``                1,240     1.604 mW
+slice   ``u_ctl.challenges``                           1,116     1.428 mW
+top     ``u_sequencer.chal``                           620       0.793 mW
+slice   ``g_lane[].u_lane.write_low_data``,            496       0.640 mW
+        ``write_high_data``
+top     ``u_high_table.seed``                          248       0.317 mW
+top     ``u_high_table.tag_entry``                     155       0.199 mW
+slice   ``ctl_data_q``                                 124       0.159 mW
+top     ``u_sequencer.ctl_data``                       124       0.159 mW
+slice   ``u_ctl.challenge``                            124       0.159 mW
+======= ============================================== ========= ==========
+
+The lane multipliers, the accumulators, the slices' witness registers, the
+witness port register and the distribution change in every streaming
+cycle. They stay on the free-running clock, and no hold multiplexer is
+added to the cones of the lane multipliers. The slice's worst paths run
+through them (+26.8 ps of setup slack in release 1.2), and they would
+switch in every cycle all the same (design review, LP-4).
+
+15.4 Clock gates
+----------------
+
+Every new gate is an instance of the clock gate wrapper of section 4
+(``clock_gate``, a kit clock gate of x4 drive), written in the RTL beside
+the registers that it clocks, with ``scan_en`` as its test enable.
+Synthesis infers no gate of its own. Each gate clocks one register group,
+and its enable is the OR of every load condition of the registers in that
+group, the synchronous reset included (design review, LP-2). Groups follow
+the registers that load together, never a unit or a phase, so that a
+reset, a pending result under back-pressure and a count still load while
+the rest of the unit holds.
+
+An enable may be wider than the exact load condition of its group, so that
+the group is clocked in some cycles in which it holds. That costs a little
+power and never changes a value that is read. Section 15.6 lists the four
+enables of this kind.
+
+15.5 Gates of the slice
+-----------------------
+
+The slice keeps the eight bank gates of every release (``u_bank[0]`` to
+``u_bank[7]``, each enabled by its bank's chip enable) and adds the sixteen
+gates listed in the table below. None of the registers behind them has a
+reset, so no enable has a reset term. They clock 811 of the 1,701 flops of
+the slice's synthesized netlist.
+
+========================================== ===================== ======= ============================ ===========
+Gate                                       Registers             Flops   Enable                       Test enable
+========================================== ===================== ======= ============================ ===========
+``u_cg_command``                           ``ctl_op_q``,         36      a command word arrives       ``scan_en``
+                                           ``ctl_data_q``                (``ctl_valid``), since the
+                                                                         word is read only with its
+                                                                         valid
+``u_ctl.g_challenge[m].u_cg_challenge``    ``challenges[m]``,    31 each a CHAL word of level m       ``scan_en``
+                                           m = 0 to 8                    (``ctl_valid`` and
+                                                                         ``ctl_op`` = 0x10 + m)
+``u_ctl.u_cg_select``                      ``challenge``         31      ``challenge_load``           ``scan_en``
+``g_lane[l].u_lane.u_cg_entry``            ``entry_delay``       155 a   the build runs               ``scan_en``
+                                                                 lane    (``building``)
+``g_lane[l].u_lane.u_cg_write``            ``write_low_data``,   62 a    a product of the build       ``scan_en``
+                                           ``write_high_data``   lane    reaches the write registers
+                                                                         (``write_load``)
+``u_acc.u_cg_sum``                         ``sum_data``          31      a chunk ends                 ``scan_en``
+                                                                         (``chunk_done``)
+========================================== ===================== ======= ============================ ===========
+
+The select register ``challenge`` passes the challenge of the running level
+to both lanes. ``challenge_load`` is a flop of its own, set in the cycle
+after a reset, a build start, the end of a level or any CHAL word. These
+are the only cycles in which the level or the stored challenge of the
+level can have changed, and so the only ones in which the select can
+change. The flop adds one to the slice's flops of release 1.2.
+
+15.6 Gates of the top
+---------------------
+
+The top keeps the gates of its two eqH banks and its four skid buffer
+macros and adds the eighteen gates listed in the table below. They clock
+2,280 of the 3,324 flops of the top's synthesized netlist. The reset term
+of an enable is ``gate_rst`` (section 15.7).
+
+=================================== ========================== ======= ================================= ===========
+Gate                                Registers                  Flops   Enable                            Test enable
+=================================== ========================== ======= ================================= ===========
+``u_sequencer.u_cg_command``        ``cmd_q_op``,              41      a command is offered to a ready   ``scan_en``
+                                    ``cmd_q_index``,                   port (``cmd_valid`` and
+                                    ``cmd_q_word``                     ``cmd_ready_q``)
+``u_sequencer.u_cg_chal``           ``chal``,                  640     ``gate_rst``, a CHAL in the       ``scan_en``
+                                    ``chal_written``                   command register (``is_chal``)
+                                                                       or a build start
+``u_sequencer.u_cg_session``        ``session_h``,             44      ``gate_rst``, a build start, a    ``scan_en``
+                                    ``chunk_mask``,                    zero beat countdown, or a result
+                                    ``tables_to_finish``,              entering a slot
+                                    ``results_left``                   (``result_entered``)
+``u_sequencer.u_cg_control``        ``step``, ``chal_step``,   155     ``gate_rst``, ``session_go``, or  ``scan_en``
+                                    ``ctl_valid``,                     any step but ``STEP_IDLE``
+                                    ``ctl_op``, ``ctl_data``
+``u_high_table.u_cg_build``         ``phase``, ``level``,      19      ``gate_rst``, ``build_go``, or    ``scan_en``
+                                    ``issue_index``,                   any phase but ``PHASE_IDLE`` and
+                                    ``issue_wait``,                    ``PHASE_STREAM``
+                                    ``init_write``,
+                                    ``seeds_done``
+``u_high_table.u_cg_operand``       ``op_a``, ``op_b``,        78      a table is built (``build_mode``, ``scan_en``
+                                    ``op_index``,                      seed or high-table phase)
+                                    ``read_index_q``
+``u_high_table.u_cg_multiplier``    the five ranks of          551     an operand enters (``op_valid``   ``scan_en``
+                                    ``u_mont_mul``,                    or ``weight_issue``) or a product
+                                    ``tag_index``,                     is in ranks 1 to 4
+                                    ``tag_entry``,                     (``tag_build``, ``tag_weight``)
+                                    ``tag_first``,
+                                    ``tag_last``
+``u_high_table.u_cg_seed``          ``seed``                   248     ``build_go``, or a product        ``scan_en``
+                                                                       returns in the seed phase
+``u_high_table.u_cg_write``         ``write_index``,           70      a product of the build returns    ``scan_en``
+                                    ``write_low_data``,                (``tag_build[5]``)
+                                    ``write_high_data``
+``u_high_table.u_cg_weight``        ``weight_index``,          41      ``gate_rst``, ``build_go``, a     ``scan_en``
+                                    ``weight``,                        weight read (``weight_read``) or
+                                    ``weight_load``,                   a weight load (``weight_load``)
+                                    ``eqh_done``
+``u_reduce_tree.u_cg_input``        ``in_sum``                 124     all four slice sums are valid     ``scan_en``
+``u_reduce_tree.u_cg_output``       ``tree_sum``               31      ``in_valid``                      ``scan_en``
+``u_eval_acc.u_cg_result``          ``result``                 31      a weighted chunk sum arrives      ``scan_en``
+                                                                       (``product_valid``)
+``u_result_port.u_cg_slot``         ``res_data``,              64      ``gate_rst``, ``result_valid``,   ``scan_en``
+                                    ``pending_data``                   or ``pending_valid``
+``u_core_regs.u_cg_control``        ``cmd_en``, ``scratch``    31      ``gate_rst``, or a performed      ``scan_en``
+                                                                       ring write (``write_perform``)
+``u_core_regs.u_cg_count``          ``result_count``           16      ``gate_rst``, or a result taken   ``scan_en``
+                                                                       (``result_taken``)
+``u_core_regs.u_cg_snapshot``       ``snap_data``              77      a snapshot is loaded (request     ``scan_en``
+                                                                       and seen acknowledge both low)
+``u_wit_port.u_cg_buffer``          ``write_pointer``,         19      ``gate_rst``, a buffer that is    ``scan_en``
+                                    ``read_pointer``,                  not empty, or a port beat behind
+                                    ``count``                          a read (``read_q``) or at a
+                                                                       table end (``entry_table_end``)
+=================================== ========================== ======= ================================= ===========
+
+The beat countdown of the sequencer changes with every accepted beat, so
+it was split from the session registers and stays on the free-running
+clock, as do the valid and tag bits from which the enables are formed.
+
+Four enables are wider than the exact load condition of their group. An
+enable is timed against the gate's early clock (section 15.8), so three of
+them leave a late signal out of the enable:
+
+* ``u_sequencer.u_cg_session``. ``tables_to_finish`` moves only when the
+  last beat of a table is accepted, and that beat has a zero countdown.
+  The enable takes the zero countdown alone and leaves out the witness
+  port's accept, which depends on ``wit_valid`` with its 425 ps outside
+  the unit. The group is then also clocked in cycles with a zero countdown
+  and no beat.
+* ``u_result_port.u_cg_slot``. The port word takes the pending word only
+  when the port is taken. A pending result always has a port word in front
+  of it, so ``pending_valid`` covers that move, and ``res_ready``, with its
+  330 ps outside the unit, stays out of the enable. The slots are clocked
+  in every cycle in which a result is pending.
+* ``u_wit_port.u_cg_buffer``. An empty buffer is written only behind a read
+  or in a hold, and a hold needs ``entry_table_end``. The enable takes
+  ``entry_table_end`` without ``slots_full``, which comes from the result
+  port's slot count in the east band. The pointers are then also clocked
+  when the last beat of a table passes the empty buffer in the bypass.
+
+The fourth is ``u_high_table.u_cg_multiplier``. A product and its tags are
+used only at rank 5, with ``tag_build`` or ``tag_weight``. All five ranks
+and the tag data are clocked together while an operand enters or any
+product is in ranks 1 to 4, so that a product never parts from its tags,
+and a rank without a product is clocked as well. The slice lanes use the
+same multiplier module on the free-running clock.
+
+15.7 Reset term of the top's gates
+----------------------------------
+
+The top's worst correlated paths start at the last stage of the core reset
+synchronizer, ``u_core_reset_sync.stage2_n``, and run through the reset
+bypass cell and the core reset net to ``u_result_port.result_taken``
+(+4.99%, section 10.4) and to ``pending_valid``. A reset term taken from
+that net would add load and wire to exactly these paths (design review,
+LP-5). The top's gates therefore take their reset term, ``gate_rst``, from
+the synchronizer's other branch, ``port_block``, the inverted
+``stage2_n`` that already holds the ready outputs low. Outside scan mode
+it equals the core reset in every cycle. It adds no load to ``stage2_n``,
+which drives the same inverter as in release 1.2, and none to the core
+reset net. In scan mode ``port_block`` follows the synchronizer's flop
+while the core reset follows the pin.
+
+A second flop beside the last stage, loaded from the first stage, was
+tried first. Sign-off's crossing check requires the first stage of a
+synchronizer to feed one flop of its own clock and nothing else, and
+failed it. The slice's gates take no reset term, and the reset
+synchronizers are those of release 1.2.
+
+15.8 Timing and test
+--------------------
+
+A gate's enable is timed against the clock at the gate's own pin, which the
+tree reaches ahead of the registers behind the gate. Before the clock
+tree, synthesis and placement time with ideal clocks and give each gate's
+clock pin the latency of the revision's latency file of its level
+(``flow/slice/clock_gate_latency_lp.tcl``,
+``flow/top/clock_gate_latency_lp.tcl``). Each file names every gate of its
+level, the memories' gates included. ``make gate-latency-lp`` writes both
+from the extracted final layouts of the revision, and ``make
+check-gate-latency-lp`` fails when a gate of a level's synthesized netlist
+is missing from its file or the file names another pin.
+
+The revision's stage margins stand in ``flow/common/margins_lp.tcl``, with
+the values of the 1.06 GHz part. ``make check-margins-lp`` holds them to
+the rule of section 10.3 on the revision's layouts, and no endpoint
+escapes its margin. The top's synthesis and placement stages shift more
+than margin + 10 ps at some endpoints that meet their targets with room,
+so ``make stage-margins-lp`` would raise those two margins, which was not
+done. The gated branches add insertion delay and skew between gated and
+free-running registers, which hold repair at FF must absorb. Setup is
+checked at SS and hold at SS and FF, as for release 1.2. At sign-off the
+slice has +171.2 ps of setup slack and +8.6 ps of hold slack, the top
++62.8 ps and +3.7 ps, and flat timing with the four slices +79.5 ps at SS
+and +3.7 ps at FF.
+
+Both levels time with the wire table of release 1.1, since
+``LP_RC_TABLE_slice_lp`` and ``LP_RC_TABLE_top_lp`` are empty, and the
+1,000 worst setup paths of each must lie within 5% of extraction (``make
+rc-correlate-lp``). A miss is refitted only with its cause, fitted on one
+build of the revision and checked on another, and laid over the released
+table for that level alone. The slice reads -2.82%. The top reads -5.47%
+on 12 of its paths, the command word's data nets to the twenty challenge
+words, and its worst path changes place and sign from build to build, as
+the 1.06 GHz tops of release 1.5 did at +4.99% and -4.23%. A layer table
+refitted on one build left the miss at -5.37% on the next, so no refit is
+taken, and the item stands open.
+
+Every gate's test enable is ``scan_en``. In shift mode every gate is on and
+each flop is clocked in every shift cycle, so the chains keep every flop
+in the numbering of section 9. ``make check-scan-lp`` flushes every chain
+of both gated netlists, ``make check-xcheck-lp`` runs the four-state check
+that no control output is unknown after reset on the revision's sources,
+and ``make scan-idle-lp`` proves the placed and final netlists of each
+level equal to the revision's RTL with ``scan_en`` held at 0 and different
+with it free. Sign-off's gate simulation runs the bench on the gated
+netlists, the ``core_reset``, ``backpressure`` and ``reset_min`` runs
+included, and equivalence is proved against the synthesis of the
+revision's RTL with its gates. ``make check-clock-cells-lp`` holds every
+clock cell of both trees, the gates included, to x4 drive and up.
+
+15.9 Power
+----------
+
+The revision is measured on the workload in the same way as the baseline
+of section 15.3, and sign-off of ``chiffonier_mle_lp`` holds the unit's
+figure to the goal of 153.3 mW. The table below gives the figures of the
+sign-off runs of both levels against the baseline, by class
+(``runs/power/revision_1_6.txt``).
+
+======================== ============ ============ ============ ============
+Class                    Slice, 1.5   Slice, 1.6   Top own, 1.5 Top own, 1.6
+======================== ============ ============ ============ ============
+registers                3.150 mW     2.169 mW     4.678 mW     1.846 mW
+clock gates              0.011 mW     0.023 mW     0.002 mW     0.015 mW
+clock tree               0.885 mW     0.568 mW     1.706 mW     0.919 mW
+combinational            3.961 mW     4.207 mW     1.736 mW     1.482 mW
+standard cells           8.008 mW     6.968 mW     8.121 mW     4.262 mW
+memories, own            6.836 mW     6.840 mW     0.783 mW     0.782 mW
+level total              34.844 mW    33.808 mW    159.280 mW   151.276 mW
+======================== ============ ============ ============ ============
+
+The unit draws 151.276 mW on the workload, 8.004 mW less than release 1.5
+and 2.02 mW under the goal. Its standard cells fall from 40.153 to
+32.134 mW. The gates clock 3,244 flops in the four slices and 2,280 at the
+top, 5,524 of the unit's 10,128 flops, and their enables are on in 0.89%
+of the run in the slice and 0.60% at the top, weighted by the flops behind
+them.
+
+At most 28% of the cells may be SLVT, which ``make check-slvt-lp`` checks
+on both levels: 10.2% in the slice, 10.0% at the top and 10.1% in the
+chip. The static drop is 0.294% in the slice and 1.201% at the top,
+1.495% in all (``make check-ir-lp``), and rests on the typical-only memory
+views.

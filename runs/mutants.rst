@@ -65,3 +65,37 @@ Number Mutant                              Why the ports cannot show it
                                            meets the stale copy. The guard stays for
                                            slower core clocks.
 ====== =================================== ==========================================
+
+4 Low-power revision
+====================
+
+The full sign-off runs of ``mle_slice_lp`` and ``chiffonier_mle_lp`` on the
+development build of commit ``4f1ed5c`` caught 27 of 30 and 19 of 20
+mutants in the slice, 30 of 30 and 17 of 20 at the top. The slice's
+survivors (4, 24, 28 and 91) are mutants 5, 25, 21 and 93 of section 2 on
+the same lines, and the top's 94 and 98 are mutants 95 and 99 of section
+3. One survivor is new to the revision's draw.
+
+====== =================================== ==========================================
+Number Mutant                              Why the ports cannot show it
+====== =================================== ==========================================
+108    the reset of ``read_pipe`` in the   While the core domain is in reset the
+       slice control removed (top's draw)  build state is held at idle, so
+                                           ``read_en`` is 0 and the pipe shifts in a
+                                           0 every cycle and is empty after seven
+                                           cycles. The shortest core reset is 40 ns,
+                                           42 cycles at 943 ps. At the 10 ns core
+                                           clock of the scan-mode run it is four
+                                           cycles, and up to three stale write
+                                           strobes can follow the reset. They write
+                                           at the old ``write_index`` before any
+                                           command can reach the slice, and the next
+                                           build writes every entry that a later
+                                           stream reads, so no result changes. The
+                                           same line stands in release 1.2; this
+                                           draw is the first to reach it.
+====== =================================== ==========================================
+
+No survivor sits on a clock gate's enable: the gates' enables are covered
+by ``make gate-fault-lp``, which plants nine short enables and catches
+each of them.

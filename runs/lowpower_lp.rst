@@ -1,0 +1,168 @@
+=========================================================
+Release 1.6: low-power revision of the 1.06 GHz part
+=========================================================
+
+1 Baseline
+==========
+
+Sign-off's power of the release 1.5 build was grouped by unit and class
+before any change (``make power-baseline REFERENCE=<release 1.5 build>``,
+``runs/power/baseline_1_5.txt``). The unit drew 159.280 mW on the
+workload. Of that, 91.000 mW is the allowance that the limits add for the
+memories, 28.127 mW is the memories' own clock energy and leakage from
+their timing views, and 40.153 mW is standard cells: 8.008 mW in each
+slice and 8.121 mW in the top's own cells. The plan's estimates (6.9 mW of
+memory power and 7.9 mW of standard cells a slice, 7.9 mW in the top,
+about 40 mW in the unit) hold within 3%. The top's memories are nearly
+idle in a gapless run, so the unit's fixed memory power is 0.9 mW below
+the plan's 29 mW. The goal of 153.3 mW therefore asks a cut of 5.98 mW,
+14.9% of the standard cells, as the plan states.
+
+A monitor bound into the bench on the release 1.2 sources counted, for
+each register group, the cycles of each workload phase in which any bit
+changed (``runs/power/idle_registers_1_5.txt``). 4,943 of the unit's
+10,124 flops never change while streaming, and they draw 6.252 mW of its
+17.280 mW of register power. The largest are the slices' entry delay
+(1.604 mW for the four slices) and challenge store (1.428 mW), and the
+top's challenge store (0.793 mW).
+
+2 Builds
+========
+
+Every build below is of the development build folder at ``THREADS=4``, in
+the order made. A sign-off figure is that of the run's ``report.json``.
+
+=== ============================================= ===============================================
+Run Change                                        What it gave
+=== ============================================= ===============================================
+1   slice gates (16 groups), latency file an      slice sign-off power 33.685 mW (from 34.844),
+    estimate of -62 ps for every gate             ``--only power,ir``
+2   first top, still without gates, adjustment    global route left 43 tracks over the derated
+    0.15                                          capacity on 31 gcell edges; the routing stage
+                                                  stopped. The top takes 0.10, as the grade does
+3   top gates (18 groups), reset term from a      latency files written from this build
+    second flop beside the synchronizer's last
+    stage
+4   latency files of run 3                        slice sign-off failed rtl alone: the challenge
+                                                  array written from a generate loop was read as
+                                                  a memory. Packed array in the next run
+5   packed challenge array                        slice SIGNOFF PASS, 33.857 mW, setup +23 ps,
+                                                  hold +10 ps; top failed crossings alone (the
+                                                  synchronizer's first stage fed two flops),
+                                                  151.552 mW; flat hold -11.2 ps at the witness
+                                                  inputs; top correlation -5.40% on the reset
+                                                  branch to the gate enables
+6   reset term from ``port_block``; DC clock      slice memory clocks +7 to +15 ps behind its
+    gates barred                                  registers (from +11 to +41); top register mean
+                                                  247.5 ps at CTS (from 280.5); flat timing met,
+                                                  hold +9.0 ps at FF; top correlation +5.56%
+7   latency files of run 6                        flat timing met (+79.5 ps setup at SS, +3.7 ps
+                                                  hold at FF); top correlation -5.47% on 12 paths
+=== ============================================= ===============================================
+
+The sign-off figures of section 3 come from run 7, whose build inputs are
+those of commit ``4f1ed5c``. The refit of run 7's correlation miss is
+described in section 5.
+
+3 Result
+========
+
+Both levels give SIGNOFF PASS on the development build of run 7, the slice
+with 28 checks and the top with 30, the top's frozen frame of release 1.2
+(ports, pins, pin order, outline) with 0 changes. The unit draws
+151.276 mW on the workload, 2.02 mW below the goal of 153.3 mW and
+8.004 mW below release 1.5. The breakdown is ``runs/power/revision_1_6.txt``
+(``make power-lp``), beside the baseline of section 1.
+
+======================== ================ ================ ================ ================
+Class (mW)               Slice, 1.5       Slice, 1.6       Top own, 1.5     Top own, 1.6
+======================== ================ ================ ================ ================
+registers                3.150            2.169            4.678            1.846
+clock gates              0.011            0.023            0.002            0.015
+clock tree               0.885            0.568            1.706            0.919
+combinational            3.961            4.207            1.736            1.482
+standard cells           8.008            6.968            8.121            4.262
+memories, own            6.836            6.840            0.783            0.782
+======================== ================ ================ ================ ================
+
+The unit's standard cells fall from 40.153 to 32.134 mW, a cut of 20%
+against the 14.9% asked. The gates clock 811 of the slice's 1,701 flops
+and 2,280 of the top's 3,324, 5,524 of the unit's 10,128 (54.5%). Weighted
+by their flops, their enables are on in 0.89% of the run in the slice and
+0.60% at the top, the busiest being the lanes' entry and write gates
+(1.7% and 1.5%) and the sequencer's control gate (2.0%).
+
+The slice's combinational power rose by 0.25 mW. Its final cells are
+34.5% LVT and 10.5% SLVT against 15.6% and 6.4% in release 1.5, with
++171 ps of setup slack; the repairs of this build sized more cells up,
+and no sizing pass for power was made, because the goal was met.
+
+4 Levers
+========
+
+Each gain below is the change of one unit's power between the baseline
+and the revision's sign-off runs, by ``power_groups.py``. A slice unit
+counts four times in the unit's figure.
+
+=========================== ================================== =========== =========== ==========
+Unit                        Gates                              1.5 (mW)    1.6 (mW)    Unit gain
+=========================== ================================== =========== =========== ==========
+slice ``u_ctl``             nine challenge words, select       0.470       0.073       1.59
+slice ``g_lane[]``          entry delay, write data            6.049       5.702       1.39
+slice, own registers        command word                       0.244       0.210       0.14
+slice, shared clock tree    (fewer sinks on the free tree)     0.590       0.325       1.06
+top ``u_high_table``        build, operands, multiplier,       6.870       5.342       1.53
+                            seeds, write data, weights
+top ``u_sequencer``         command, challenges, session,      1.334       0.065       1.27
+                            control
+top ``u_core_regs``         control, count, snapshot           0.175       0.023       0.15
+top tree, sum, result port  tree inputs and output, sum,       0.343       0.030       0.31
+                            result slots
+top, shared clock tree      (fewer sinks on the free tree)     1.073       0.604       0.47
+=========================== ================================== =========== =========== ==========
+
+The first slice build alone (run 1) measured 33.685 mW, 1.159 mW below
+the baseline, before the cell list kept the DC gates barred.
+
+5 Timing, checks and correlation
+================================
+
+========================================== ============================================
+Check (run 7)                              Result
+========================================== ============================================
+sign-off setup at SS, hold at FF           slice +171.2 / +8.6 ps, top +62.8 / +3.7 ps
+shift mode setup at SS                     slice +4,575 ps, top +292.8 ps
+flat timing with four slices               setup +79.5 ps at SS, hold +3.7 ps at FF
+static IR drop (``check-ir-lp``)           0.294% slice, 1.201% top, 1.495% sum
+SLVT share (``check-slvt-lp``)             10.2% slice, 10.0% top, 10.1% chip
+stage margins (``check-margins-lp``)       no escape; the top's synthesis and
+                                           placement stages shift more than margin
+                                           + 10 ps
+scan flush (``check-scan-lp``)             4 slice chains, 20 top chains
+scan-idle, X check, outputs after reset    pass
+gate faults (``gate-fault-lp``)            9 of 9 caught
+bench in the four-state simulator          12 of 12 runs
+hand-off timing                            within 0.671 ps
+RC correlation (``rc-correlate-lp``)       slice -2.82%; top -5.47%, 12 of 1,000
+                                           paths outside 5% (open)
+========================================== ============================================
+
+The top's correlation misses on the command word's data nets to the
+twenty challenge words, buffered along long wires, and its worst path
+changes place and sign between builds: +5.56% from ``u_high_table.level[0]``
+to ``op_b[4]`` in run 6, -5.47% in run 7, and -5.40% on the reset branch
+of run 5. The 1.06 GHz top of release 1.5 read +4.99% and -4.23% with the
+same table. A layer table fitted on run 6 agrees with one fitted on run 7
+within 3% (M4 and M5 resistance 27% and 24% above the released values),
+and laid over the released table it gives -5.37% on run 7. No layer value
+is therefore the cause, and no refit was taken; the item stands open in
+``tb/pending``.
+
+6 Not done
+==========
+
+The release run of 1.6 (clean checkout, ten configurations with
+``--release``, every own check, all hand-off sets, released-compare
+against release 1.5 and spareless-compare against 1.3) was not made with
+these figures. ``make checks`` was run for the revision's checks only
+(``make checks-lp``) on this build.

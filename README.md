@@ -7,7 +7,9 @@ tables of up to 2^20 entries against them, one result per table, at eight
 Montgomery products a cycle. It is built for ASAP7 as one top,
 `chiffonier_mle`, over four copies of one hardened partition, `mle_slice`,
 with 38 SRAM macros in all, in two speed grades: 1.06 GHz (943 ps) and
-1.2 GHz (833 ps).
+1.2 GHz (833 ps). A low-power revision of the 1.06 GHz part, with clock
+gates on the register groups that hold while a table streams, is being
+brought to release as 1.6.
 
 ![Top of the 1.2 GHz grade: four slices in a 2x2 array between the west band (skid buffer macros) and the east band (high-table banks), keep-out at the northeast corner, spare clusters marked](doc/chiffonier_mle_1200.png)
 
@@ -20,6 +22,30 @@ framed and only its rerouted nets drawn in
 `doc/chiffonier_mle_1200_mask.png` and `doc/chiffonier_mle_1200_mask_zoom.png`.
 
 ## Status
+
+### Release 1.6 in progress: low-power revision
+
+The low-power revision of the 1.06 GHz part has two levels, `slice_lp`
+and `top_lp` (configurations `mle_slice_lp` and `chiffonier_mle_lp`),
+built from the release 1.2 sources with the changed units in `lp/rtl` and
+settings of their own in `lp/lp.mk` (specification, section 15; run record
+`runs/lowpower_lp.rst`). On the development build of commit `4f1ed5c` both
+give SIGNOFF PASS, and the unit draws 151.276 mW on the workload against
+the goal of 153.3 mW and 159.280 mW in release 1.5: its standard cells
+fall from 40.153 to 32.134 mW (registers 17.28 to 10.52 mW, clock trees
+5.25 to 3.19 mW over the four slices and the top). Every own check of the
+revision passes on that build (`make checks-lp`) except the top's RC
+correlation, which stands open in `tb/pending` (-5.47% on 12 of its
+1,000 worst paths). The revision's hand-off set reproduces sign-off within
+0.67 ps. The breakdown before and after is in `runs/power/`.
+
+Not done yet: the release run of 1.6 (a clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` of the ten configurations with every own check,
+the hand-off sets, `make released-compare` against release 1.5 and `make
+spareless-compare` against 1.3), and with it the release note. Until then
+the release figures below are those of release 1.5.
+
+### Release 1.5
 
 This is release 1.5 (release note: [doc/release_1_5.rst](doc/release_1_5.rst);
 earlier notes [doc/release_1_4.rst](doc/release_1_4.rst),
@@ -70,6 +96,20 @@ findings of a review of release 1.4 (the grade top's tree-stage sizing,
 and the refitted wire table on other layouts).
 
 Known limits:
+
+* The revision's top misses the 5% RC correlation on 12 of its 1,000
+  worst setup paths (-5.47%, the command word's data nets to the
+  challenge store); its worst path changes place and sign from build to
+  build, and a refitted layer table does not cure it (run record "Release
+  1.6: low-power revision of the 1.06 GHz part", section 5).
+* The revision's slice draws 0.25 mW more in combinational cells than
+  release 1.5: its repairs sized more cells to LVT and SLVT (10.5% SLVT)
+  and left +171 ps of setup slack, and no sizing pass for power was made.
+* The revision's top keeps the released stage margins, and its synthesis
+  and placement stages shift more than margin + 10 ps at endpoints with
+  room to spare; no endpoint escapes.
+* A new survivor of the revision's top mutant draw, the reset of the
+  slice's read pipe, is argued in the run record "Surviving mutants".
 
 * The RC correlation holds with little to spare: +4.48% on the grade's
   top, -4.87% on its slice and +4.99% on both 1.06 GHz tops. The grade's
@@ -158,6 +198,27 @@ run gives those of release 1.1.
 | Changed grade top of 1.5: timing of the new paths | slack ≥ 0 at SS and FF | -- | top +59.7 / +9.7 ps as before; new paths at least +341.4 ps setup and +38.9 ps hold | changed top's sign-off; `make mask-paths` |
 | Metal-only change: base layers, ports, pins, outline kept | no cell added, removed, resized or moved | -- | slice and top SIGNOFF PASS on trial changes: base layers, ports, pins, outline 0 changes; 0 cells added, removed, resized or moved; 4 nets rerouted; stage 5 s and 10 s | metal change sign-off |
 
+The low-power revision keeps every target of the 1.06 GHz part. Its
+figures below come from the development build of commit `4f1ed5c`
+(sign-off runs recorded in `runs/signoff.csv`), not from a release run.
+
+| Target | Limit | Low-power revision | Run |
+| --- | --- | --- | --- |
+| Power of the unit on the workload | ≤ 153.3 mW | 151.276 mW (slice 33.808 mW) | top sign-off (power, goals) |
+| Core clock setup at SS, hold at FF | slack ≥ 0 | slice +171.2 / +8.6 ps, top +62.8 / +3.7 ps, flat +79.5 / +3.7 ps | full sign-off; `make flat-timing-lp` |
+| Scan shift mode | 100 MHz | setup +4.58 ns slice, +292.8 ps top | full sign-off |
+| Top ports, pins, pin order and outline of 1.2 | unchanged | 0 changes | top sign-off (frozen) |
+| Outline | slice ≤ 8,700 um2, top ≤ 68,700 um2 | 8,689.2 and 68,673 um2 | full sign-off (goals) |
+| SLVT share | ≤ 28% of cells | slice 10.2%, top 10.0%, chip 10.1% | `make check-slvt-lp` |
+| Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | 0.294%, 1.201%, sum 1.495% (estimate) | full sign-off; `make check-ir-lp` |
+| Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-lp` |
+| Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.82%, top -5.47% on 12 paths (open) | `make rc-correlate-lp` |
+| Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-lp` |
+| Build, table, tail cycles | ≤ 800, 8,216, 24 | 614, 8,212, 21 | bench `workload` |
+| Bench, coverage, mutants | as for 1.2 | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
+| Gate enables with a load condition taken out | every fault caught | 9 of 9 | `make gate-fault-lp` |
+| Hand-off views reproduce sign-off | within 1 ps | within 0.67 ps | `make handoff-timing HANDOFF_LEVELS="slice_lp top_lp"` |
+
 ## Building
 
 The flow runs on the installed tools and the ASAP7 kit of this machine.
@@ -167,17 +228,20 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade and the grade's changed top, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top and of its changed top, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
+| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make` | both levels of 1.1 from RTL to GDS, the changed top on the 1.1 top, and both levels of the 1.2 GHz grade |
 | `make final-eco` | the changed top of 1.2: patched copy (`make eco-src`), its synthesis, and the change on the routed 1.1 top |
 | `make final-1200` | both levels of the 1.2 GHz grade from the grade's copy of the sources (`make grade-src`) |
 | `make final-1200-metal` | the metal-only change stage on both routed grade levels, with the change files `METAL_CHANGE_slice_1200` and `METAL_CHANGE_top_1200` (the trial changes of `tests/cases/` by default); sign-off with `signoff/*_1200_metal.toml` |
 | `make final-top_1200_mask` | the stale-challenge mask of release 1.5: the mask's copy of the sources (`make mask-src`), its synthesis (`make synth-top_1200_mask`), and the metal-only change `eco/mask/change_top_1200.txt` on the routed grade top, with a picture of the taken spares and rerouted nets |
+| `make final-lp` | both levels of the low-power revision: the release 1.2 copy of the sources (`make eco-src`) with the units of `lp/rtl`, the revision's cell list, synthesis and layout |
+| `make checks-lp`, `make gate-fault-lp` | the revision's own checks, and its nine planted gate-enable faults |
+| `make power-baseline REFERENCE=<build>`, `make power-lp` | sign-off's power by unit and class of a release 1.5 build and of the revision, with the registers idle while streaming and the gates' enable duty |
 | `make checks-mask` | the changed top's own checks, among them `check-spares-mask`, `scan-idle-mask`, `check-abstract-mask`, `mask-layers` (the masks that change, from both GDS files) and `mask-paths` (the change's paths before and after) |
 | `make check-spares-1200`, `make spare-fault-1200` | the spare check of both grade levels and its runs on bad copies |
 | `make spareless-compare REFERENCE=<build>` | the grade built without spares (`GRADE_SPARES=0`) in a folder of its own, against a build of release 1.3 |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the eight configurations (the five of release 1.4, both trial configurations of the metal-only stage and the changed grade top), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200` and `make checks-mask`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, and `"slice top"` the set of 1.1 |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the ten configurations (the five of release 1.4, both trial configurations of the metal-only stage, the changed grade top and both levels of the low-power revision), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200`, `make checks-mask` and `make checks-lp`) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, `"slice_lp top_lp"` the low-power revision's set with its power files to `build/handoff_lp/`, and `"slice top"` the set of 1.1 |
 | `make handoff-timing` | the hand-off set timed on its own at SS and FF in both modes, against sign-off |
 | `make picture` | the layout pictures of every level in `doc/` |
 | `make scan-idle`, `make scan-idle-eco`, `make scan-idle-1200`, `make scan-idle-mask` | placed and final netlists against the RTL, with `scan_en` held low (equal) and free (different) |
@@ -192,7 +256,7 @@ count, at which runs repeat exactly.
 
 | Document | Content |
 | --- | --- |
-| [doc/specification.rst](doc/specification.rst) | function, units, cycle budgets, memories, clocks and resets, floorplan, power grid, clock tree, scan, timing budgets, margins and correlation, the changed top, the 1.2 GHz grade, its spare cells and the stale-challenge mask |
+| [doc/specification.rst](doc/specification.rst) | function, units, cycle budgets, memories, clocks and resets, floorplan, power grid, clock tree, scan, timing budgets, margins and correlation, the changed top, the 1.2 GHz grade, its spare cells, the stale-challenge mask and the low-power revision |
 | [doc/interface.rst](doc/interface.rst) | ports, commands, register ring, registers, reset behaviour, the bench figures |
 | [doc/design_review.rst](doc/design_review.rst) | findings of the plan's reviews, their fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration: the hand-off sets, constraints, keep-out, power, scan, spare inventory and metal-only changes |
@@ -204,7 +268,7 @@ count, at which runs repeat exactly.
 | [doc/release_1_2.rst](doc/release_1_2.rst) | release note of 1.2 |
 | [doc/release_1_1.rst](doc/release_1_1.rst) | release note of 1.1 |
 | [doc/release_1_0.rst](doc/release_1_0.rst) | release note of 1.0 |
-| [runs/](runs/) | the table of runs (`runs.csv`) and a record of each run that decided something |
+| [runs/](runs/) | the table of runs (`runs.csv`), a record of each run that decided something, and the power breakdowns of release 1.5 and of the revision (`runs/power/`) |
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [scripts/README.rst](scripts/README.rst) | the checks that sign-off does not make |
 | [flow/README.rst](flow/README.rst) | the flow's stages and their interface |
