@@ -86,8 +86,18 @@ ci-layout-1200: place-slice_1200
 	  $(foreach lef,$(LEF_FILES_slice_1200),--lef $(lef))
 	$(MAKE) --no-print-directory check-spares-place-1200
 
-ci: ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask bench-sim-lp \
-    ci-function-slice ci-function-tops ci-layout ci-early-top ci-layout-1200
+# The tops' function runs take longest, because the changed grade top's
+# bench compiles for about twenty minutes on one core. Once the patched
+# copies of the sources exist, they go beside every other step, which
+# runs in order.
+CI_STEPS := ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask bench-sim-lp \
+            ci-function-slice ci-layout ci-early-top ci-layout-1200
+
+ci: eco-src grade-src mask-src lp-files
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-tops ci-steps
+
+ci-steps:
+	$(MAKE) --no-print-directory $(CI_STEPS)
 
 # ------------------------------------------------------------------------------
 # Picture for the README
@@ -167,7 +177,7 @@ signoff: signoff-top signoff-eco signoff-top_1200 signoff-slice_1200_metal signo
          signoff-top_lp
 	$(MAKE) --no-print-directory checks
 
-.PHONY: ci ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
+.PHONY: ci ci-steps ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
         ci-function-1200 ci-function-mask ci-layout-1200 signoff-slice_1200 signoff-top_1200 \
         signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask signoff-slice_lp signoff-top_lp \
         ci-function-slice_lp ci-function-top_lp \

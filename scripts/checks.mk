@@ -303,7 +303,7 @@ flat-timing-eco: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/eco/extracted.
 # an earlier commit (REFERENCE=<its build folder>). The DEFs must be equal
 # byte for byte, the GDS by their cells and shapes, since each stream holds
 # the date that it was written.
-RELEASED_LEVELS := slice top eco
+RELEASED_LEVELS := slice top eco slice_1200 top_1200 top_1200_mask
 
 released-compare:
 	test -n "$(REFERENCE)" && test -d "$(REFERENCE)/pnr"
