@@ -16,7 +16,10 @@ brought to release as 1.6.
 The picture is the routed top of the 1.2 GHz grade without its supply grid
 and signal wires, drawn by `make picture` from commit `9dff093` (caption in
 `doc/chiffonier_mle_1200.txt`). The small dark red boxes mark its 39 spare
-clusters. The 1.06 GHz tops and both slices are drawn beside it in `doc/`,
+clusters. The 1.06 GHz tops, both slices and the two levels of the
+low-power revision (`doc/mle_slice_lp.png`, `doc/chiffonier_mle_lp.png`,
+drawn from commit `13b7a9c` on the build of section 3 of its run record)
+are drawn beside it in `doc/`,
 and the changed grade top of release 1.5 with the spares that it takes
 framed and only its rerouted nets drawn in
 `doc/chiffonier_mle_1200_mask.png` and `doc/chiffonier_mle_1200_mask_zoom.png`.
