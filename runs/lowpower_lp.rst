@@ -158,11 +158,31 @@ and laid over the released table it gives -5.37% on run 7. No layer value
 is therefore the cause, and no refit was taken; the item stands open in
 ``tb/pending``.
 
-6 Not done
+6 Development build and CI
+==========================
+
+Before any release run, every own check was run on the development build
+(``make THREADS=4 checks``, 19 min 21 s): every check of the released
+levels passes, ``mask-paths`` included, and of the revision's checks only
+``rc-correlate-lp`` fails, as listed in ``tb/pending``. ``make
+released-compare`` against the release 1.5 build, which now covers all
+six released levels, passes on the same build; its released levels were
+not rebuilt, since none of their inputs changed. The hand-off sets of the
+1.06 GHz part, of the grade and of the revision were made again with the
+changed reference choice of the shift constraints and give sign-off's
+figures within 0.57, 0.74 and 0.67 ps, and the grade's changed top's set
+within 0.87 ps, as in release 1.5.
+
+The test command, run alone in a fresh clone with an empty home folder,
+passed in 30 min 41 s with every step in sequence (commit ``589c78b``). The
+changed grade top's bench compiles for about twenty minutes on one core,
+so the tops' function runs now go beside the other steps, and the run
+passed in 24 min 21 s (commit ``07ed911``).
+
+7 Not done
 ==========
 
 The release run of 1.6 (clean checkout, ten configurations with
 ``--release``, every own check, all hand-off sets, released-compare
 against release 1.5 and spareless-compare against 1.3) was not made with
-these figures. ``make checks`` was run for the revision's checks only
-(``make checks-lp``) on this build.
+these figures.

@@ -39,8 +39,12 @@ fall from 40.153 to 32.134 mW (registers 17.28 to 10.52 mW, clock trees
 5.25 to 3.19 mW over the four slices and the top). Every own check of the
 revision passes on that build (`make checks-lp`) except the top's RC
 correlation, which stands open in `tb/pending` (-5.47% on 12 of its
-1,000 worst paths). The revision's hand-off set reproduces sign-off within
-0.67 ps. The breakdown before and after is in `runs/power/`.
+1,000 worst paths), and every own check of the released levels passes on
+the same build (`make checks`), with `make released-compare` against
+release 1.5 over all six released levels. The revision's hand-off set
+reproduces sign-off within 0.67 ps. The breakdown before and after is in
+`runs/power/`. The test command, run alone, passed in 24 min 21 s
+(commit `07ed911`).
 
 Not done yet: the release run of 1.6 (a clean-checkout `make signoff
 SIGNOFF_FLAGS=--release` of the ten configurations with every own check,
