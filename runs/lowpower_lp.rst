@@ -24,7 +24,11 @@ changed (``runs/power/idle_registers_1_5.txt``). 4,943 of the unit's
 10,124 flops never change while streaming, and they draw 6.252 mW of its
 17.280 mW of register power. The largest are the slices' entry delay
 (1.604 mW for the four slices) and challenge store (1.428 mW), and the
-top's challenge store (0.793 mW).
+top's challenge store (0.793 mW). In release 1.5 only the memories are gated, so every
+register clock pin toggles in every phase of the workload, and the
+registers whose data hold are the levers. Four fifths of those idle
+flops and their power lie in the slices, so the cut was sought in both
+levels, each gating every group that holds while streaming.
 
 2 Builds
 ========
@@ -95,7 +99,14 @@ by their flops, their enables are on in 0.89% of the run in the slice and
 The slice's combinational power rose by 0.25 mW. Its final cells are
 34.5% LVT and 10.5% SLVT against 15.6% and 6.4% in release 1.5, with
 +171 ps of setup slack; the repairs of this build sized more cells up,
-and no sizing pass for power was made, because the goal was met.
+and no sizing pass for power was made, because the goal was met. The
+revision keeps the repairs' steps as released, the setup repair's
+size-down step included, since that step shrinks cells that have slack
+and so lowers power as well as area (finding R14-1 concerns the grade's
+top, whose setup it cost).
+
+Of the 8.004 mW cut, the four slices gave 4.144 mW (1.036 mW each) and
+the top's own cells 3.859 mW.
 
 4 Levers
 ========
