@@ -162,7 +162,7 @@ GATE_LATENCY_slice_lp    := flow/slice/clock_gate_latency_lp.tcl
 GATE_LATENCY_top_lp      := flow/top/clock_gate_latency_lp.tcl
 lp_rc_setting             = $(if $(LP_RC_TABLE_$(1)),RC_TABLE=$(LP_RC_TABLE_$(1)))
 STAGE_SETTINGS_slice_lp  := $(strip MARGIN_FILE=$(LP_MARGINS) $(call lp_rc_setting,slice_lp))
-STAGE_SETTINGS_top_lp    := $(strip MARGIN_FILE=$(LP_MARGINS) $(call lp_rc_setting,top_lp) ROUTE_ADJUSTMENT=0.10 PIN_FRAME=$(LP_FRAME))
+STAGE_SETTINGS_top_lp    := $(strip MARGIN_FILE=$(LP_MARGINS) $(call lp_rc_setting,top_lp) ROUTE_ADJUSTMENT=0.10 ROUTE_HOLD_LOWEST=M4 PIN_FRAME=$(LP_FRAME))
 STAGE_FILES_slice_lp     := $(LP_MARGINS) $(LP_RC_TABLE_slice_lp)
 STAGE_FILES_top_lp       := $(LP_MARGINS) $(LP_RC_TABLE_top_lp)
 TIMING_SETTINGS_slice_lp := $(call lp_rc_setting,slice_lp)

@@ -48,7 +48,9 @@ proc congested_nets {report} {
 # horizontal layer that carries most of the net's guide, with the vertical
 # layers on either side of it that lie within the signal layers. The
 # horizontal runs are then held to that one layer, while the vertical ones
-# keep a choice of two, which the channel's capacity needs.
+# keep a choice of two, which the channel's capacity needs. A level may
+# name the lowest horizontal layer that a long net is held to
+# (route_hold_lowest).
 proc long_net_layers {min_um bottom_level top_level} {
     set tech [ord::get_db_tech]
     set ranges {}
@@ -71,6 +73,9 @@ proc long_net_layers {min_um bottom_level top_level} {
             continue
         }
         set level [lindex [lsort -stride 2 -index 1 -integer -decreasing $horizontal] 0]
+        if {[info exists ::route_hold_lowest] && $::route_hold_lowest ne ""} {
+            set level [expr {max($level, [[$tech findLayer $::route_hold_lowest] getRoutingLevel])}]
+        }
         set low [$tech findRoutingLayer [expr {max($level - 1, $bottom_level)}]]
         set high [$tech findRoutingLayer [expr {min($level + 1, $top_level)}]]
         dict set ranges [$net getName] "[$low getName]-[$high getName]"

@@ -26,6 +26,12 @@ set route_repair_design  0
 set route_hold_length    30
 set route_hold_rounds    20
 
+# The low-power revision holds its long nets to M4 and above
+# (ROUTE_HOLD_LOWEST). Held to M2-M3, a long net shares M2 with the pin
+# access and local nets of the crowded centre channel, and its capacitance
+# a micron runs up to 26% above the table's.
+set route_hold_lowest    [env_or ROUTE_HOLD_LOWEST ""]
+
 load_stage_corners 5_cts
 constrain_after_tree
 route_design M2-M7 M4-M7
