@@ -672,6 +672,10 @@ plan was fixed for each.
        mode, so ``stage2_n`` and the core reset net carry no new load. The
        released wire table is used first, and a miss is refitted only with
        its cause, on one build of the revision, checked on another and
-       laid over the released table for that level alone.
+       laid over the released table for that level alone. The top's miss
+       on crowded long nets in the centre channel was cured by holding
+       its long nets to M4 and above, with no refit.
      - ``gate_rst`` taken from ``port_block`` in ``lp/rtl/chiffonier_mle.sv``,
-       and ``make rc-correlate-lp`` on both levels of the revision.
+       ``ROUTE_HOLD_LOWEST=M4`` in ``lp/lp.mk``, and ``make
+       rc-correlate-lp`` on both levels of the revision (slice -2.82%,
+       top +4.84%).

@@ -1601,12 +1601,11 @@ Both levels time with the wire table of release 1.1, since
 1,000 worst setup paths of each must lie within 5% of extraction (``make
 rc-correlate-lp``). A miss is refitted only with its cause, fitted on one
 build of the revision and checked on another, and laid over the released
-table for that level alone. The slice reads -2.82%. The top reads -5.47%
-on 12 of its paths, the command word's data nets to the twenty challenge
-words, and its worst path changes place and sign from build to build, as
-the 1.06 GHz tops of release 1.5 did at +4.99% and -4.23%. A layer table
-refitted on one build left the miss at -5.37% on the next, so no refit is
-taken, and the item stands open.
+table for that level alone. No refit is taken. The top holds its long
+nets to M4 and above (``ROUTE_HOLD_LOWEST=M4``), because held to M2 in the
+crowded centre channel their capacitance ran up to 26% above the table's
+and 12 paths missed by up to 5.47%. The slice reads -2.82% and the top
++4.84% at worst.
 
 Every gate's test enable is ``scan_en``. In shift mode every gate is on and
 each flop is clocked in every shift cycle, so the chains keep every flop

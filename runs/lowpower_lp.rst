@@ -62,11 +62,15 @@ Run Change                                        What it gave
                                                   hold +9.0 ps at FF; top correlation +5.56%
 7   latency files of run 6                        flat timing met (+79.5 ps setup at SS, +3.7 ps
                                                   hold at FF); top correlation -5.47% on 12 paths
+8   top's long nets held to M4 and above          top correlation +4.84% at worst, 1,000 of 1,000
+    (``ROUTE_HOLD_LOWEST=M4``), from run 7's      within 5%; top SIGNOFF PASS, 151.261 mW, setup
+    saved tree                                    +80.7 ps, hold +6.0 ps; slice unchanged
 === ============================================= ===============================================
 
-The sign-off figures of section 3 come from run 7, whose build inputs are
-those of commit ``4f1ed5c``. The refit of run 7's correlation miss is
-described in section 5.
+Run 8 changes only the top's routing stage, and the slice's GDS is that
+of run 7. Its build inputs are those of commit ``a90e26b``, whose release
+run gives the figures of sections 3 and 5. Run 7's correlation miss and
+the three attempts on it are described in section 5.
 
 3 Result
 ========
@@ -154,20 +158,47 @@ scan-idle, X check, outputs after reset    pass
 gate faults (``gate-fault-lp``)            9 of 9 caught
 bench in the four-state simulator          12 of 12 runs
 hand-off timing                            within 0.671 ps
-RC correlation (``rc-correlate-lp``)       slice -2.82%; top -5.47%, 12 of 1,000
-                                           paths outside 5% (open)
+RC correlation (``rc-correlate-lp``)       slice -2.82%; top +4.84% (run 7 -5.47%
+                                           on 12 of 1,000 paths)
 ========================================== ============================================
 
-The top's correlation misses on the command word's data nets to the
-twenty challenge words, buffered along long wires, and its worst path
-changes place and sign between builds: +5.56% from ``u_high_table.level[0]``
-to ``op_b[4]`` in run 6, -5.47% in run 7, and -5.40% on the reset branch
-of run 5. The 1.06 GHz top of release 1.5 read +4.99% and -4.23% with the
-same table. A layer table fitted on run 6 agrees with one fitted on run 7
-within 3% (M4 and M5 resistance 27% and 24% above the released values),
-and laid over the released table it gives -5.37% on run 7. No layer value
-is therefore the cause, and no refit was taken; the item stands open in
-``tb/pending``.
+Run 7's top missed the correlation on the command word's data nets to
+the twenty challenge words, and its worst path had changed place and sign
+between builds: +5.56% from ``u_high_table.level[0]`` to ``op_b[4]`` in
+run 6, -5.47% in run 7, and -5.40% on the reset branch of run 5. The
+1.06 GHz top of release 1.5 read +4.99% and -4.23% with the same table.
+Three attempts were made on it.
+
+1. The misses of runs 5 to 7 were read path by path. They lie on
+   different nets in each build, so no single net or cell was the cause.
+2. A layer table fitted on run 6 agrees with one fitted on run 7 within 3%
+   (M4 and M5 resistance 27% and 24% above the released values), and laid
+   over the released table it gives -5.37% on run 7. No layer value is
+   therefore the cause, and no refit was taken.
+3. Run 7's worst path was compared stage by stage under both parasitics.
+   Of its 51 ps, 9 ps lie in the launch clock and 42 ps in the data
+   path, 38 ps of them on six buffered nets of 23 to 61 um that run along
+   the centre channel (y = 105.6 um) from the command word at the west
+   edge to the challenge store near x = 138 um. Their extracted
+   capacitance is 5 to 26% above the estimate, 43 to 72% of it coupling
+   to neighbours. Over the whole top,
+   the long nets of each layer read within 10% of the table at the median
+   and 16 to 33% above it at the 90th percentile, so the miss comes from
+   nets with crowded neighbours, not from a layer value. Two of the six
+   ran on M2 for 45 and 55 um, where 641 of the top's 1,832 long nets were
+   held (M2-M3), beside the channel's pin access and local nets.
+   Run 8 holds every long net to M4 and above (M3-M5 or M5-M7). Global
+   route ends with no overflow, the path now reads 914.7 ps extracted and
+   912.1 ps estimated, and the 1,000 worst paths lie between -2.35% and
+   +4.84% (mean +0.98%, run 7 -0.84%). The worst is the port path from
+   ``u_core_reset_sync.stage2_n`` to ``cmd_ready`` (573.6 ps extracted,
+   601.3 ps estimated), so the correlation holds with little to spare.
+
+The same setting was tried on the saved tree of the 1.1 top (level
+``top``, as built for release 1.5) in a scratch folder, outside the
+project's build. Routed as released there, it reproduced +4.99% and
+-4.22%, and with long nets held to M4 and above it gave +3.73% and
+-3.40%. The released tops keep their routing.
 
 6 Development build and CI
 ==========================
