@@ -186,3 +186,33 @@ checks-lp:
 check-xoutputs-lp: eco-src
 	$(PYTHON) scripts/xcheck.py --simulator $(SIMULATE) --work $(CHECK_DIR)/xoutputs_lp \
 	  --design $(LP_DESIGN) --models $(ECO_SRC)/rtl/models --bench lp/tb/xcheck_outputs_tb.sv
+
+# ------------------------------------------------------------------------------
+# Short core resets
+# ------------------------------------------------------------------------------
+
+# Core resets of 4 to 6 cycles at a 10 ns scan-mode clock, taken in every
+# phase of the slices' table traffic, then a stream offered without a new
+# build and a checked session. The second target runs the same bench with
+# the reset of the slice control's read pipe taken out, the survivor that
+# the mutant record argues, which must also pass.
+SHORT_RESET_BENCH   := lp/tb/read_pipe_reset_tb.sv
+SHORT_RESET_DIR     := $(LP_DIR)/short_reset
+SHORT_RESET_MUTANT  := s/^\(\s*\)read_pipe <= '0;$$/\1read_pipe <= {read_pipe[5:0], read_en};/
+
+short_reset_run = $(SIMULATE) $(1) read_pipe_reset_tb $(SHORT_RESET_BENCH) > $(2) 2>&1; \
+	tail -1 $(2); tail -1 $(2) | grep -qx 'BENCH PASS'
+
+reset-short-lp: $(LP_FILES_F)
+	mkdir -p $(SHORT_RESET_DIR)
+	$(call short_reset_run,$(LP_FILES_F),$(SHORT_RESET_DIR)/design.log)
+
+reset-short-mutant-lp: $(LP_FILES_F)
+	mkdir -p $(SHORT_RESET_DIR)
+	sed -e "$(SHORT_RESET_MUTANT)" lp/rtl/slice_ctl.sv > $(SHORT_RESET_DIR)/slice_ctl.sv
+	! cmp -s lp/rtl/slice_ctl.sv $(SHORT_RESET_DIR)/slice_ctl.sv || { echo "read pipe reset not found"; exit 1; }
+	sed -e 's|^lp/rtl/slice_ctl.sv$$|$(SHORT_RESET_DIR)/slice_ctl.sv|' $(LP_FILES_F) > $(SHORT_RESET_DIR)/files.f
+	grep -qx '$(SHORT_RESET_DIR)/slice_ctl.sv' $(SHORT_RESET_DIR)/files.f
+	$(call short_reset_run,$(SHORT_RESET_DIR)/files.f,$(SHORT_RESET_DIR)/mutant.log)
+
+.PHONY: reset-short-lp reset-short-mutant-lp

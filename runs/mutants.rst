@@ -81,21 +81,39 @@ Number Mutant                              Why the ports cannot show it
 ====== =================================== ==========================================
 108    the reset of ``read_pipe`` in the   While the core domain is in reset the
        slice control removed (top's draw)  build state is held at idle, so
-                                           ``read_en`` is 0 and the pipe shifts in a
-                                           0 every cycle and is empty after seven
-                                           cycles. The shortest core reset is 40 ns,
+                                           ``read_en`` is 0 from the second reset
+                                           cycle and the pipe is empty after eight
+                                           edges. The shortest core reset is 40 ns,
                                            42 cycles at 943 ps. At the 10 ns core
                                            clock of the scan-mode run it is four
-                                           cycles, and up to three stale write
+                                           cycles, and up to four stale write
                                            strobes can follow the reset. They write
                                            at the old ``write_index`` before any
-                                           command can reach the slice, and the next
-                                           build writes every entry that a later
-                                           stream reads, so no result changes. The
-                                           same line stands in release 1.2; this
-                                           draw is the first to reach it.
+                                           command can reach the slice, no stream
+                                           is accepted before the next build ends,
+                                           and that build writes every entry that a
+                                           later stream reads, so no result
+                                           changes. ``make reset-short-lp`` and
+                                           ``make reset-short-mutant-lp`` run 174
+                                           resets of 4 to 6 cycles in every phase
+                                           of the table traffic, each followed by
+                                           a stream offered without a build and a
+                                           checked session, on the revision and on
+                                           this mutant: both pass with equal logs.
+                                           The same line stands in release 1.2;
+                                           this draw is the first to reach it.
 ====== =================================== ==========================================
 
 No survivor sits on a clock gate's enable: the gates' enables are covered
 by ``make gate-fault-lp``, which plants nine short enables and catches
 each of them.
+
+The short-reset bench (``lp/tb/read_pipe_reset_tb.sv``) fails on three
+planted faults of the revision's sources: the session's stream flag reset
+to 1, the slice's beat counter reset to 1, and the reset of the slice's
+``building`` flag taken out (``make reset-short-mutant-lp
+SHORT_RESET_MUTANT=<sed expression>`` runs it on such a copy). With core
+resets of one core cycle (10 ns), below the specified minimum of 40 ns,
+the revision and the mutant give the same results as the model but the
+ring reads SESSION = 2 for 300 cycles after the reset; this was not
+looked into further, since such a reset is outside the specification.
