@@ -111,8 +111,10 @@ each of them.
 The short-reset bench (``lp/tb/read_pipe_reset_tb.sv``) fails on three
 planted faults of the revision's sources: the session's stream flag reset
 to 1, the slice's beat counter reset to 1, and the reset of the slice's
-``building`` flag taken out (``make reset-short-mutant-lp
-SHORT_RESET_MUTANT=<sed expression>`` runs it on such a copy). With core
+``building`` flag taken out. The last was planted through ``make
+reset-short-mutant-lp`` with ``SHORT_RESET_MUTANT`` set to a sed
+expression on the slice control, the first two in copies of the
+sequencer and of the slice's address unit. With core
 resets of one core cycle (10 ns), below the specified minimum of 40 ns,
 the revision and the mutant give the same results as the model but the
 ring reads SESSION = 2 for 300 cycles after the reset; this was not
