@@ -509,10 +509,10 @@ The revision adds 16 clock gates to each slice and 18 to the top, besides
 the memories' gates of every release, each stopping the clock of a
 register group while it holds. Every gate's test enable is ``scan_en``, so shift
 clocks every flop. The chains are stitched afresh: 16 slice chains of 425
-or 426 flops, chains 16 to 18 of 1,052 core-domain flops each at the top,
-and the ring chain 19 of 169.
+or 426 flops, chains 16 to 18 of 1,051 or 1,052 core-domain flops at the
+top, and the ring chain 19 of 169.
 
 Loaded alone into OpenSTA, the revision's set gives the setup and hold
 WNS of sign-off within 0.67 ps in both modes at SS and FF (``make
-handoff-timing HANDOFF_LEVELS="slice_lp top_lp"`` on the development
-build).
+handoff-timing HANDOFF_LEVELS="slice_lp top_lp"`` in the release run of
+1.6).

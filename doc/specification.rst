@@ -1593,8 +1593,8 @@ done. The gated branches add insertion delay and skew between gated and
 free-running registers, which hold repair at FF must absorb. Setup is
 checked at SS and hold at SS and FF, as for release 1.2. At sign-off the
 slice has +171.2 ps of setup slack and +8.6 ps of hold slack, the top
-+62.8 ps and +3.7 ps, and flat timing with the four slices +79.5 ps at SS
-and +3.7 ps at FF.
++80.7 ps and +6.0 ps, and flat timing with the four slices +86.7 ps at SS
+and +6.1 ps at FF.
 
 Both levels time with the wire table of release 1.1, since
 ``LP_RC_TABLE_slice_lp`` and ``LP_RC_TABLE_top_lp`` are empty, and the
@@ -1633,23 +1633,23 @@ sign-off runs of both levels against the baseline, by class
 Class                    Slice, 1.5   Slice, 1.6   Top own, 1.5 Top own, 1.6
 ======================== ============ ============ ============ ============
 registers                3.150 mW     2.169 mW     4.678 mW     1.846 mW
-clock gates              0.011 mW     0.023 mW     0.002 mW     0.015 mW
-clock tree               0.885 mW     0.568 mW     1.706 mW     0.919 mW
-combinational            3.961 mW     4.207 mW     1.736 mW     1.482 mW
-standard cells           8.008 mW     6.968 mW     8.121 mW     4.262 mW
-memories, own            6.836 mW     6.840 mW     0.783 mW     0.782 mW
-level total              34.844 mW    33.808 mW    159.280 mW   151.276 mW
+clock gates              0.011 mW     0.023 mW     0.002 mW     0.014 mW
+clock tree               0.885 mW     0.568 mW     1.706 mW     0.911 mW
+combinational            3.961 mW     4.207 mW     1.736 mW     1.475 mW
+standard cells           8.008 mW     6.968 mW     8.121 mW     4.247 mW
+memories, own            6.836 mW     6.840 mW     0.783 mW     0.783 mW
+level total              34.844 mW    33.808 mW    159.280 mW   151.261 mW
 ======================== ============ ============ ============ ============
 
-The unit draws 151.276 mW on the workload, 8.004 mW less than release 1.5
-and 2.02 mW under the goal. Its standard cells fall from 40.153 to
-32.134 mW. The gates clock 3,244 flops in the four slices and 2,280 at the
+The unit draws 151.261 mW on the workload, 8.019 mW less than release 1.5
+and 2.04 mW under the goal. Its standard cells fall from 40.153 to
+32.119 mW. The gates clock 3,244 flops in the four slices and 2,280 at the
 top, 5,524 of the unit's 10,128 flops, and their enables are on in 0.89%
 of the run in the slice and 0.60% at the top, weighted by the flops behind
 them.
 
 At most 28% of the cells may be SLVT, which ``make check-slvt-lp`` checks
-on both levels: 10.2% in the slice, 10.0% at the top and 10.1% in the
+on both levels: 10.2% in the slice, 10.1% at the top and 10.1% in the
 chip. The static drop is 0.294% in the slice and 1.201% at the top,
 1.495% in all (``make check-ir-lp``), and rests on the typical-only memory
 views.

@@ -75,25 +75,25 @@ the three attempts on it are described in section 5.
 3 Result
 ========
 
-Both levels give SIGNOFF PASS on the development build of run 7, the slice
-with 28 checks and the top with 30, the top's frozen frame of release 1.2
-(ports, pins, pin order, outline) with 0 changes. The unit draws
-151.276 mW on the workload, 2.02 mW below the goal of 153.3 mW and
-8.004 mW below release 1.5. The breakdown is ``runs/power/revision_1_6.txt``
+Both levels give SIGNOFF PASS with ``--release`` in the release run of
+commit ``a90e26b`` (run 8), the slice with 28 checks and the top with 30,
+the top's frozen frame of release 1.2 (ports, pins, pin order, outline)
+with 0 changes. The unit draws 151.261 mW on the workload, 2.04 mW below
+the goal of 153.3 mW and 8.019 mW below release 1.5 (run 7: 151.276 mW). The breakdown is ``runs/power/revision_1_6.txt``
 (``make power-lp``), beside the baseline of section 1.
 
 ======================== ================ ================ ================ ================
 Class (mW)               Slice, 1.5       Slice, 1.6       Top own, 1.5     Top own, 1.6
 ======================== ================ ================ ================ ================
 registers                3.150            2.169            4.678            1.846
-clock gates              0.011            0.023            0.002            0.015
-clock tree               0.885            0.568            1.706            0.919
-combinational            3.961            4.207            1.736            1.482
-standard cells           8.008            6.968            8.121            4.262
-memories, own            6.836            6.840            0.783            0.782
+clock gates              0.011            0.023            0.002            0.014
+clock tree               0.885            0.568            1.706            0.911
+combinational            3.961            4.207            1.736            1.475
+standard cells           8.008            6.968            8.121            4.247
+memories, own            6.836            6.840            0.783            0.783
 ======================== ================ ================ ================ ================
 
-The unit's standard cells fall from 40.153 to 32.134 mW, a cut of 20%
+The unit's standard cells fall from 40.153 to 32.119 mW, a cut of 20%
 against the 14.9% asked. The gates clock 811 of the slice's 1,701 flops
 and 2,280 of the top's 3,324, 5,524 of the unit's 10,128 (54.5%). Weighted
 by their flops, their enables are on in 0.89% of the run in the slice and
@@ -109,8 +109,8 @@ size-down step included, since that step shrinks cells that have slack
 and so lowers power as well as area (finding R14-1 concerns the grade's
 top, whose setup it cost).
 
-Of the 8.004 mW cut, the four slices gave 4.144 mW (1.036 mW each) and
-the top's own cells 3.859 mW.
+Of the 8.019 mW cut, the four slices gave 4.144 mW (1.036 mW each) and
+the top's own cells 3.874 mW.
 
 4 Levers
 ========
@@ -128,12 +128,12 @@ slice, own registers        command word                       0.244       0.210
 slice, shared clock tree    (fewer sinks on the free tree)     0.590       0.325       1.06
 top ``u_high_table``        build, operands, multiplier,       6.870       5.342       1.53
                             seeds, write data, weights
-top ``u_sequencer``         command, challenges, session,      1.334       0.065       1.27
+top ``u_sequencer``         command, challenges, session,      1.334       0.064       1.27
                             control
 top ``u_core_regs``         control, count, snapshot           0.175       0.023       0.15
 top tree, sum, result port  tree inputs and output, sum,       0.343       0.030       0.31
                             result slots
-top, shared clock tree      (fewer sinks on the free tree)     1.073       0.604       0.47
+top, shared clock tree      (fewer sinks on the free tree)     1.073       0.597       0.48
 =========================== ================================== =========== =========== ==========
 
 The first slice build alone (run 1) measured 33.685 mW, 1.159 mW below
@@ -143,13 +143,13 @@ the baseline, before the cell list kept the DC gates barred.
 ================================
 
 ========================================== ============================================
-Check (run 7)                              Result
+Check (run 8, release run)                 Result
 ========================================== ============================================
-sign-off setup at SS, hold at FF           slice +171.2 / +8.6 ps, top +62.8 / +3.7 ps
-shift mode setup at SS                     slice +4,575 ps, top +292.8 ps
-flat timing with four slices               setup +79.5 ps at SS, hold +3.7 ps at FF
+sign-off setup at SS, hold at FF           slice +171.2 / +8.6 ps, top +80.7 / +6.0 ps
+shift mode setup at SS                     slice +4,575 ps, top +312.1 ps
+flat timing with four slices               setup +86.7 ps at SS, hold +6.1 ps at FF
 static IR drop (``check-ir-lp``)           0.294% slice, 1.201% top, 1.495% sum
-SLVT share (``check-slvt-lp``)             10.2% slice, 10.0% top, 10.1% chip
+SLVT share (``check-slvt-lp``)             10.2% slice, 10.1% top, 10.1% chip
 stage margins (``check-margins-lp``)       no escape; the top's synthesis and
                                            placement stages shift more than margin
                                            + 10 ps
@@ -204,9 +204,10 @@ project's build. Routed as released there, it reproduced +4.99% and
 ==========================
 
 Before any release run, every own check was run on the development build
-(``make THREADS=4 checks``, 19 min 21 s): every check of the released
-levels passes, ``mask-paths`` included, and of the revision's checks only
-``rc-correlate-lp`` fails, as listed in ``tb/pending``. ``make
+of run 7 (``make THREADS=4 checks``, 19 min 21 s): every check of the
+released levels passes, ``mask-paths`` included, and of the revision's
+checks only ``rc-correlate-lp`` failed, as then listed in
+``tb/pending``. ``make
 released-compare`` against the release 1.5 build, which now covers all
 six released levels, passes on the same build; its released levels were
 not rebuilt, since none of their inputs changed. The hand-off sets of the
@@ -219,12 +220,31 @@ The test command, run alone in a fresh clone with an empty home folder,
 passed in 30 min 41 s with every step in sequence (commit ``589c78b``). The
 changed grade top's bench compiles for about twenty minutes on one core,
 so the tops' function runs now go beside the other steps, and the run
-passed in 24 min 21 s (commit ``07ed911``).
+passed in 24 min 21 s (commit ``07ed911``). With the short-reset bench
+added, it passed in 24 min 31 s on commit ``a84bbd6``, beside the release
+run (load about 20).
 
-7 Not done
-==========
+Run 8 was made on the development build before the release run started.
+The top's routing stage, given the new setting, reproduced the trial
+layout byte for byte, the slice's GDS stayed that of run 7, and ``make
+THREADS=4 checks-lp`` then passed every check, ``rc-correlate-lp``
+included. A sign-off run of the top gave SIGNOFF PASS with the figures of
+section 5. The routing scripts' change made every released level route
+again; ``make released-compare`` against the release 1.5 build still
+passed on all six, and ``make picture`` drew every released level's
+picture unchanged.
 
-The release run of 1.6 (clean checkout, ten configurations with
-``--release``, every own check, all hand-off sets, released-compare
-against release 1.5 and spareless-compare against 1.3) was not made with
-these figures.
+7 Release run
+=============
+
+The release run of 1.6 started from a fresh clone of commit ``a90e26b``
+with an empty build folder, with ``make THREADS=4 signoff
+SIGNOFF_FLAGS=--release``. A first release run of commit ``6111155``, with
+run 7's routing, was stopped in its first slice sign-off when run 8 was
+found. ``make signoff`` ended after 218 min 54 s with SIGNOFF PASS on all
+ten configurations and every own check passed (``make checks``, with
+``checks-eco``, ``checks-1200``, ``checks-mask`` and ``checks-lp``). The
+revision's figures of sections 3 and 5 are those of this run, equal to
+those of run 8 on the development build. The short-reset bench and its
+mutant run were added after the run started and were run on the release
+build afterwards. The record is ``runs/signoff/release_1_6.txt``.

@@ -84,5 +84,7 @@ v15_release,chiffonier_mle_1200_mask,routed,0.060,0.000,0.010,0,0,2791.7,signoff
 v16_lp_r1,mle_slice_lp,routed,,,,0,,,lowpower_lp.rst,"First slice of the revision, 16 clock gates, latency file an estimate: sign-off power 33.685 mW against 34.844 mW (--only power,ir)."
 v16_lp_r2,chiffonier_mle_lp,global route,,,,43,,,lowpower_lp.rst,"First top of the revision at the default adjustment 0.15: 43 tracks over the derated capacity on 31 gcell edges; the routing stage stopped, and the top takes 0.10."
 v16_lp_r5,chiffonier_mle_lp,routed,0.086,0.000,0.011,0,0,,lowpower_lp.rst,"Gate reset term from a second flop on the synchronizer's first stage: sign-off failed crossings alone; 151.552 mW; flat hold -11.2 ps at the witness inputs."
-v16_lp_r7,mle_slice_lp,routed,0.171,0.000,0.009,0,0,1786.8,signoff/mle_slice_lp.txt,"DC clock gates barred, reset term from port_block, latency files of run 6: SIGNOFF PASS, 28 checks; 33.808 mW; development build of 4f1ed5c."
-v16_lp_r7,chiffonier_mle_lp,routed,0.063,0.000,0.004,0,0,2700.9,signoff/chiffonier_mle_lp.txt,"SIGNOFF PASS, 30 checks; unit 151.276 mW on the workload (goal 153.3 mW); RC correlation -5.47% on 12 paths (open); development build of 4f1ed5c."
+v16_lp_r7,mle_slice_lp,routed,0.171,0.000,0.009,0,0,1786.8,lowpower_lp.rst,"DC clock gates barred, reset term from port_block, latency files of run 6: SIGNOFF PASS, 28 checks; 33.808 mW; development build of 4f1ed5c."
+v16_lp_r7,chiffonier_mle_lp,routed,0.063,0.000,0.004,0,0,2700.9,lowpower_lp.rst,"SIGNOFF PASS, 30 checks; unit 151.276 mW on the workload (goal 153.3 mW); RC correlation -5.47% on 12 paths (open); development build of 4f1ed5c."
+v16_lp_r8,mle_slice_lp,routed,0.171,0.000,0.009,0,0,1786.8,signoff/mle_slice_lp.txt,"Slice of run 7 unchanged (same GDS): SIGNOFF PASS with --release, 28 checks; 33.808 mW; release run of a90e26b."
+v16_lp_r8,chiffonier_mle_lp,routed,0.081,0.000,0.006,0,0,2693.6,signoff/chiffonier_mle_lp.txt,"Long nets held to M4 and above (ROUTE_HOLD_LOWEST=M4): RC correlation +4.84% at worst, 1,000 of 1,000 within 5% (run 7 -5.47% on 12 paths); SIGNOFF PASS with --release, 30 checks; unit 151.261 mW; release run of a90e26b."

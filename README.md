@@ -7,108 +7,83 @@ tables of up to 2^20 entries against them, one result per table, at eight
 Montgomery products a cycle. It is built for ASAP7 as one top,
 `chiffonier_mle`, over four copies of one hardened partition, `mle_slice`,
 with 38 SRAM macros in all, in two speed grades: 1.06 GHz (943 ps) and
-1.2 GHz (833 ps). A low-power revision of the 1.06 GHz part, with clock
-gates on the register groups that hold while a table streams, is being
-brought to release as 1.6.
+1.2 GHz (833 ps). Release 1.6 adds a low-power revision of the 1.06 GHz
+part, with clock gates on the register groups that hold while a table
+streams.
 
 ![Top of the 1.2 GHz grade: four slices in a 2x2 array between the west band (skid buffer macros) and the east band (high-table banks), keep-out at the northeast corner, spare clusters marked](doc/chiffonier_mle_1200.png)
 
 The picture is the routed top of the 1.2 GHz grade without its supply grid
-and signal wires, drawn by `make picture` from commit `9dff093` (caption in
+and signal wires, drawn by `make picture` from commit `756f526` (caption in
 `doc/chiffonier_mle_1200.txt`). The small dark red boxes mark its 39 spare
 clusters. The 1.06 GHz tops, both slices and the two levels of the
-low-power revision (`doc/mle_slice_lp.png`, `doc/chiffonier_mle_lp.png`,
-drawn from commit `13b7a9c` on the build of section 3 of its run record)
-are drawn beside it in `doc/`,
+low-power revision (`doc/mle_slice_lp.png`, `doc/chiffonier_mle_lp.png`)
+are drawn beside it in `doc/` from the same commit,
 and the changed grade top of release 1.5 with the spares that it takes
 framed and only its rerouted nets drawn in
 `doc/chiffonier_mle_1200_mask.png` and `doc/chiffonier_mle_1200_mask_zoom.png`.
 
 ## Status
 
-### Release 1.6 in progress: low-power revision
+### Release 1.6
 
-The low-power revision of the 1.06 GHz part has two levels, `slice_lp`
-and `top_lp` (configurations `mle_slice_lp` and `chiffonier_mle_lp`),
-built from the release 1.2 sources with the changed units in `lp/rtl` and
-settings of their own in `lp/lp.mk` (specification, section 15; run record
-`runs/lowpower_lp.rst`). On the development build of commit `4f1ed5c` both
-give SIGNOFF PASS, and the unit draws 151.276 mW on the workload against
-the goal of 153.3 mW and 159.280 mW in release 1.5: its standard cells
-fall from 40.153 to 32.134 mW (registers 17.28 to 10.52 mW, clock trees
-5.25 to 3.19 mW over the four slices and the top). Every own check of the
-revision passes on that build (`make checks-lp`) except the top's RC
-correlation, which stands open in `tb/pending` (-5.47% on 12 of its
-1,000 worst paths), and every own check of the released levels passes on
-the same build (`make checks`), with `make released-compare` against
-release 1.5 over all six released levels. The revision's hand-off set
-reproduces sign-off within 0.67 ps. The breakdown before and after is in
-`runs/power/`. The test command, run alone, passed in 24 min 21 s
-(commit `07ed911`).
-
-Not done yet: the release run of 1.6 (a clean-checkout `make signoff
-SIGNOFF_FLAGS=--release` of the ten configurations with every own check,
-the hand-off sets, `make released-compare` against release 1.5 and `make
-spareless-compare` against 1.3), and with it the release note. Until then
-the release figures below are those of release 1.5.
-
-### Release 1.5
-
-This is release 1.5 (release note: [doc/release_1_5.rst](doc/release_1_5.rst);
-earlier notes [doc/release_1_4.rst](doc/release_1_4.rst),
+This is release 1.6 (release note: [doc/release_1_6.rst](doc/release_1_6.rst);
+earlier notes [doc/release_1_5.rst](doc/release_1_5.rst),
+[doc/release_1_4.rst](doc/release_1_4.rst),
 [doc/release_1_3.rst](doc/release_1_3.rst),
 [doc/release_1_2.rst](doc/release_1_2.rst),
 [doc/release_1_1.rst](doc/release_1_1.rst) and
-[doc/release_1_0.rst](doc/release_1_0.rst)). It adds a stale-challenge mask
-(CTRL bit 1, STALE_MASK) to the top of the 1.2 GHz grade as a metal-only
-change of its release 1.4 layout: the changed top, `chiffonier_mle_1200_mask`
-(level `top_1200_mask`), takes 14 spare cells of three clusters, and every
-cell of the release 1.4 top keeps its place and its master, fill and taps
-included. Only wires and vias change, on eight masks (V1 to V4, M2 to M5),
-and the frame and abstract are those of release 1.4. The engineering change
-note is [doc/eco_stale_mask.rst](doc/eco_stale_mask.rst). The 1.06 GHz part
-(slice, 1.1 top, changed top of 1.2) and both levels of the grade's release
-1.4 base are unchanged and keep building, and `GRADE_SPARES=0` still gives
-the grade's layouts of release 1.3.
+[doc/release_1_0.rst](doc/release_1_0.rst)). It adds a low-power revision
+of the 1.06 GHz part that drops into the place of the release 1.2 part with
+the same function, bench, frame and targets. Its two levels, `slice_lp` and
+`top_lp` (configurations `mle_slice_lp` and `chiffonier_mle_lp`), are built
+from the release 1.2 sources with the changed units in `lp/rtl` and
+settings of their own in `lp/lp.mk` (specification, section 15; run record
+`runs/lowpower_lp.rst`). Clock gates of x4 and up, 16 in each slice and 18
+at the top, clock 5,524 of the unit's 10,128 flops, each gate's enable the
+OR of its registers' load conditions with the synchronous reset.
+
+On the locked workload the unit draws 151.261 mW against the goal of
+153.3 mW and 159.280 mW in release 1.5. The memories' part, 91.000 mW of
+fixed allowance and 28.14 mW of their own, is unchanged, and the standard
+cells fall from 40.153 to 32.119 mW: registers from 17.28 to 10.52 mW and
+clock trees from 5.25 to 3.18 mW over the four slices and the top. The breakdowns before and after are in `runs/power/`.
+
+Every released level is unchanged: the slice, the 1.1 top and the changed
+top of 1.06 GHz, both grade levels of release 1.4 and the changed grade top
+of release 1.5 equal the release 1.5 build (DEF byte for byte, GDS in
+cells and shapes), and the grade built without spares equals release 1.3.
 
 The release is signed off as a whole: in one clean-checkout `make signoff`,
 run with `SIGNOFF_FLAGS=--release` so that every sign-off run is held to
-the release bars, the eight configurations (the five of release 1.4, the
-two trial configurations of the metal-only stage and the changed top) give
-SIGNOFF PASS and every own check of `make checks` passes on them, so
-nothing stands in `tb/pending`. One own check, `mask-paths`, failed in that
-run only because its rule gave the timing script no output folder; with
-that make rule fixed (commit `0bbdb20`) it passed on the same build.
+the release bars, the ten configurations (the eight of release 1.5 and the
+two of the revision) give SIGNOFF PASS and every own check of `make
+checks` passes on them, so nothing stands in `tb/pending`.
 
-The figures below come from that run in a fresh clone of commit `95ee121`
+The figures below come from that run in a fresh clone of commit `a90e26b`
 with an empty `build/`, recorded in `runs/signoff.csv` and
-`runs/signoff/release_1_5.txt`, with `make handoff` and `make
-handoff-timing` for all three hand-off sets, `make released-compare`
-against the release build of 1.4 and `make spareless-compare` against that
-of 1.3 on the same build. The changed top's recorded figures and the
-picture rule were committed during the run (`a0e081c`, `61a0ad2`) and
-pulled into the clone before the changed top's sign-off started; no build
-input changed. Later commits change documents,
-records and pictures only.
+`runs/signoff/release_1_6.txt`, with `make handoff` and `make
+handoff-timing` for all four hand-off sets, `make released-compare`
+against the release build of 1.5 and `make spareless-compare` against that
+of 1.3 on the same build. Later commits add the short-reset bench of the
+revision and its CI step (run on the release build after the run) and
+change documents, records and pictures.
 
-Closed for this release: the mask's function from specification, model,
-RTL and bench patches in `eco/mask/` applied to a copy of the grade's
-sources (SM-1), the hand-written gate-level change on spares with its own
-level, synthesis, design file and sign-off configuration (SM-3), the
-change's routes held to M2 to M5 by a new `layers` line of the metal-only
-stage, with the untouched layers frozen and the changed masks counted from
-both GDS files (SM-2), the read term of CTRL bit 1 with its own core-reset
-term (SM-4), the changed top's own checks and hand-off set, and two
-findings of a review of release 1.4 (the grade top's tree-stage sizing,
-and the refitted wire table on other layouts).
+Closed for this release: the revision's levels, sources, cell list,
+margins, latency files and settings, each chosen by a level setting, with
+no released file edited (LP-1); gate enables per register group with the
+synchronous reset (LP-2); the power baseline of release 1.5 by unit and
+class, which confirms the plan's estimates within 3% (LP-3); the levers
+ranked by the measured power of registers idle while streaming (LP-4);
+the top gates' reset term from the core reset synchronizer's `port_block`
+branch and the top's RC correlation, which missed on 12 paths until its
+long nets were held to M4 and above (LP-5); the revision's own checks, its
+hand-off set with its power files, and three findings of a review of
+release 1.5 (every own check run on the development build first, CI timed
+alone, the ring clusters that the next grade base needs).
 
 Known limits:
 
-* The revision's top misses the 5% RC correlation on 12 of its 1,000
-  worst setup paths (-5.47%, the command word's data nets to the
-  challenge store); its worst path changes place and sign from build to
-  build, and a refitted layer table does not cure it (run record "Release
-  1.6: low-power revision of the 1.06 GHz part", section 5).
 * The revision's slice draws 0.25 mW more in combinational cells than
   release 1.5: its repairs sized more cells to LVT and SLVT (10.5% SLVT)
   and left +171 ps of setup slack, and no sizing pass for power was made.
@@ -116,10 +91,18 @@ Known limits:
   and placement stages shift more than margin + 10 ps at endpoints with
   room to spare; no endpoint escapes.
 * A new survivor of the revision's top mutant draw, the reset of the
-  slice's read pipe, is argued in the run record "Surviving mutants".
-
-* The RC correlation holds with little to spare: +4.48% on the grade's
-  top, -4.87% on its slice and +4.99% on both 1.06 GHz tops. The grade's
+  slice's read pipe, is argued in the run record "Surviving mutants" and
+  simulated with 174 short core resets (`make reset-short-mutant-lp`),
+  which it passes as the revision does. Sign-off's bench is locked, so no
+  run of it can be added to take the mutant.
+* With a core reset of one core cycle (10 ns), below the specified 40 ns,
+  the revision's ring reads SESSION = 2 for 300 cycles after the reset,
+  while its results stay correct. This was seen by the short-reset bench
+  on the revision's sources, not run on the released ones, and not looked
+  into further.
+* The RC correlation holds with little to spare: +4.84% on the
+  revision's top, +4.48% on the grade's top, -4.87% on its slice and
+  +4.99% on both 1.06 GHz tops. The grade's
   slice needs a table refitted on its spare base; with the table of 1.1
   two of its paths read 5.38% and 5.02% fast (run record "Spare cells of
   the 1.2 GHz grade").
@@ -170,9 +153,10 @@ Known limits:
 ## Targets and results
 
 The table holds every target of the requirements against the figure that
-was measured on each grade, with the run that measured it. The 1.06 GHz
-figures are those of the slice and the changed top; the 1.1 top of the same
-run gives those of release 1.1.
+was measured on each grade, with the run that measured it, in the release
+run of 1.6. The 1.06 GHz figures are those of the slice and the changed
+top; the 1.1 top of the same run gives those of release 1.1. Every figure
+of the released levels equals that of release 1.5.
 
 | Target | Limit | 1.06 GHz | 1.2 GHz | Run |
 | --- | --- | --- | --- | --- |
@@ -206,20 +190,19 @@ run gives those of release 1.1.
 | Metal-only change: base layers, ports, pins, outline kept | no cell added, removed, resized or moved | -- | slice and top SIGNOFF PASS on trial changes: base layers, ports, pins, outline 0 changes; 0 cells added, removed, resized or moved; 4 nets rerouted; stage 5 s and 10 s | metal change sign-off |
 
 The low-power revision keeps every target of the 1.06 GHz part. Its
-figures below come from the development build of commit `4f1ed5c`
-(sign-off runs recorded in `runs/signoff.csv`), not from a release run.
+figures below come from the same release run.
 
 | Target | Limit | Low-power revision | Run |
 | --- | --- | --- | --- |
-| Power of the unit on the workload | ≤ 153.3 mW | 151.276 mW (slice 33.808 mW) | top sign-off (power, goals) |
-| Core clock setup at SS, hold at FF | slack ≥ 0 | slice +171.2 / +8.6 ps, top +62.8 / +3.7 ps, flat +79.5 / +3.7 ps | full sign-off; `make flat-timing-lp` |
-| Scan shift mode | 100 MHz | setup +4.58 ns slice, +292.8 ps top | full sign-off |
+| Power of the unit on the workload | ≤ 153.3 mW | 151.261 mW (slice 33.808 mW) | top sign-off (power, goals) |
+| Core clock setup at SS, hold at FF | slack ≥ 0 | slice +171.2 / +8.6 ps, top +80.7 / +6.0 ps, flat +86.7 / +6.1 ps | full sign-off; `make flat-timing-lp` |
+| Scan shift mode | 100 MHz | setup +4.58 ns slice, +312.1 ps top | full sign-off |
 | Top ports, pins, pin order and outline of 1.2 | unchanged | 0 changes | top sign-off (frozen) |
 | Outline | slice ≤ 8,700 um2, top ≤ 68,700 um2 | 8,689.2 and 68,673 um2 | full sign-off (goals) |
-| SLVT share | ≤ 28% of cells | slice 10.2%, top 10.0%, chip 10.1% | `make check-slvt-lp` |
+| SLVT share | ≤ 28% of cells | slice 10.2%, top 10.1%, chip 10.1% | `make check-slvt-lp` |
 | Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | 0.294%, 1.201%, sum 1.495% (estimate) | full sign-off; `make check-ir-lp` |
 | Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-lp` |
-| Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.82%, top -5.47% on 12 paths (open) | `make rc-correlate-lp` |
+| Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.82%, top +4.84% (long nets held to M4 and above) | `make rc-correlate-lp` |
 | Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-lp` |
 | Build, table, tail cycles | ≤ 800, 8,216, 24 | 614, 8,212, 21 | bench `workload` |
 | Bench, coverage, mutants | as for 1.2 | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
@@ -235,7 +218,7 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
+| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, the revision's short-reset bench, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make` | both levels of 1.1 from RTL to GDS, the changed top on the 1.1 top, and both levels of the 1.2 GHz grade |
 | `make final-eco` | the changed top of 1.2: patched copy (`make eco-src`), its synthesis, and the change on the routed 1.1 top |
 | `make final-1200` | both levels of the 1.2 GHz grade from the grade's copy of the sources (`make grade-src`) |
@@ -243,6 +226,7 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 | `make final-top_1200_mask` | the stale-challenge mask of release 1.5: the mask's copy of the sources (`make mask-src`), its synthesis (`make synth-top_1200_mask`), and the metal-only change `eco/mask/change_top_1200.txt` on the routed grade top, with a picture of the taken spares and rerouted nets |
 | `make final-lp` | both levels of the low-power revision: the release 1.2 copy of the sources (`make eco-src`) with the units of `lp/rtl`, the revision's cell list, synthesis and layout |
 | `make checks-lp`, `make gate-fault-lp` | the revision's own checks, and its nine planted gate-enable faults |
+| `make reset-short-lp`, `make reset-short-mutant-lp` | short core resets in every phase of the slices' table traffic, on the revision and on the copy without the read pipe's reset (the top's new mutant survivor) |
 | `make power-baseline REFERENCE=<build>`, `make power-lp` | sign-off's power by unit and class of a release 1.5 build and of the revision, with the registers idle while streaming and the gates' enable duty |
 | `make checks-mask` | the changed top's own checks, among them `check-spares-mask`, `scan-idle-mask`, `check-abstract-mask`, `mask-layers` (the masks that change, from both GDS files) and `mask-paths` (the change's paths before and after) |
 | `make check-spares-1200`, `make spare-fault-1200` | the spare check of both grade levels and its runs on bad copies |
@@ -269,6 +253,7 @@ count, at which runs repeat exactly.
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration: the hand-off sets, constraints, keep-out, power, scan, spare inventory and metal-only changes |
 | [doc/eco_chal_stale.rst](doc/eco_chal_stale.rst) | engineering change note of the stale-challenge flag |
 | [doc/eco_stale_mask.rst](doc/eco_stale_mask.rst) | engineering change note of the stale-challenge mask, a metal-only change |
+| [doc/release_1_6.rst](doc/release_1_6.rst) | release note of 1.6 |
 | [doc/release_1_5.rst](doc/release_1_5.rst) | release note of 1.5 |
 | [doc/release_1_4.rst](doc/release_1_4.rst) | release note of 1.4 |
 | [doc/release_1_3.rst](doc/release_1_3.rst) | release note of 1.3 |
