@@ -95,7 +95,9 @@ that of 1.3, on the same build. ``make signoff`` took 218 min 54 s. The
 short-reset bench of the revision and its run on the new mutant survivor
 (``make reset-short-lp``, ``make reset-short-mutant-lp``, commit
 ``a84bbd6``) were added during the run and passed on the same build after
-it. Later commits change documents, records and pictures only.
+it. Later commits change documents, records and pictures only. The test
+command, run alone in a fresh clone, passed in 21 min 36 s on commit
+``e4d8dc1``.
 
 Every released level is unchanged: the final DEF of the slice, the 1.1 top
 and the changed top of 1.06 GHz, of both grade levels of release 1.4 and of

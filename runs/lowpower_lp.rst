@@ -222,7 +222,8 @@ changed grade top's bench compiles for about twenty minutes on one core,
 so the tops' function runs now go beside the other steps, and the run
 passed in 24 min 21 s (commit ``07ed911``). With the short-reset bench
 added, it passed in 24 min 31 s on commit ``a84bbd6``, beside the release
-run (load about 20).
+run (load about 20), and alone, after the release run, in 21 min 36 s on
+commit ``e4d8dc1``.
 
 Run 8 was made on the development build before the release run started.
 The top's routing stage, given the new setting, reproduced the trial

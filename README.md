@@ -47,7 +47,8 @@ On the locked workload the unit draws 151.261 mW against the goal of
 153.3 mW and 159.280 mW in release 1.5. The memories' part, 91.000 mW of
 fixed allowance and 28.14 mW of their own, is unchanged, and the standard
 cells fall from 40.153 to 32.119 mW: registers from 17.28 to 10.52 mW and
-clock trees from 5.25 to 3.18 mW over the four slices and the top. The breakdowns before and after are in `runs/power/`.
+clock trees from 5.25 to 3.18 mW over the four slices and the top. The
+breakdowns before and after are in `runs/power/`.
 
 Every released level is unchanged: the slice, the 1.1 top and the changed
 top of 1.06 GHz, both grade levels of release 1.4 and the changed grade top
@@ -61,13 +62,20 @@ two of the revision) give SIGNOFF PASS and every own check of `make
 checks` passes on them, so nothing stands in `tb/pending`.
 
 The figures below come from that run in a fresh clone of commit `a90e26b`
-with an empty `build/`, recorded in `runs/signoff.csv` and
-`runs/signoff/release_1_6.txt`, with `make handoff` and `make
+with an empty `build/`, recorded in `runs/signoff/release_1_6.txt`, with `make handoff` and `make
 handoff-timing` for all four hand-off sets, `make released-compare`
 against the release build of 1.5 and `make spareless-compare` against that
-of 1.3 on the same build. Later commits add the short-reset bench of the
-revision and its CI step (run on the release build after the run) and
-change documents, records and pictures.
+of 1.3 on the same build. `runs/signoff.csv` keeps the figures that each
+configuration's sign-off checks its runs against; for the revision's top
+they are those of the development build before its long nets were held to
+M4, and the release run lies within sign-off's tolerance of them. Later
+commits add the short-reset bench of the revision and its CI step (run on
+the release build after the run) and change documents, records and
+pictures.
+
+The test command (`make ci`), run alone in a fresh clone with an empty
+home folder and nothing else running, passed in 21 min 36 s on commit
+`e4d8dc1`.
 
 Closed for this release: the revision's levels, sources, cell list,
 margins, latency files and settings, each chosen by a level setting, with
@@ -85,8 +93,8 @@ alone, the ring clusters that the next grade base needs).
 Known limits:
 
 * The revision's slice draws 0.25 mW more in combinational cells than
-  release 1.5: its repairs sized more cells to LVT and SLVT (10.5% SLVT)
-  and left +171 ps of setup slack, and no sizing pass for power was made.
+  release 1.5: its repairs sized more cells to LVT and SLVT (10.2% SLVT
+  against 6.4%) and left +171 ps of setup slack, and no sizing pass for power was made.
 * The revision's top keeps the released stage margins, and its synthesis
   and placement stages shift more than margin + 10 ps at endpoints with
   room to spare; no endpoint escapes.
