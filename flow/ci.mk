@@ -90,7 +90,7 @@ ci-layout-1200: place-slice_1200
 # bench compiles for about twenty minutes on one core. Once the patched
 # copies of the sources exist, they go beside every other step, which
 # runs in order.
-CI_STEPS := ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask bench-sim-lp reset-short-lp \
+CI_STEPS := ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask bench-sim-lp reset-short-lp reset-short-eco \
             ci-function-slice ci-layout ci-early-top ci-layout-1200
 
 ci: eco-src grade-src mask-src lp-files

@@ -195,17 +195,25 @@ check-xoutputs-lp: eco-src
 # phase of the slices' table traffic, then a stream offered without a new
 # build and a checked session. The second target runs the same bench with
 # the reset of the slice control's read pipe taken out, the survivor that
-# the mutant record argues, which must also pass.
+# the mutant record argues, which must also pass. The third runs it on the
+# patched copy of release 1.2, the sources of the 1.06 GHz part and of the
+# 1.2 GHz grade. SHORT_RESET_CYCLES=<n> gives every run one reset length
+# instead, for example 1 to look at resets below the specified minimum.
 SHORT_RESET_BENCH   := lp/tb/read_pipe_reset_tb.sv
 SHORT_RESET_DIR     := $(LP_DIR)/short_reset
 SHORT_RESET_MUTANT  := s/^\(\s*\)read_pipe <= '0;$$/\1read_pipe <= {read_pipe[5:0], read_en};/
+SHORT_RESET_CYCLES  ?=
+SHORT_RESET_ECO_F   := $(SHORT_RESET_DIR)/files_eco.f
 
-short_reset_run = $(SIMULATE) $(1) read_pipe_reset_tb $(SHORT_RESET_BENCH) > $(2) 2>&1; \
+short_reset_log = $(SHORT_RESET_DIR)/$(1)$(if $(SHORT_RESET_CYCLES),_$(SHORT_RESET_CYCLES)).log
+
+short_reset_run = $(SIMULATE) $(1) read_pipe_reset_tb $(SHORT_RESET_BENCH) \
+	$(if $(SHORT_RESET_CYCLES),+reset_cycles=$(SHORT_RESET_CYCLES)) > $(2) 2>&1; \
 	tail -1 $(2); tail -1 $(2) | grep -qx 'BENCH PASS'
 
 reset-short-lp: $(LP_FILES_F)
 	mkdir -p $(SHORT_RESET_DIR)
-	$(call short_reset_run,$(LP_FILES_F),$(SHORT_RESET_DIR)/design.log)
+	$(call short_reset_run,$(LP_FILES_F),$(call short_reset_log,design))
 
 reset-short-mutant-lp: $(LP_FILES_F)
 	mkdir -p $(SHORT_RESET_DIR)
@@ -213,6 +221,14 @@ reset-short-mutant-lp: $(LP_FILES_F)
 	! cmp -s lp/rtl/slice_ctl.sv $(SHORT_RESET_DIR)/slice_ctl.sv || { echo "read pipe reset not found"; exit 1; }
 	sed -e 's|^lp/rtl/slice_ctl.sv$$|$(SHORT_RESET_DIR)/slice_ctl.sv|' $(LP_FILES_F) > $(SHORT_RESET_DIR)/files.f
 	grep -qx '$(SHORT_RESET_DIR)/slice_ctl.sv' $(SHORT_RESET_DIR)/files.f
-	$(call short_reset_run,$(SHORT_RESET_DIR)/files.f,$(SHORT_RESET_DIR)/mutant.log)
+	$(call short_reset_run,$(SHORT_RESET_DIR)/files.f,$(call short_reset_log,mutant))
 
-.PHONY: reset-short-lp reset-short-mutant-lp
+# The file list of the bench on the patched copy, with the CHAL_STALE check
+# bound in as for the revision
+reset-short-eco: eco-src
+	mkdir -p $(SHORT_RESET_DIR)
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/files.f > $(SHORT_RESET_ECO_F)
+	echo $(STALE_CHECK) >> $(SHORT_RESET_ECO_F)
+	$(call short_reset_run,$(SHORT_RESET_ECO_F),$(call short_reset_log,eco))
+
+.PHONY: reset-short-lp reset-short-mutant-lp reset-short-eco
