@@ -40,12 +40,16 @@ set array_height [expr {2 * $slice_height + $channel_y}]
 # ----------------------------------------------------------------------------
 # The outline is fixed at the RTL freeze (specification, floorplan): the
 # array filled the height of the core, and the die is 1.4 times as wide as
-# it is tall, from the frozen slice of 83.808 x 103.680 um.
-set die_height 221.400
-set die_width  310.176
-if {abs($slice_width - 83.808) > 0.001 || abs($slice_height - 103.680) > 0.001} {
-    error [format "slice is %.3f x %.3f um, the frozen outline holds 83.808 x 103.680 um" \
-        $slice_width $slice_height]
+# it is tall, from the frozen slice of 83.808 x 103.680 um. A derivative
+# level names its own frozen slice and die (SLICE_WIDTH, SLICE_HEIGHT,
+# DIE_WIDTH, DIE_HEIGHT), derived by the same rule.
+set die_height    [env_or DIE_HEIGHT 221.400]
+set die_width     [env_or DIE_WIDTH 310.176]
+set frozen_width  [env_or SLICE_WIDTH 83.808]
+set frozen_height [env_or SLICE_HEIGHT 103.680]
+if {abs($slice_width - $frozen_width) > 0.001 || abs($slice_height - $frozen_height) > 0.001} {
+    error [format "slice is %.3f x %.3f um, the frozen outline holds %.3f x %.3f um" \
+        $slice_width $slice_height $frozen_width $frozen_height]
 }
 if {$array_height + 2 * $core_margin > $die_height} {
     error "the slice array does not fit the frozen outline"
