@@ -354,13 +354,15 @@ SDC_MODE_shift = $(SDC_SHIFT_$(1))
 # set of release 1.1 from the frozen top instead, "slice_1200 top_1200"
 # the 1.2 GHz grade of release 1.3 into a folder of its own, and
 # "slice_1200 top_1200_mask" the grade's changed top of release 1.5 into
-# another, and "slice_lp top_lp" the low-power revision of release 1.6 into
-# a third. The rules of levels eco, *_1200, *_mask and *_lp are made in
-# eco/eco.mk, grade/grade.mk, eco/mask/checks.mk and lp/lp.mk.
+# another, "slice_lp top_lp" the low-power revision of release 1.6 into
+# a third, and "slice_compact top_compact" the compact derivative of
+# release 1.7 into a fourth. The rules of levels eco, *_1200, *_mask, *_lp
+# and *_compact are made in eco/eco.mk, grade/grade.mk, eco/mask/checks.mk,
+# lp/lp.mk and compact/compact.mk.
 HANDOFF_LEVELS  ?= slice eco
 HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
-HANDOFF_GRADE   := $(if $(filter %_lp,$(HANDOFF_LEVELS)),_lp,$(if $(filter %_mask,$(HANDOFF_LEVELS)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200)))
-HANDOFF_RELEASE := $(if $(filter %_lp,$(HANDOFF_LEVELS)),1.6,$(if $(filter %_mask,$(HANDOFF_LEVELS)),1.5,$(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1)))
+HANDOFF_GRADE   := $(if $(filter %_compact,$(HANDOFF_LEVELS)),_compact,$(if $(filter %_lp,$(HANDOFF_LEVELS)),_lp,$(if $(filter %_mask,$(HANDOFF_LEVELS)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200))))
+HANDOFF_RELEASE := $(if $(filter %_compact,$(HANDOFF_LEVELS)),1.7,$(if $(filter %_lp,$(HANDOFF_LEVELS)),1.6,$(if $(filter %_mask,$(HANDOFF_LEVELS)),1.5,$(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1))))
 HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)
 HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)
 
@@ -405,7 +407,7 @@ handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sd
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_scan_chains.txt
 	$(if $(filter %_1200 %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).tsv $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares.tsv)
 	$(if $(filter %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares_check.txt)
-	$(if $(filter %_lp,$(1)),$(PYTHON) scripts/handoff_power.py $(SIGNOFF_REPORT_$(1)) --limits $(LIMITS_$(1)) \
+	$(if $(filter %_lp %_compact,$(1)),$(PYTHON) scripts/handoff_power.py $(SIGNOFF_REPORT_$(1)) --limits $(LIMITS_$(1)) \
 	  > $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_power.txt)
 	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
 endef
@@ -428,7 +430,8 @@ handoff-flow: $(DONT_USE_FILE) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/timing
 	cp flow/common/rc_table.tcl $(HANDOFF_DIR)/flow/
 	$(if $(filter _1200%,$(HANDOFF_GRADE)),cp $(GRADE_RC_TABLE) $(HANDOFF_DIR)/flow/)
 	$(if $(filter _lp,$(HANDOFF_GRADE)),$(foreach table,$(LP_RC_TABLE_slice_lp) $(LP_RC_TABLE_top_lp),cp $(table) $(HANDOFF_DIR)/flow/;))
-	cp $(if $(filter _lp,$(HANDOFF_GRADE)),$(LP_MARGINS),$(if $(HANDOFF_GRADE),$(GRADE_MARGINS),flow/common/margins.tcl)) $(HANDOFF_DIR)/flow/margins.tcl
+	$(if $(filter _compact,$(HANDOFF_GRADE)),$(foreach table,$(COMPACT_RC_TABLE_slice_compact) $(COMPACT_RC_TABLE_top_compact),cp $(table) $(HANDOFF_DIR)/flow/;))
+	cp $(if $(filter _compact,$(HANDOFF_GRADE)),$(COMPACT_MARGINS),$(if $(filter _lp,$(HANDOFF_GRADE)),$(LP_MARGINS),$(if $(HANDOFF_GRADE),$(GRADE_MARGINS),flow/common/margins.tcl))) $(HANDOFF_DIR)/flow/margins.tcl
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/paths.tsv $(HANDOFF_DIR)/flow/rc_paths_$(DESIGN_$(level)).tsv;)
 	$(foreach level,$(HANDOFF_LEVELS),cp $(BUILD)/timing/$(level)/nets.tsv $(HANDOFF_DIR)/flow/rc_fit_nets_$(DESIGN_$(level)).tsv;)
 	$(PYTHON) scripts/rc_fit.py $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(BUILD)/timing/$(level)) \
@@ -529,3 +532,4 @@ include flow/ci.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include compact/compact.mk

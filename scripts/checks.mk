@@ -303,7 +303,7 @@ flat-timing-eco: $(TIMING_DIR)/slice/extracted.spef $(TIMING_DIR)/eco/extracted.
 # an earlier commit (REFERENCE=<its build folder>). The DEFs must be equal
 # byte for byte, the GDS by their cells and shapes, since each stream holds
 # the date that it was written.
-RELEASED_LEVELS := slice top eco slice_1200 top_1200 top_1200_mask
+RELEASED_LEVELS := slice top eco slice_1200 top_1200 top_1200_mask slice_lp top_lp
 
 released-compare:
 	test -n "$(REFERENCE)" && test -d "$(REFERENCE)/pnr"
@@ -326,7 +326,7 @@ released-compare:
 CHECKS_ECO := check-slvt-eco check-clock-cells-eco check-keepout-eco check-ir-eco check-scan-eco \
               check-xcheck-eco stale-fault-eco scan-idle-eco rc-correlate-eco flat-timing-eco
 CHECKS     := check-floorplan check-fences check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
-              scan-idle rc-correlate flat-timing check-margins checks-eco checks-1200 checks-mask checks-lp
+              scan-idle rc-correlate flat-timing check-margins checks-eco checks-1200 checks-mask checks-lp checks-compact
 
 # Every check runs, and the target fails when any of them did.
 # $(1) name, $(2) checks
