@@ -3,13 +3,22 @@
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ============================================================================
 """Usage: check_floorplan.py LEVEL DEF --lef LEF... [--limits TOML] [--flow DIR]
-       [--grade 1200 | --revision lp] [--frame DEF]
+       [--grade 1200 | --revision lp | --revision compact] [--frame DEF]
+       [--start-log LOG] [--bank-variant edge | inner]
 
 LEVEL is slice or top. A speed grade takes its own limits file and its own
 utilization ceiling. A revision takes its own limits file and the released
 ceiling. With --frame, the die, the core rows and the slice array must be
 those of the given layout. Every check prints one line, and the exit status
 is 1 when any check fails or cannot be made.
+
+The compact derivative has an outline of its own. Its slice core must be
+the one derived from the starting cells and banks that the floorplan log
+(--start-log) prints, its die must meet the limits' die_area_um2 goal, and
+its banks stand in a 2 x 2 block at each side of the core. The outer
+banks' pins face the slice edge or the inner column (--bank-variant,
+inferred from the layout when not given). Its top must be the outline
+derived from the placed slices.
 """
 
 import argparse
@@ -28,7 +37,7 @@ SLICE_UTILIZATION = 54.0
 UTILIZATION_BELOW = 2.0
 UTILIZATION_ABOVE = 4.0
 GRADE_UTILIZATION_MAX = {"1200": 60.0}
-REVISIONS = ("lp",)
+REVISIONS = ("lp", "compact")
 SLICE_ASPECT = 1.25
 TOP_ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
@@ -42,6 +51,12 @@ SLICE_BANKS = 8
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SIGNAL_LAYERS_IN_KEEPOUT = []
 SUPPLY_LAYERS_IN_KEEPOUT = ["M8", "M9"]
+COMPACT_UTILIZATION = 70.0
+X_GRID = 0.432
+BANK_GRID = 2.16
+CORE_MARGIN = 1.08
+BANK_CHANNEL = (1.0, 3.0)
+BANK_VARIANTS = ("edge", "inner")
 TOP_SIDES = {
     "wit_": "west", "cmd_": "west", "core_": "west",
     "res_": "east", "ring_": "south", "scan_": "south",
@@ -294,7 +309,7 @@ def row_height(layout):
     return heights[0]
 
 
-def check_utilization(report, layout, masters, level, grade=None):
+def check_utilization(report, layout, masters, level, grade=None, target=SLICE_UTILIZATION):
     core = core_box(layout)
     used = 0.0
     for master_name, place in layout.components.values():
@@ -303,12 +318,12 @@ def check_utilization(report, layout, masters, level, grade=None):
             used += master.width * master.height
     percent = 100.0 * used / area(core)
     if level == "slice":
-        low, high = SLICE_UTILIZATION - UTILIZATION_BELOW, SLICE_UTILIZATION + UTILIZATION_ABOVE
+        low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
         if grade:
             high = GRADE_UTILIZATION_MAX[grade]
         report.check("utilization", low <= percent <= high,
                      "%.1f %% of a %.2f x %.2f um core, target %.0f %% (%.0f to %.0f)"
-                     % (percent, core[2] - core[0], core[3] - core[1], SLICE_UTILIZATION, low, high))
+                     % (percent, core[2] - core[0], core[3] - core[1], target, low, high))
     else:
         report.check("utilization", percent < 100.0, "%.1f %% of a %.2f x %.2f um core"
                      % (percent, core[2] - core[0], core[3] - core[1]))
@@ -692,6 +707,233 @@ def check_scan(report, layout, masters, level):
 
 
 # ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+def goal_max(limits, figure):
+    goals = tomllib.loads(Path(limits).read_text()).get("goal", [])
+    for goal in goals:
+        if goal.get("figure") == figure and "max" in goal:
+            return float(goal["max"])
+    raise ValueError("no %s goal in %s" % (figure, limits))
+
+
+def read_start_log(path):
+    match = re.search(r"^cells (\S+) um2, banks (\S+) um2, core (\S+) x (\S+) um", Path(path).read_text(), re.M)
+    if not match:
+        raise ValueError("no line 'cells ... um2, banks ... um2, core ...' in %s" % path)
+    return tuple(float(v) for v in match.groups())
+
+
+def derive_slice_core(cells, banks):
+    """Core on the site and bank grids nearest the starting utilization,
+    its aspect within the tolerance of 1:1.25, the smaller one on a tie."""
+    used = cells + banks
+    ideal_width = math.sqrt(used / (COMPACT_UTILIZATION / 100.0) / SLICE_ASPECT)
+    candidates = []
+    for rows in range(1, int(2 * ideal_width * SLICE_ASPECT / BANK_GRID) + 2):
+        height = rows * BANK_GRID
+        for steps in range(1, int(2 * ideal_width / X_GRID) + 2):
+            width = steps * X_GRID
+            if abs(height / width / SLICE_ASPECT - 1.0) > ASPECT_TOLERANCE:
+                continue
+            percent = 100.0 * used / (width * height)
+            candidates.append((round(abs(percent - COMPACT_UTILIZATION), 9), width * height, width, height, percent))
+    if not candidates:
+        raise ValueError("no core on the grids within the aspect tolerance")
+    _, _, width, height, percent = min(candidates)
+    return width, height, percent
+
+
+def check_compact_slice_outline(report, layout, start_log):
+    core = core_box(layout)
+    width, height = core[2] - core[0], core[3] - core[1]
+    if start_log is None:
+        raise ValueError("no --start-log")
+    cells, banks, log_width, log_height = read_start_log(start_log)
+    wanted_width, wanted_height, percent = derive_slice_core(cells, banks)
+    die = layout.die
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    derived = (abs(width - wanted_width) < 1e-3 and abs(height - wanted_height) < 1e-3
+               and abs(log_width - wanted_width) < 1e-3 and abs(log_height - wanted_height) < 1e-3
+               and all(abs(m - CORE_MARGIN) < 1e-3 for m in margins))
+    report.check("start outline", derived,
+                 "cells %.1f + banks %.1f um2 nearest %.0f %% in %.3f x %.3f um (%.1f %%), core %.3f x %.3f um, "
+                 "margins %s um" % (cells, banks, COMPACT_UTILIZATION, wanted_width, wanted_height, percent,
+                                    width, height, " ".join("%.3f" % m for m in margins)))
+
+
+def check_die_area(report, layout, limits):
+    die = layout.die
+    goal = goal_max(limits, "die_area_um2")
+    report.check("die area", area(die) <= goal, "die %.3f x %.3f um = %.0f um2, goal at most %.0f"
+                 % (die[2] - die[0], die[3] - die[1], area(die), goal))
+
+
+def bank_pin_edge(lef_paths):
+    """Long side of the bank's signal pins in R0, west or east."""
+    for path in lef_paths:
+        macro = re.search(r"^MACRO fakeram7_256x32\s(.*?)^END fakeram7_256x32\s", Path(path).read_text(), re.S | re.M)
+        if not macro:
+            continue
+        width = float(re.search(r"^\s*SIZE\s+(\S+)\s+BY", macro.group(1), re.M).group(1))
+        centres = []
+        for pin in re.finditer(r"^\s*PIN (\S+)\s(.*?)^\s*END (\S+)\s", macro.group(1), re.S | re.M):
+            if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                continue
+            for rect in re.finditer(r"RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+\S+\s+(\S+)", pin.group(2)):
+                centres.append((float(rect.group(1)) + float(rect.group(2))) / 2.0)
+        if not centres:
+            raise ValueError("no signal pin shapes of fakeram7_256x32 in %s" % path)
+        if max(centres) < 0.5:
+            return "west"
+        if min(centres) > width - 0.5:
+            return "east"
+        raise ValueError("the pins of fakeram7_256x32 are not on one long side")
+    raise ValueError("no LEF of fakeram7_256x32")
+
+
+def check_side_banks(report, layout, masters, lef_paths, variant):
+    banks = instances_of(layout, "fakeram7_256x32")
+    report.check("bank count", len(banks) == SLICE_BANKS, "%d banks, %d wanted" % (len(banks), SLICE_BANKS))
+    if len(banks) != SLICE_BANKS:
+        return
+    core = core_box(layout)
+    centre = (core[0] + core[2]) / 2.0
+    boxes = {b: instance_box(layout, masters, b) for b in banks}
+    orients = {b: ORIENT[layout.components[b][1][2]] for b in banks}
+    flipped = {"west": "east", "east": "west"}
+    r0_edge = bank_pin_edge(lef_paths)
+    facing = {b: r0_edge if orients[b] in ("R0", "MX") else flipped[r0_edge] for b in banks}
+
+    # Blocks of two columns and two tiers, lane 0 west
+    faults = []
+    inner, outer = {}, {}
+    north_tops = []
+    for lane, side in ((0, "west"), (1, "east")):
+        block = banks[4 * lane:4 * lane + 4]
+        xs = sorted({round(boxes[b][0], 3) for b in block})
+        ys = sorted({round(boxes[b][1], 3) for b in block})
+        if len(xs) != 2 or len(ys) != 2:
+            faults.append("lane %d in %d columns and %d tiers" % (lane, len(xs), len(ys)))
+            continue
+        inner_x, outer_x = (xs[1], xs[0]) if side == "west" else (xs[0], xs[1])
+        for b in block:
+            (inner if round(boxes[b][0], 3) == inner_x else outer)[b] = lane
+        north = [b for b in block if round(boxes[b][1], 3) == ys[1]]
+        if sorted(north, key=banks.index) != block[:2]:
+            faults.append("lane %d north tier holds %s" % (lane, " ".join(north)))
+        if len({tuple(round(v, 3) for v in boxes[b]) for b in block}) != 4:
+            faults.append("lane %d has banks on one slot" % lane)
+        placed_west = max(boxes[b][2] for b in block) <= centre
+        placed_east = min(boxes[b][0] for b in block) >= centre
+        if not (placed_west if side == "west" else placed_east):
+            faults.append("lane %d not in the %s half" % (lane, side))
+        reach = min(boxes[b][0] for b in block) - core[0] if side == "west" else core[2] - max(boxes[b][2] for b in block)
+        if reach > BANK_CHANNEL[1] + 1e-3:
+            faults.append("lane %d block %.3f um from the %s core edge" % (lane, reach, side))
+        north_top = max(boxes[b][3] for b in block)
+        south_top = min(boxes[b][3] for b in block)
+        north_bottom = min(boxes[b][1] for b in north)
+        north_tops.append(core[3] - north_top)
+        if not 0 <= core[3] - north_top < BANK_GRID:
+            faults.append("lane %d north tier %.3f um below the core edge" % (lane, core[3] - north_top))
+        if not 0 <= north_bottom - south_top < BANK_GRID:
+            faults.append("lane %d tiers %.3f um apart" % (lane, north_bottom - south_top))
+    report.check("bank blocks", not faults, "2 x 2 per lane, lane 0 west, north tier %s um below the core edge"
+                 % " ".join("%.3f" % t for t in north_tops) if not faults else "; ".join(faults[:4]))
+    if faults:
+        return
+
+    # Each ping-pong side one inner and one outer bank
+    wanted_inner = [banks[4 * lane + index] for lane in (0, 1) for index in (0, 3)]
+    sides = []
+    for lane in (0, 1):
+        for side in (0, 1):
+            pair = banks[4 * lane + 2 * side:4 * lane + 2 * side + 2]
+            sides.append(sum(b in inner for b in pair) == 1)
+    number = {b: str(banks.index(b)) for b in banks}
+    report.check("bank sides", all(sides) and sorted(inner) == sorted(wanted_inner),
+                 "inner column banks %s (0 3 4 7 wanted), %s"
+                 % (" ".join(number[b] for b in sorted(inner, key=banks.index)),
+                    "one inner and one outer bank on every ping-pong side" if all(sides)
+                    else "a ping-pong side without an inner or an outer bank"))
+
+    # Pins toward the lane, the outer ones toward the edge or the inner column
+    toward_lane = {0: "east", 1: "west"}
+    outer_facing = {"edge" if facing[b] != toward_lane[lane] else "inner" for b, lane in outer.items()}
+    found = outer_facing.pop() if len(outer_facing) == 1 else "mixed"
+    channels = []
+    for b, lane in outer.items():
+        box = boxes[b]
+        if found == "mixed":
+            break
+        if found == "edge":
+            channels.append(box[0] - core[0] if lane == 0 else core[2] - box[2])
+        else:
+            partner = next(i for i, l in inner.items() if l == lane and abs(boxes[i][1] - box[1]) < 1e-3)
+            channels.append(boxes[partner][0] - box[2] if lane == 0 else box[0] - boxes[partner][2])
+    wrong_orient = [b for b in banks if orients[b] not in ("R0", "MY")]
+    inner_right = all(facing[b] == toward_lane[lane] for b, lane in inner.items())
+    channel_right = bool(channels) and BANK_CHANNEL[0] - 1e-3 <= min(channels) and max(channels) <= BANK_CHANNEL[1] + 1e-3
+    passed = (not wrong_orient and inner_right and found in BANK_VARIANTS and channel_right
+              and (variant is None or found == variant))
+    report.check("bank pins", passed,
+                 "inner pins %s the lane, outer pins toward the %s%s, pin channels %s um (%.0f to %.0f)%s"
+                 % ("face" if inner_right else "do not all face",
+                    {"edge": "edge", "inner": "inner column"}.get(found, "edge and the inner column"),
+                    "" if variant is None else " (%s wanted)" % variant,
+                    " ".join("%.3f" % c for c in sorted(channels)) or "-", BANK_CHANNEL[0], BANK_CHANNEL[1],
+                    ", orientation %s" % " ".join("%s %s" % (b, orients[b]) for b in wrong_orient) if wrong_orient else ""))
+
+    outside = [b for b in banks if not (boxes[b][0] >= core[0] - 1e-3 and boxes[b][1] >= core[1] - 1e-3
+                                        and boxes[b][2] <= core[2] + 1e-3 and boxes[b][3] <= core[3] + 1e-3)]
+    touching = ["%s %s" % (a, b) for i, a in enumerate(banks) for b in banks[i + 1:] if overlap(boxes[a], boxes[b])]
+    report.check("bank spacing", not outside and not touching, "%d outside the core, %d overlapping pairs%s"
+                 % (len(outside), len(touching), ": " + "; ".join((outside + touching)[:3]) if outside or touching else ""))
+
+
+def check_compact_top_outline(report, layout, masters, keepout):
+    slices = instances_of(layout, "mle_slice")
+    if len(slices) != 4:
+        raise ValueError("%d slices" % len(slices))
+    boxes = [instance_box(layout, masters, s) for s in slices]
+    slice_width, slice_height = masters["mle_slice"].width, masters["mle_slice"].height
+    north_bottom = min(boxes[0][1], boxes[1][1])
+    channel_y = north_bottom - max(boxes[2][3], boxes[3][3])
+    die = layout.die
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    wanted_height = 2 * slice_height + channel_y + 2 * CORE_MARGIN
+    wanted_width = math.ceil(round(TOP_ASPECT * wanted_height / X_GRID, 6)) * X_GRID
+    derived = abs(die_height - wanted_height) < 1e-3 and abs(die_width - wanted_width) < 1e-3
+    report.check("derived outline", derived, "die %.3f x %.3f um, derived %.3f x %.3f um from %.3f x %.3f um slices "
+                 "and a %.3f um channel" % (die_width, die_height, wanted_width, wanted_height,
+                                            slice_width, slice_height, channel_y))
+
+    # Keep-out and bands by the released rule
+    if keepout is None:
+        raise ValueError("no keep-out at the northeast corner")
+    bank_height = masters["fakeram7_256x32"].height
+    least_bottom = north_bottom + bank_height / 2.0 + 2 * CORE_MARGIN
+    report.check("keep-out room", keepout[1] >= least_bottom - 1e-3,
+                 "bottom at %.3f um, the channel top %.3f um plus half a bank and the margins is %.3f um"
+                 % (keepout[1], north_bottom, least_bottom))
+
+    room = die[3] - least_bottom
+    east_least = KEEPOUT_SHARE * area(die) / room
+    array_west = min(b[0] for b in boxes)
+    array_east = max(b[2] for b in boxes)
+    east_band = die[2] - array_east
+    west_band = array_west - die[0]
+    report.check("east band", east_band >= east_least - 1e-3,
+                 "%.3f um, the keep-out needs %.3f um over a room of %.3f um" % (east_band, east_least, room))
+
+    band_total = east_band + west_band
+    wanted_west = math.floor(round(min(MAX_WEST_BAND, band_total - east_least) / X_GRID, 6)) * X_GRID
+    report.check("west band", abs(west_band - wanted_west) < 1e-3,
+                 "%.3f um, derived %.3f um from %.3f um of bands" % (west_band, wanted_west, band_total))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -705,7 +947,12 @@ def main():
     variant.add_argument("--grade", choices=sorted(GRADE_UTILIZATION_MAX))
     variant.add_argument("--revision", choices=REVISIONS)
     parser.add_argument("--frame", metavar="DEF")
+    parser.add_argument("--start-log", metavar="LOG")
+    parser.add_argument("--bank-variant", choices=BANK_VARIANTS)
     arguments = parser.parse_args()
+    compact = arguments.revision == "compact"
+    if compact and arguments.frame:
+        parser.error("the compact derivative keeps no frame")
 
     design = "mle_slice" if arguments.level == "slice" else "chiffonier_mle"
     if arguments.grade or arguments.revision:
@@ -723,11 +970,22 @@ def main():
 
     keepout = find_keepout(layout) if arguments.level == "top" else None
     report.run("placed", check_placed, layout, masters)
-    report.run("utilization", check_utilization, layout, masters, arguments.level, arguments.grade)
+    if compact:
+        report.run("utilization", check_utilization, layout, masters, arguments.level, None, COMPACT_UTILIZATION)
+    else:
+        report.run("utilization", check_utilization, layout, masters, arguments.level, arguments.grade)
     report.run("aspect", check_aspect, layout, arguments.level)
     if arguments.frame:
         report.run("frame", check_frame, layout, arguments.frame, arguments.level)
-    if arguments.level == "slice":
+    if compact and arguments.level == "slice":
+        report.run("start outline", check_compact_slice_outline, layout, arguments.start_log)
+    elif compact:
+        report.run("derived outline", check_compact_top_outline, layout, masters, keepout)
+    if compact:
+        report.run("die area", check_die_area, layout, limits)
+    if compact and arguments.level == "slice":
+        report.run("banks", check_side_banks, layout, masters, arguments.lef, arguments.bank_variant)
+    elif arguments.level == "slice":
         report.run("banks", check_slice_banks, layout, masters)
     else:
         report.run("macros", check_top_macros, layout, masters, keepout)
