@@ -94,6 +94,13 @@ rc-correlate-compact: $(TIMING_DIR)/slice_compact/paths.tsv $(TIMING_DIR)/top_co
 	$(PYTHON) scripts/rc_correlate.py $(foreach level,$(COMPACT_LEVELS),$(level)=$(TIMING_DIR)/$(level)/paths.tsv) \
 	  | tee $(TIMING_DIR)/rc_correlate_compact.txt
 
+# The slice's wire table, fitted as rc-fit fits the released one, on a
+# build made with the table of release 1.1 alone
+rc-fit-compact: $(TIMING_DIR)/slice_compact/extracted.spef $(TIMING_DIR)/slice_compact/part_vias.spef
+	test "$(COMPACT_RC_FIT)" = 0
+	$(PYTHON) scripts/rc_fit.py --level slice_compact=$(TIMING_DIR)/slice_compact \
+	  --platform-rc $(PLATFORM_DIR)/setRC.tcl --table flow/common/rc_table_compact.tcl --clock-weight 3
+
 flat-timing-compact: $(TIMING_DIR)/slice_compact/extracted.spef $(TIMING_DIR)/top_compact/extracted.spef
 	TECH_DIR=$(TECH_DIR) $(PYTHON) scripts/flat_timing.py --router '$(PNR_TOOL)' --threads $(THREADS) \
 	  --top $(DESIGN_top_compact) --slice $(DESIGN_slice_compact) \
@@ -152,5 +159,5 @@ CHECKS_COMPACT := check-floorplan-compact check-slvt-compact check-clock-cells-c
 checks-compact:
 	$(call run_checks,checks-compact,$(CHECKS_COMPACT))
 
-.PHONY: checks-compact $(CHECKS_COMPACT) stage-margins-compact gate-latency-compact \
+.PHONY: rc-fit-compact checks-compact $(CHECKS_COMPACT) stage-margins-compact gate-latency-compact \
         $(foreach level,$(COMPACT_LEVELS),check-netlist-$(level) equiv-final-$(level) equiv-final-scan-free-$(level))

@@ -52,9 +52,11 @@ SDC_SHIFT_top_compact    := $(SDC_SHIFT_top)
 
 # Stage margins, clock gate latency and wire table of the derivative.
 # COMPACT_RC_TABLE_<level>, when set, is a table refitted for that level
-# alone, laid over the released one.
+# alone, laid over the released one. The slice's table is fitted by make
+# rc-fit-compact on a build made without it (COMPACT_RC_FIT=0).
 COMPACT_MARGINS               := flow/common/margins_compact.tcl
-COMPACT_RC_TABLE_slice_compact ?=
+COMPACT_RC_FIT                ?= 1
+COMPACT_RC_TABLE_slice_compact ?= $(if $(filter 1,$(COMPACT_RC_FIT)),flow/common/rc_table_compact.tcl)
 COMPACT_RC_TABLE_top_compact   ?=
 GATE_LATENCY_slice_compact    := flow/slice/clock_gate_latency_compact.tcl
 GATE_LATENCY_top_compact      := flow/top/clock_gate_latency_compact.tcl
