@@ -14,6 +14,8 @@ CONFIG_top_1200_metal   := signoff/chiffonier_mle_1200_metal.toml
 CONFIG_top_1200_mask    := signoff/chiffonier_mle_1200_mask.toml
 CONFIG_slice_lp := signoff/mle_slice_lp.toml
 CONFIG_top_lp   := signoff/chiffonier_mle_lp.toml
+CONFIG_slice_compact := signoff/mle_slice_compact.toml
+CONFIG_top_compact   := signoff/chiffonier_mle_compact.toml
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -56,12 +58,12 @@ ci-layout: ci-flow
 ci-early-top: synth-top
 	$(SIGNOFF) run $(CONFIG_top) --early $(BUILD)/synth/top/synth.v --out $(CI_DIR)/early_top
 
-# The function runs of the tops and of the revision's slice go side by
-# side. Each keeps two to four cores busy. Each run's output is printed
-# whole when it ends.
+# The function runs of the tops and of the revision's and derivative's
+# slices go side by side. Each keeps two to four cores busy. Each run's
+# output is printed whole when it ends.
 ci-function-tops:
-	$(MAKE) --no-print-directory -j6 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
-	  ci-function-mask ci-function-slice_lp ci-function-top_lp
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
+	  ci-function-mask ci-function-slice_lp ci-function-top_lp ci-function-slice_compact ci-function-top_compact
 
 # The 1.2 GHz grade: its lock, design and bench on the grade's copy of the
 # sources at 833 ps, and its slice through placement with the grade's
@@ -79,6 +81,12 @@ ci-function-slice_lp: eco-src
 
 ci-function-top_lp: eco-src
 	$(SIGNOFF) run $(CONFIG_top_lp) --only lock,design,bench --out $(CI_DIR)/function_top_lp
+
+# Both levels of the compact derivative, on the revision's sources
+ci-function-slice_compact: eco-src
+	$(SIGNOFF) run $(CONFIG_slice_compact) --only lock,design,bench --out $(CI_DIR)/function_slice_compact
+ci-function-top_compact: eco-src
+	$(SIGNOFF) run $(CONFIG_top_compact) --only lock,design,bench --out $(CI_DIR)/function_top_compact
 
 ci-layout-1200: place-slice_1200
 	$(SIGNOFF) run $(CONFIG_slice_1200) --early $(BUILD)/pnr/slice_1200/4_place.def --out $(CI_DIR)/early_slice_1200
@@ -107,7 +115,7 @@ ci-steps:
 # The state of the work tree is read before the pictures are copied.
 # The changed top of release 1.2 keeps the top's design name, so its picture
 # takes a name of its own.
-PICTURE_LEVELS  := slice top eco slice_1200 top_1200 slice_lp top_lp
+PICTURE_LEVELS  := slice top eco slice_1200 top_1200 slice_lp top_lp slice_compact top_compact
 PICTURE_slice   := mle_slice
 PICTURE_top     := chiffonier_mle
 PICTURE_eco     := chiffonier_mle_eco
@@ -115,10 +123,13 @@ PICTURE_slice_1200 := mle_slice_1200
 PICTURE_top_1200   := chiffonier_mle_1200
 PICTURE_slice_lp   := mle_slice_lp
 PICTURE_top_lp     := chiffonier_mle_lp
+PICTURE_slice_compact := mle_slice_compact
+PICTURE_top_compact   := chiffonier_mle_compact
 
 # The changed grade top of release 1.5 is drawn with the spares that it
 # takes framed and its rerouted nets alone, whole and zoomed.
-picture: final-slice final-top final-eco final-slice_1200 final-top_1200 final-top_1200_mask final-slice_lp final-top_lp
+picture: final-slice final-top final-eco final-slice_1200 final-top_1200 final-top_1200_mask final-slice_lp final-top_lp \
+         final-slice_compact final-top_compact
 	commit=$$(git rev-parse HEAD) && \
 	state=$$(git status --porcelain --untracked-files=no | grep -q . && echo "with local changes" || echo clean) && \
 	$(foreach level,$(PICTURE_LEVELS),cp $(BUILD)/pnr/$(level)/6_final.png doc/$(PICTURE_$(level)).png && \
@@ -135,50 +146,59 @@ picture: final-slice final-top final-eco final-slice_1200 final-top_1200 final-t
 
 # Each level from its final layout, the slice first because the top's levels
 # check needs the slice's verdict on the same GDS. SIGNOFF_FLAGS=--release
-# holds every run to the release bars.
+# holds every run to the release bars. Runs that do not depend on each
+# other may go side by side (make -j4 signoff), each on SIGNOFF_JOBS cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 3
 signoff-slice: final-slice abstract-slice
-	$(SIGNOFF) run $(CONFIG_slice) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_slice) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-slice final-top
-	$(SIGNOFF) run $(CONFIG_top) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_top) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The changed top of release 1.2 from its own final layout, on the same
 # slice as the 1.1 top
 signoff-eco: signoff-slice eco-src synth-eco final-eco
-	$(SIGNOFF) run $(CONFIG_eco) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_eco) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The 1.2 GHz grade, its top framed by the changed top of release 1.2
 signoff-slice_1200: final-slice_1200 abstract-slice_1200
-	$(SIGNOFF) run $(CONFIG_slice_1200) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_slice_1200) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top_1200: signoff-slice_1200 final-top_1200 final-eco
-	$(SIGNOFF) run $(CONFIG_top_1200) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_top_1200) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The metal-only stage's trial changes and the grade top's stale-challenge
 # mask, each on the level that its grade sign-off passed
 signoff-slice_1200_metal: signoff-slice_1200 final-slice_1200_metal
-	$(SIGNOFF) run $(CONFIG_slice_1200_metal) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_slice_1200_metal) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top_1200_metal: signoff-top_1200 final-top_1200_metal
-	$(SIGNOFF) run $(CONFIG_top_1200_metal) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_top_1200_metal) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top_1200_mask: signoff-top_1200 mask-src synth-top_1200_mask final-top_1200_mask
-	$(SIGNOFF) run $(CONFIG_top_1200_mask) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_top_1200_mask) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The low-power revision, its top framed by the changed top of release 1.2
 signoff-slice_lp: eco-src final-slice_lp abstract-slice_lp
-	$(SIGNOFF) run $(CONFIG_slice_lp) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_slice_lp) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top_lp: signoff-slice_lp final-top_lp final-eco
-	$(SIGNOFF) run $(CONFIG_top_lp) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(CONFIG_top_lp) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The compact derivative, its top derived from its own slice
+signoff-slice_compact: eco-src final-slice_compact abstract-slice_compact
+	$(SIGNOFF) run $(CONFIG_slice_compact) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top_compact: signoff-slice_compact final-top_compact
+	$(SIGNOFF) run $(CONFIG_top_compact) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top signoff-eco signoff-top_1200 signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask \
-         signoff-top_lp
+         signoff-top_lp signoff-top_compact
 	$(MAKE) --no-print-directory checks
 
 .PHONY: ci ci-steps ci-tests bench-sim picture ci-function-tops ci-layout ci-early-top signoff signoff-slice signoff-top signoff-eco \
         ci-function-1200 ci-function-mask ci-layout-1200 signoff-slice_1200 signoff-top_1200 \
         signoff-slice_1200_metal signoff-top_1200_metal signoff-top_1200_mask signoff-slice_lp signoff-top_lp \
-        ci-function-slice_lp ci-function-top_lp \
-        $(foreach level,$(LEVELS) eco,ci-function-$(level))
+        ci-function-slice_lp ci-function-top_lp signoff-slice_compact signoff-top_compact \
+        ci-function-slice_compact ci-function-top_compact $(foreach level,$(LEVELS) eco,ci-function-$(level))
