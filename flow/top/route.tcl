@@ -34,4 +34,21 @@ set route_hold_lowest    [env_or ROUTE_HOLD_LOWEST ""]
 
 load_stage_corners 5_cts
 constrain_after_tree
+
+# Port hold margin
+# Flat timing with the slices references the core ports to a register
+# that the top alone cannot see, which in the compact derivative clocks up
+# to 28 ps before the top's own reference at FF. PORT_HOLD_MARGIN lowers
+# the ports' minimum input delay by that much for this stage's hold
+# repair. Sign-off and every later stage read the constraints as written.
+set port_hold_margin [env_or PORT_HOLD_MARGIN ""]
+if {$port_hold_margin ne ""} {
+    set core_inputs [get_ports {wit_valid wit_data[*] cmd_valid cmd_data[*] res_ready}]
+    for {set chain 0} {$chain < 19} {incr chain} {
+        lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_hold_margin}] $core_inputs
+    puts "port hold margin: [llength $core_inputs] inputs at -$port_hold_margin ps"
+}
+
 route_design M2-M7 M4-M7
