@@ -63,6 +63,22 @@ chiffonier_mle_1200_metal,setup_slack_ns,0.059685
 chiffonier_mle_1200_metal,synth_cells,14987
 chiffonier_mle_1200_metal,timed_endpoints,15144
 chiffonier_mle_1200_metal,wire_length_um,194821
+chiffonier_mle_compact,bench_build_cycles,614
+chiffonier_mle_compact,bench_stream_cycles,8212
+chiffonier_mle_compact,bench_tail_cycles,21
+chiffonier_mle_compact,cell_area_um2,2763.41
+chiffonier_mle_compact,core_area_um2,52530.5
+chiffonier_mle_compact,die_area_um2,53539.6
+chiffonier_mle_compact,excepted_endpoints,2686
+chiffonier_mle_compact,exceptions,12
+chiffonier_mle_compact,hold_slack_ns,0.00929
+chiffonier_mle_compact,max_delays_ns,0.943
+chiffonier_mle_compact,period_ns,0.943
+chiffonier_mle_compact,power_mw,151.244
+chiffonier_mle_compact,setup_slack_ns,0.069443
+chiffonier_mle_compact,synth_cells,14093
+chiffonier_mle_compact,timed_endpoints,15102
+chiffonier_mle_compact,wire_length_um,183025
 chiffonier_mle_eco,bench_build_cycles,614
 chiffonier_mle_eco,bench_stream_cycles,8212
 chiffonier_mle_eco,bench_tail_cycles,21
@@ -140,6 +156,21 @@ mle_slice_1200_metal,setup_slack_ns,0.033498
 mle_slice_1200_metal,synth_cells,12820
 mle_slice_1200_metal,timed_endpoints,7592
 mle_slice_1200_metal,wire_length_um,79913.5
+mle_slice_compact,bench_build_cycles,614
+mle_slice_compact,bench_stream_cycles,8212
+mle_slice_compact,bench_tail_cycles,21
+mle_slice_compact,cell_area_um2,1767.93
+mle_slice_compact,core_area_um2,6312.56
+mle_slice_compact,die_area_um2,6662.48
+mle_slice_compact,excepted_endpoints,0
+mle_slice_compact,exceptions,2
+mle_slice_compact,hold_slack_ns,0.009984
+mle_slice_compact,period_ns,0.943
+mle_slice_compact,power_mw,33.7662
+mle_slice_compact,setup_slack_ns,0.03448
+mle_slice_compact,synth_cells,11105
+mle_slice_compact,timed_endpoints,7584
+mle_slice_compact,wire_length_um,77914.7
 mle_slice_lp,bench_build_cycles,614
 mle_slice_lp,bench_stream_cycles,8212
 mle_slice_lp,bench_tail_cycles,21
