@@ -679,3 +679,80 @@ plan was fixed for each.
        ``ROUTE_HOLD_LOWEST=M4`` in ``lp/lp.mk``, and ``make
        rc-correlate-lp`` on both levels of the revision (slice -2.82%,
        top +4.84%).
+
+11 Review of the release 1.7 plan
+=================================
+
+The plan of the compact derivative of the low-power part was reviewed
+against the requirements, the locked limits, the released outline
+derivation, the keep-out rule, the bank macro's LEF and the top's bump
+placement. Four faults were shown, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - CD-1
+     - With about 1,654 um2 of cells and 2,809 um2 of banks at 70%, the
+       released rule (width up to 0.432 um, height up to 2.16 um) gives a
+       core of 71.712 x 90.72 um, a slice of 6,861 um2 and a top of
+       55,931 um2, both over their goals, at an aspect of 1.265, outside
+       the floorplan check's 1% of 1:1.25. One step of slice height costs
+       the top about 2,400 um2.
+     - high
+     - The core is taken on the grids whose utilization is nearest 70%
+       and whose aspect lies within 1%: 71.280 x 88.560 um for the
+       derivative's first synthesis (1,686.5 um2 after the scan swap),
+       a slice of 6,662 um2 and a top of 273.888 x 195.480 um
+       (53,540 um2).
+     - ``make check-floorplan-compact`` (start outline, aspect, die area)
+       and sign-off's ``die_area_um2`` goals of both levels.
+   * - CD-2
+     - The keep-out's bottom must clear the channel top by half a
+       high-table bank and the core margins, which leaves a room of about
+       68.6 um on the derivative's die. The plan's 72 x 75 um keep-out
+       reached 6 um below its allowed bottom, and at 72 um wide it covered
+       only 9.1% of the die.
+     - high
+     - The bands follow the released rule: an east band of 78.19 um, a
+       keep-out of 78.19 x 68.58 um (5,362 um2 of a tenth of 5,354 um2)
+       and a west band of 37.15 um, which still holds the skid buffer
+       column, the port strips, the sequencer and the ring node.
+     - ``make check-floorplan-compact`` (keep-out room, east and west
+       band) and ``make check-keepout-compact`` (area, no cells, no signal
+       wires on M1 to M7).
+   * - CD-3
+     - A bank has its 75 pins on M4 along one 42 um side and blocks M1 to
+       M4, so only R0 and MY keep the pins reachable. In a core about
+       71 x 89 um a row of eight leaves under 4 um for five pin gaps and
+       two tiers of four leave under 5 um for the logic, so only a 2 x 2
+       block at each side fits, where the outer column's 292 nets face
+       the slice edge or the inner bank's back. The 148 slice pins also
+       crowd the south strip.
+     - high
+     - Each lane's banks form a 2 x 2 block at its side, the outer pins in
+       a 2.05 um edge channel, one inner and one outer bank on each
+       ping-pong side, the tiers at the north edge so that the south
+       strip stays for the pin escape and port registers. Both variants
+       were placed, and the edge variant is kept for its congestion.
+     - The placement record of both variants (specification, section
+       16.3), ``make bank-paths-compact`` and the bank checks of ``make
+       check-floorplan-compact``.
+   * - CD-4
+     - The released top places its bumps by the channels, a quarter pitch
+       either side of each channel's centre line, not from the die's
+       origin. On the derivative's die that rule leaves about 54 sites a
+       rail against 70, while the same power falls on 78% of the area
+       and the top already used 1.20% of its 2.0% share.
+     - medium
+     - The plan states the released rule with every site that falls on
+       the die (54 VDD and 48 VSS bumps), and the top's drop was
+       estimated at its first placement, about 1.75%, before the grid was
+       kept.
+     - Sign-off's IR figures of both levels (slice at most 1.0%, top at
+       most 2.0%) and ``make check-ir-compact``.

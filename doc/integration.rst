@@ -516,3 +516,52 @@ Loaded alone into OpenSTA, the revision's set gives the setup and hold
 WNS of sign-off within 0.67 ps in both modes at SS and FF (``make
 handoff-timing HANDOFF_LEVELS="slice_lp top_lp"`` in the release run of
 1.6).
+
+14 The compact derivative of release 1.7
+========================================
+
+Release 1.7 adds a compact derivative of the low-power revision for a
+smaller slot in the chip. It has the revision's function, ports, clocks,
+modes, budgets and power measure, in a die of 273.888 x 195.480 um
+(53,540 um2) instead of 310.176 x 221.400 um. It takes a new slot, so no
+earlier frame is kept: the die, the pins and the keep-out below are its
+own, and the LEF of its set gives each pin's place. The designs keep
+their names, ``chiffonier_mle`` and ``mle_slice``, so a chip uses one of
+the parts in one library.
+
+The ports sit on the edges of section 2, as the table below gives, placed
+by the same rules: witness, command and core clock ports on the west
+edge, the result ports on the east edge below the keep-out, and the ring
+and scan ports in the free spans of the south edge. Pins are at least two
+tracks apart.
+
+=========================================== ======== ======= =========== =========================
+Ports                                       Edge     Layer   Count       Neighbour
+=========================================== ======== ======= =========== =========================
+``wit_*``, ``cmd_*``, ``core_clk``,         west     M4      326         memory fabric, transcript
+``core_rst_n``                                                           unit
+``res_*``                                   east     M4      34          sumcheck engine
+``ring_*``, ``scan_*``                      south    M5      80          register ring, test
+=========================================== ======== ======= =========== =========================
+
+The keep-out spans the east band from the north edge down, 78.192 x
+68.580 um from (195.696, 126.900) to the corner, 10.0% of the die. As in
+section 7 the block places no cells and routes no signals there on M1 to
+M7, and only its M8 and M9 supply straps cross it. The bumps of the
+derivative stand on the 30 um grid of section 3 placed by its own
+channels: 54 VDD and 48 VSS sites on the die.
+
+``make handoff HANDOFF_LEVELS="slice_compact top_compact"`` writes the
+derivative's set to ``build/handoff_compact/``, with the files of section
+1, a manifest of release 1.7 and, for each design, ``<design>_power.txt``
+in the form of the revision's. Its ``flow/margins.tcl`` holds the
+derivative's stage margins, its ``flow/rc_table_compact.tcl`` the slice's
+refitted wire table, and its ``flow/barred_cells.txt`` the revision's
+cell list. The budgets outside the block, the clock and the shift
+constraints are those of the revision.
+
+The unit draws 151.2 mW on the workload, each slice 33.8 mW, as the
+revision does, and 91.0 mW of the unit's figure is the fixed memory
+power of the limits. The static drop is 0.37% in the slice and 1.36% at
+the top, 1.73% in all. Power and drop rest on the typical-only memory
+views and are estimates.

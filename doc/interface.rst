@@ -437,6 +437,7 @@ Release and level       Configuration                 Bit 0  Bit 1
 1.4 metal-only trial    ``chiffonier_mle_1200_metal`` CMD_EN reads 0, ignored
 1.5 changed top         ``chiffonier_mle_1200_mask``  CMD_EN STALE_MASK
 1.6 low-power top       ``chiffonier_mle_lp``         CMD_EN reads 0, ignored
+1.7 compact top         ``chiffonier_mle_compact``    CMD_EN reads 0, ignored
 ======================= ============================= ====== ================
 
 5.4 Access outcomes
@@ -483,7 +484,10 @@ Each is sampled by two flip-flops of its own domain on assertion and on
 release, so the domain enters reset at the second rising edge of its clock
 after the pin falls and leaves it at the second edge after the pin rises.
 The minimum length of either reset is four ``ring_clk`` cycles (40 ns), with
-both clocks running.
+both clocks running. A shorter core reset is outside this specification.
+In scan mode it can leave registers behind the clock gates of the
+low-power revision and the compact derivative with their old values, and
+SESSION may then read the old table count (specification, section 5.3).
 
 A core reset alone clears the command register, challenges, the written
 flags of release 1.2, sessions, the skid buffer, the datapath, the result

@@ -405,6 +405,54 @@ for that request to fall (section 5.4). Four cycles at the pin also keep
 at least three ring cycles of internal reset after a synchronizer has
 shortened the pulse.
 
+A core reset shorter than the minimum is outside this specification. The
+ring node needs the core reset for two ``ring_clk`` cycles in every part,
+so a shorter pulse can leave an open register write waiting for its
+acknowledge. With ``scan_mode`` at 0 every part behaves alike: the core
+synchronizer either misses the pulse, and nothing is reset, or passes it
+as an internal reset of at least one ``core_clk`` cycle, which clears
+every core register, those behind the clock gates of the low-power
+revision included.
+
+With ``scan_mode`` at 1 the core reset follows the pin. In the 1.06 GHz
+part of releases 1.0 to 1.2 and in the 1.2 GHz grade the only clock gates
+stand in the memory wrappers, so a pin held low across one rising edge of
+``core_clk`` clears every core register. In the low-power revision and
+its compact derivative the top's gates take their reset term from
+``port_block``, which is asserted two ``core_clk`` edges after the pin
+falls (section 15.7). A register behind such a gate is reset only at an
+edge at which both hold the core in reset, so the pin must stay low
+across at least three rising edges. After a pulse across one or two
+edges every ungated register is reset, and the groups in the table below
+keep their values until they are next loaded. The first session after
+such a pulse gives correct results, because the next BUILD loads every
+kept register again.
+
+============================ ============================ ===========================
+Gate                         Registers kept               Seen at the ports
+============================ ============================ ===========================
+``u_sequencer.u_cg_session`` session count, chunk mask,   SESSION keeps the old table
+                             tables and results left      count (after one edge only)
+``u_sequencer.u_cg_chal``    challenges and written flags old challenges stay in use
+``u_core_regs.u_cg_control`` CTRL.CMD_EN, SCRATCH         CTRL and SCRATCH keep their
+                                                          values
+``u_core_regs.u_cg_count``   RESULT_COUNT                 RESULT_COUNT is not cleared
+``u_result_port.u_cg_slot``  result and pending data      ``res_data`` keeps the last
+                                                          result
+``u_high_table`` build and   build phase, ``eqh_done``,   none, the next build start
+weight gates                 weight index                 reloads them
+============================ ============================ ===========================
+
+The session gate is also enabled by a zero beat count, which the ungated
+count register takes at the first edge of the reset, so the session
+registers are cleared by a pulse across two edges. At the longest
+scan-mode period of 10 ns a pin of 40 ns spans at least three rising
+edges, so the minimum clears every register of every part. ``make
+reset-short-lp`` and ``make reset-short-eco`` run the short-reset bench
+on the revision and on the sources of release 1.2 at lengths of four to
+six cycles, and with ``SHORT_RESET_CYCLES=1`` at one cycle, where the
+revision's SESSION check fails as described and release 1.2 passes.
+
 5.4 Crossings
 -------------
 
@@ -1562,6 +1610,9 @@ it equals the core reset in every cycle. It adds no load to ``stage2_n``,
 which drives the same inverter as in release 1.2, and none to the core
 reset net. In scan mode ``port_block`` follows the synchronizer's flop
 while the core reset follows the pin.
+The gated registers of the top are therefore reset in scan mode only
+when the pin stays low across at least three rising edges of
+``core_clk``, which the minimum reset length of section 5.3 ensures.
 
 A second flop beside the last stage, loaded from the first stage, was
 tried first. Sign-off's crossing check requires the first stage of a
@@ -1653,3 +1704,330 @@ on both levels: 10.2% in the slice, 10.1% at the top and 10.1% in the
 chip. The static drop is 0.294% in the slice and 1.201% at the top,
 1.495% in all (``make check-ir-lp``), and rests on the typical-only memory
 views.
+
+16 Compact derivative of release 1.7
+====================================
+
+The accelerator's next floorplan gives each of its sixteen units a smaller
+slot. Release 1.7 implements the low-power revision of section 15 again
+in an outline that starts the partition at 70% utilization instead of
+54%, with the top derived from the partition by the rules of section 6.2.
+Function, ports, registers, clocks, modes, the bench and every target of
+the revision stand unchanged, the power goal of 153.3 mW included. The
+released levels, the eight of release 1.6, are not changed and keep
+building.
+
+16.1 Levels and sources
+-----------------------
+
+The derivative has two levels, ``slice_compact`` and ``top_compact``,
+signed off by the configurations ``mle_slice_compact`` and
+``chiffonier_mle_compact``. Each includes the locked limits of its name,
+which are those of the revision with an outline goal of their own. The
+designs keep their names, ``mle_slice`` and ``chiffonier_mle``.
+
+The derivative reads the revision's sources, file list, synthesis, cell
+list and clock gates unchanged. The table below lists what it has of its
+own. Each item is a level setting in ``compact/compact.mk``, and no
+released level reads any of them.
+
+============== ===================================== =============================================
+Item           Revision                              Derivative
+============== ===================================== =============================================
+Slice outline  frozen at the RTL freeze              ``CORE_WIDTH``, ``CORE_HEIGHT``
+Bank placement one row of back-to-back pairs         ``BANK_ARRANGEMENT=sides``, outer pins
+                                                     toward the edge
+Top outline    frame of release 1.2                  ``SLICE_*``, ``DIE_*``, no frame
+Top pins       those of release 1.2                  placed by the rules of section 6.3
+Stage margins  ``flow/common/margins_lp.tcl``        ``flow/common/margins_compact.tcl``
+Gate latency   ``flow/*/clock_gate_latency_lp.tcl``  ``flow/*/clock_gate_latency_compact.tcl``
+Wire table     release 1.1                           release 1.1, with
+                                                     ``flow/common/rc_table_compact.tcl``
+                                                     laid over it for the slice
+Bump feed      ``signoff/chiffonier_mle.power.toml`` ``signoff/chiffonier_mle_compact.power.toml``
+Results        ``build/*/slice_lp``, ``top_lp``      ``build/*/slice_compact``, ``top_compact``
+============== ===================================== =============================================
+
+16.2 Outline
+------------
+
+The slice's starting utilization is 70%, counted as section 6.1 counts
+it: cells after the scan swap and banks, over the core, from the first
+synthesis of the level. The released rule rounds the core width up to the
+0.432 um grid and the height up to the 2.16 um bank grid. At this size one
+step of height costs the top about 2,400 um2, and rounded up on both grids
+the slice and the top both miss their goals (design review, CD-1). The
+derivative therefore takes the core on those grids whose utilization is
+nearest 70% and whose aspect lies within 1% of 1:1.25. The table below
+derives both outlines beside the released ones. The first synthesis of the
+derivative, equal to the revision's, holds 1,686.5 um2 of cells after the
+scan swap. From then on the floorplan stages place exactly the outlines of
+the last column, whatever netlist they read.
+
+=================================== ================= =================
+Quantity                            Release 1.6       Derivative
+=================================== ================= =================
+Cells after the scan swap           1,654.4 um2       1,686.5 um2
+Banks (8 x 351.1 um2)               2,809 um2         2,809 um2
+Starting utilization                54%               70%
+Core width                          81.648 um         71.280 um
+Core height                         101.520 um        88.560 um
+Utilization of the chosen core      53.8%             71.2%
+Aspect, height over width           1.243             1.242
+Slice die                           83.808 x 103.680  73.440 x 90.720
+Slice die area                      8,689 um2         6,662 um2
+Channels (x, y)                     11.664, 11.88     11.664, 11.88
+Array width                         179.28 um         158.54 um
+Die height (array + 2 x 1.08)       221.40 um         195.48 um
+Die width (1.4 x height, rounded)   310.176 um        273.888 um
+Top die area                        68,673 um2        53,540 um2
+One tenth of the die area           6,867 um2         5,354 um2
+Width beside the array              130.90 um         115.34 um
+Keep-out room (die top less         81.60 um          68.64 um
+channel top, half a bank, margins)
+Least east band (tenth / room)      84.16 um          78.00 um
+West band                           46.66 um          37.15 um
+East band                           84.24 um          78.19 um
+Keep-out                            84.24 x 81.54     78.19 x 68.58
+Keep-out area                       6,869 um2         5,362 um2
+=================================== ================= =================
+
+The nearest cores on the grids are 70.848 x 88.560 um (71.7%) and
+72.144 x 90.720 um (68.7%, aspect 1.257). The second one misses the aspect
+and, with a die of 6,901 um2, the slice's goal of 6,800 um2. The chosen
+core holds up to about 1,725 um2 of cells at 71.7%, and the later builds
+of the derivative synthesize to 1,669.5 um2. The slice's die stays wider
+than the 72.6 um that its 148 pins need at the released 0.48 um spacing.
+The unit's area falls by 22%, from 68,673 to 53,540 um2, and both dies
+lie within the sign-off goals of 6,800 and 55,200 um2.
+
+16.3 Slice floorplan
+--------------------
+
+A ``fakeram7_256x32`` is 8.36 x 42.0 um with its 75 signal pins on M4
+along one long side, and it blocks M1 to M4 over its area, so only R0 and
+MY keep its pins reachable. In a core 71.3 um wide the released row of
+eight banks takes 66.9 um and leaves under 4 um for its five pin gaps, two
+tiers of four leave under 5 um of height for the logic, and a column of
+four is 168 um tall. The derivative therefore places each lane's four
+banks in a block of two columns and two tiers at its side of the core,
+lane 0 at the west edge and lane 1 at the east (design review, CD-3).
+
+The figure shows the routed slice without its supply grid and signal
+wires, drawn by ``make picture`` (caption in ``doc/mle_slice_compact.txt``).
+
+.. figure:: mle_slice_compact.png
+   :width: 60%
+
+   Routed ``mle_slice`` of the derivative: a block of four banks at each
+   side, the lanes between them, pins on the south edge.
+
+The tiers stand at the north edge of the core, the south tier at y 4.32 um
+and the north tier at 47.52 um, both on the bank grid, which leaves a
+1.2 um gap between the tiers and a south strip of 3.24 um for the pin
+escape and port registers. Only the inner column's pins can face the
+lane. The outer column stands 2.05 um in from the core edge, with its pins
+toward the slice edge, so its pins and their hold buffers take that edge
+channel, and its nets reach the lane through the tier gap and the south
+strip or over the inner column on M5 and M6. Bank 4l + 2s + q belongs to
+lane l, ping-pong side s and parity q. The inner column takes parity 0 of
+side A (north tier) and parity 1 of side B (south tier), so each side has
+one inner and one outer bank and no side is all outer.
+
+The other variant of the plan, the outer column at the core edge with its
+pins toward the inner column's back across a channel of the same width,
+was placed beside it with the same netlist and margins. The table below
+gives both at placement (``make bank-paths-compact``). Timing is alike,
+the outer banks' inputs have more slack in the second variant, and its
+first global route overflows four times as many tracks. The edge variant
+is kept for the congestion of the dense slice, whose routing is judged at
+global route.
+
+==================================== =============== ===============
+Figure at placement                  Pins to edge    Pins to inner
+==================================== =============== ===============
+Worst setup slack                    82.6 ps         88.3 ps
+Worst outer bank input               105.9 ps        169.1 ps
+Worst inner bank input               182.7 ps        187.2 ps
+First global route overflow          898 tracks      3,604 tracks
+Overflow after repair, M1 to M6      0               0
+Wire length                          100,124 um      97,206 um
+==================================== =============== ===============
+
+``make check-floorplan-compact`` derives the core from the floorplan
+log's starting area and checks the outline, aspect, starting and placed
+utilization, die area and the bank blocks: two columns and two tiers per
+lane on its side, the inner pins toward the lane and the outer pins
+toward the edge, one inner and one outer bank on every ping-pong side,
+and pin channels of 1 to 3 um. The slice pins stay on the south edge,
+which faces the top's centre channel, split between witness and control
+pins as in section 6.1.
+
+16.4 Top floorplan
+------------------
+
+The top places the derivative's slice four times as section 6.2 places
+the released one, with channels of 11.664 and 11.88 um. The keep-out
+keeps the released rule: its bottom clears the channel top by half a
+high-table bank and the core margins, which leaves a room of 68.64 um, so
+the keep-out takes an east band of 78.19 um and is 78.19 x 68.58 um,
+5,362 um2 of a tenth of 5,354 um2 (design review, CD-2). The west band is
+37.15 um against 46.66 um. It still holds the four skid buffer macros in
+one column, the witness and command ports, the sequencer and the ring
+node. The east band holds the high-table banks and multiplier, the
+reduction tree, the evaluation accumulator and the result port below the
+keep-out. The witness bus and the slice control fan out from the west
+edge along the centre channel.
+
+.. figure:: chiffonier_mle_compact.png
+   :width: 80%
+
+   Routed ``chiffonier_mle`` of the derivative: the slice array, the skid
+   buffer column in the west band, the high-table banks in the east band
+   and the keep-out at the northeast corner.
+
+``make check-floorplan-compact`` derives the top's outline from the
+placed slices and checks the channels, 1.4:1, the bands, the keep-out's
+area and room and the die area. ``make check-keepout-compact`` finds no
+cell and no signal wire on M1 to M7 in the keep-out.
+
+16.5 Pins and power grid
+------------------------
+
+The derivative takes a new slot in the chip, so it keeps no frame of an
+earlier release. Its pins are placed for the new outline by the rules of
+section 6.3: witness, command and core clock ports on the west edge, the
+result port on the east edge below the keep-out, the ring and scan ports
+on the south edge, scan pairs in the free span below their chains, and the
+interface registers in fenced strips along their edges. The interface
+document gives the outline and ports, and the integration notes the pins.
+
+Both grids are drawn by the released scripts on the new outlines. The
+slice has its M5 and M6 straps and supply pins on M6, and the top its M8
+and M9 straps, which cross the keep-out. The top's bumps stand on the
+30 um grid by the channels, VDD a quarter pitch on one side of each
+channel's centre line and VSS a quarter pitch on the other, with every
+site that falls on the die: 54 VDD and 48 VSS bumps against 70 and 70
+(design review, CD-4). ``make power-sources-compact`` writes their feed
+points to ``signoff/chiffonier_mle_compact.power.toml``, and ``make
+check-power-sources-compact`` fails when that file differs from the
+build's.
+
+Before the grid was kept, the top's drop was estimated at its first
+placement from the revision's measured 1.201%, scaled by the bumps of the
+worse rail (70 against 48) at equal power: about 1.75%, inside the top's
+share of 2.0%. The slice's grid has the revision's strap pitch on a
+smaller area at equal power, and was estimated at its 0.29%.
+
+16.6 Timing, margins and wire table
+-----------------------------------
+
+The revision's slice went to sign-off with +171.2 ps of setup slack and
+31.8% LVT and 10.2% SLVT cells, against 15.6% and 6.4% in release 1.5.
+Both slices were sized up alike through the tree stage by the placement
+and tree margins of 195 and 145 ps. Those margins were derived from the
+stage slack less the sign-off slack of a released build, a shift that
+contains the slack which the global-route repair later gave back by
+resizing (3,943 threshold swaps in the released slice). In the revision
+that repair changed no cell, so the slack bought for the margins went to
+sign-off as power. The shifts measured on the revision's own build are at
+most 39 ps from placement to the built tree, at most 3.6 ps from global
+route to sign-off, and negative from the tree to sign-off. The
+derivative's slice therefore repairs to 45 ps at placement and 25 ps at
+the tree (``flow/common/margins_compact.tcl``), and keeps 210 ps at
+synthesis, so that its synthesis equals the revision's, and 15 ps at
+global route. The top keeps the revision's margins.
+
+``make check-margins-compact`` holds the margins to the rule of section
+10.3 on the derivative's layouts. No endpoint escapes. Seven stages shift
+more than margin + 10 ps at endpoints that meet their targets with room,
+the slice's placement by 104.8 ps against 45 ps, so ``make
+stage-margins-compact`` would raise them, which was not done. The latency
+files are written from the derivative's own routed levels by ``make
+gate-latency-compact``.
+
+The wire table of release 1.1 was used first. On the derivative's second
+build it left 8 slice paths and 7 top paths outside 5% (-5.53% and
++12.33%). The slice is denser than the one the table was fitted on (73%
+placed against 56%), so a table of its own was fitted on that build
+(``make rc-fit-compact``, ``flow/common/rc_table_compact.tcl``) and laid
+over the released one for the slice alone. On the next build the slice
+reads -5.07% at worst, with 4 of its 1,000 paths outside 5%, and the top
+1,000 of 1,000 within (-3.81% and +3.62%). The remaining misses are the
+read-bank select paths into the outer banks' read multiplexers, which
+stand in the edge channels, and the item stays open with the attempts
+that missed it. The top holds its long nets to M4 and above from the
+start, as the revision does.
+
+Flat timing with the four slices references the top's core input ports
+to a register clock that the top alone cannot see, up to 28 ps earlier at
+FF than the top's own reference. The routing stage of the derivative's top
+therefore keeps 30 ps more hold slack at those ports
+(``PORT_HOLD_MARGIN=30``). Without it flat timing missed hold at FF by
+4.2 ps at the scan and witness inputs.
+
+The table below gives the sign-off figures of both levels beside the
+revision's (``make checks-compact`` for the flat, threshold and IR
+figures).
+
+======================================== ================ ================
+Figure                                   Revision         Derivative
+======================================== ================ ================
+Slice setup at SS, hold at FF            +171.2, +8.6 ps  +34.5, +10.0 ps
+Top setup at SS, hold at FF              +80.7, +6.0 ps   +69.4, +9.3 ps
+Flat setup at SS, hold at FF             +86.7, +6.1 ps   +34.4, +9.1 ps
+Scan shift setup, slice and top          +4.58 ns, +312.1 +4.45 ns, +176.8
+                                         ps               ps
+Slice LVT and SLVT share                 31.8%, 10.2%     19.6%, 5.3%
+Top and chip SLVT share                  10.1%, 10.1%     8.4%, 6.2%
+Static drop, slice and top               0.294%, 1.201%   0.371%, 1.359%
+Wire-table error, slice and top          -2.82%, +4.84%   -5.07%, -3.81%
+======================================== ================ ================
+
+The test structure is the revision's. ``make check-scan-compact`` flushes
+every chain of both netlists, ``make scan-idle-compact`` proves the placed
+and final netlists equal to the revision's RTL with ``scan_en`` held at 0
+and different with it free, ``make check-xcheck-compact`` and ``make
+check-xoutputs-compact`` run the four-state checks, and ``make
+check-clock-cells-compact`` holds every clock cell to x4 and up. Sign-off
+runs the locked bench on the derivative's netlists, proves them
+equivalent to the synthesis of the revision's RTL and draws the mutants
+as for the revision.
+
+16.7 Area and power
+-------------------
+
+Area is sign-off's ``die_area_um2`` and power the revision's measure, the
+whole locked workload in the functional mode at the typical corner. The
+tables below give both against release 1.6 (``runs/power/compact_1_7.txt``
+and ``runs/power/revision_1_6.txt``).
+
+======================================== ================ ================
+Figure                                   Release 1.6      Derivative
+======================================== ================ ================
+Slice die                                8,689.2 um2      6,662.5 um2
+Top die, the unit                        68,673.0 um2     53,539.6 um2
+Slice utilization, start and placed      54.2%, 56.3%     71.2%, 73.5%
+Slice wire length                        72,913 um        77,915 um
+Top wire length                          193,249 um       183,025 um
+Top band use, west and east, placed      17.9%, 17.9%     24.7%, 21.7%
+======================================== ================ ================
+
+======================== ============ ============ ============ ============
+Class                    Slice, 1.6   Slice, 1.7   Top own, 1.6 Top own, 1.7
+======================== ============ ============ ============ ============
+registers                2.169 mW     2.210 mW     1.846 mW     1.805 mW
+clock gates              0.023 mW     0.024 mW     0.014 mW     0.014 mW
+clock tree               0.568 mW     0.622 mW     0.911 mW     0.968 mW
+combinational            4.207 mW     4.059 mW     1.475 mW     1.608 mW
+standard cells           6.968 mW     6.915 mW     4.247 mW     4.396 mW
+level total              33.808 mW    33.766 mW    151.261 mW   151.244 mW
+======================== ============ ============ ============ ============
+
+The unit's area falls by 22.0% and the slice's by 23.3%. The unit draws
+151.244 mW on the workload, 0.017 mW less than release 1.6 and 2.06 mW
+under the goal. In the slice the combinational power falls by 0.148 mW
+with the over-repair gone, and its clock tree draws 0.054 mW more. At the
+top the combinational power rises by 0.133 mW and the clock tree by
+0.057 mW, which was not broken down further. Power and drop rest on the
+typical-only memory views.
