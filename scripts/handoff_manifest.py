@@ -34,8 +34,11 @@ LEVELS = {
     "slice_lp": ("hardened partition of the low-power revision of release 1.6, placed four times in its top",
                  "finish-slice_lp", "place-slice_lp"),
     "top_lp": ("top of the low-power revision of release 1.6", "finish-top_lp", "place-top_lp"),
+    "slice_compact": ("hardened partition of the compact derivative of release 1.7, placed four times in its top",
+                      "finish-slice_compact", "place-slice_compact"),
+    "top_compact": ("top of the compact derivative of release 1.7", "finish-top_compact", "place-top_compact"),
 }
-TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask", "top_lp")
+TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask", "top_lp", "top_compact")
 
 
 def design_files(name, level):
@@ -57,7 +60,7 @@ def design_files(name, level):
     if level.endswith("_mask"):
         files[f"{name}/{name}_spares_check.txt"] = ("spare check: spares in use by the change, reach of the rest",
                                                     f"check-spares-{level}")
-    if level.endswith("_lp"):
+    if level.endswith(("_lp", "_compact")):
         files[f"{name}/{name}_power.txt"] = ("power on the bench's workload at TT, with the fixed memory power",
                                              f"signoff-{level}")
     for mode in ("func", "shift"):
@@ -89,6 +92,13 @@ def flow_files(designs):
                                      "stage-margins-lp")
         files["flow/barred_cells.txt"] = ("cells that synthesis and repair may not use, under their reasons",
                                           "build/tech_lp/dont_use.txt")
+    if any(level.endswith("_compact") for _, level in designs):
+        files["flow/margins.tcl"] = ("setup margins by design and stage of the compact derivative",
+                                     "stage-margins-compact")
+        files["flow/barred_cells.txt"] = ("cells that synthesis and repair may not use, under their reasons",
+                                          "build/tech_lp/dont_use.txt")
+        files["flow/rc_table_compact.tcl"] = ("wire R and C of the derivative's slice, laid over rc_table.tcl",
+                                              "rc-fit-compact")
     for name, level in designs:
         files[f"flow/rc_paths_{name}.tsv"] = (f"1,000 worst setup paths of {name}, estimated and extracted delay",
                                               f"build/timing/{level}/paths.tsv")

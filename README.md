@@ -9,7 +9,8 @@ Montgomery products a cycle. It is built for ASAP7 as one top,
 with 38 SRAM macros in all, in two speed grades: 1.06 GHz (943 ps) and
 1.2 GHz (833 ps). Release 1.6 adds a low-power revision of the 1.06 GHz
 part, with clock gates on the register groups that hold while a table
-streams.
+streams, and release 1.7 a compact derivative of that revision whose
+partition starts at 70% utilization and whose unit is 22% smaller.
 
 ![Top of the 1.2 GHz grade: four slices in a 2x2 array between the west band (skid buffer macros) and the east band (high-table banks), keep-out at the northeast corner, spare clusters marked](doc/chiffonier_mle_1200.png)
 
@@ -24,6 +25,54 @@ framed and only its rerouted nets drawn in
 `doc/chiffonier_mle_1200_mask.png` and `doc/chiffonier_mle_1200_mask_zoom.png`.
 
 ## Status
+
+### Release 1.7, in progress
+
+Release 1.7 adds a compact derivative of the low-power revision for a
+smaller slot in the chip: the revision's sources, function, bench, ports,
+clocks, modes and targets in an outline that starts the partition at 70%
+utilization. Its levels `slice_compact` and `top_compact`
+(configurations `mle_slice_compact` and `chiffonier_mle_compact`) have
+their outline, bank arrangement, pins, grid, margins, latency files and
+routing settings as level settings in `compact/compact.mk`
+(specification, section 16). The slice core is 71.280 x 88.560 um
+(71.2% at the start, aspect 1.242) in a die of 6,662.5 um2 against
+8,689.2 um2, each lane's four banks in a two-by-two block at its side of
+the core; the top is 273.888 x 195.480 um, 53,539.6 um2 against
+68,673.0 um2, with a keep-out of 78.19 x 68.58 um.
+
+On the development build of commit `b312fff` both levels give SIGNOFF
+PASS: the slice with +34.5 ps of setup and +10.0 ps of hold slack, the
+top with +69.4 and +9.3 ps, flat timing with the four slices +34.4 ps at
+SS and +9.1 ps at FF, and the unit draws 151.244 mW on the workload
+against the goal of 153.3 mW (release 1.6: 151.261 mW). Every own check
+of `make checks-compact` passes but the slice's wire-table correlation,
+which stands open in `tb/pending`. The release run of 1.7 (all twelve
+configurations with `--release`, hand-off sets and compares in a clean
+checkout) has not been made yet, so release 1.6 below stays the release.
+
+Closed on the development build: the outline by the nearest-70% rule
+within the aspect check (CD-1), the bands and keep-out by the released
+rule (CD-2), the two-by-two bank blocks, both variants compared at
+placement and the edge variant kept (CD-3), the bump sites of the new die
+with an early drop estimate of about 1.75% against the measured 1.359%
+(CD-4); the cause of the revision's over-repair (placement and tree
+margins that covered slack later given back, not the estimate's shift),
+so the derivative's slice ends at +34.5 ps with 19.6% LVT and 5.3% SLVT
+cells against +171.2 ps, 31.8% and 10.2%; what a core reset shorter than
+the minimum does in each part (specification, section 5.3).
+
+Open for release 1.7:
+
+* The slice's 1,000 worst setup paths do not all lie within 5% of
+  extraction: 4 read-bank select paths read -5.07% with the slice's
+  refitted table, after four attempts (`tb/pending`, specification
+  section 16.6). The top reads 1,000 of 1,000 within 5%.
+* The release run, the hand-off timing of the release build and a CI run
+  made alone on the release commit.
+* `runs/signoff.csv` still holds the revision top's figures from the
+  development build before its long nets were held to M4; the release run
+  of 1.7 is to record every configuration's figures from its own build.
 
 ### Release 1.6
 
@@ -103,11 +152,12 @@ Known limits:
   simulated with 174 short core resets (`make reset-short-mutant-lp`),
   which it passes as the revision does. Sign-off's bench is locked, so no
   run of it can be added to take the mutant.
-* With a core reset of one core cycle (10 ns), below the specified 40 ns,
-  the revision's ring reads SESSION = 2 for 300 cycles after the reset,
-  while its results stay correct. This was seen by the short-reset bench
-  on the revision's sources, not run on the released ones, and not looked
-  into further.
+* With a core reset of one core cycle (10 ns) in scan mode, below the
+  specified 40 ns, the revision's ring reads SESSION = 2 for 300 cycles
+  after the reset, while its results stay correct. The registers behind
+  the top's clock gates need the pin low across three edges, which the
+  specified minimum gives; the sources of release 1.2 clear at one edge
+  (specification, section 5.3; `make reset-short-eco`).
 * The RC correlation holds with little to spare: +4.84% on the
   revision's top, +4.48% on the grade's top, -4.87% on its slice and
   +4.99% on both 1.06 GHz tops. The grade's
@@ -217,6 +267,27 @@ figures below come from the same release run.
 | Gate enables with a load condition taken out | every fault caught | 9 of 9 | `make gate-fault-lp` |
 | Hand-off views reproduce sign-off | within 1 ps | within 0.67 ps | `make handoff-timing HANDOFF_LEVELS="slice_lp top_lp"` |
 
+The compact derivative keeps every target of the revision but its
+outline. Its figures below come from the development build of commit
+`b312fff` (sign-off with `--record`, `make checks-compact`), not yet from
+a release run.
+
+| Target | Limit | Compact derivative | Run |
+| --- | --- | --- | --- |
+| Outline | slice ≤ 6,800 um2, top ≤ 55,200 um2 | 6,662.5 and 53,539.6 um2 (release 1.6: 8,689.2 and 68,673.0) | full sign-off (goals); `make check-floorplan-compact` |
+| Starting utilization of the slice, aspect | 70% nearest on the grids, 1:1.25 within 1% | 71.2%, 1.242; placed 73.5% | `make check-floorplan-compact` |
+| Top outline, channels, keep-out | derived 1.4:1, ≤ 12 um, ≥ 1/10 at the northeast corner | 273.888 x 195.480 um, 11.664 and 11.880 um, 5,362 um2 of 5,354 um2, clear | `make check-floorplan-compact`, `make check-keepout-compact` |
+| Power of the unit on the workload | ≤ 153.3 mW | 151.244 mW (slice 33.766 mW) | top sign-off (power, goals) |
+| Core clock setup at SS, hold at FF | slack ≥ 0 | slice +34.5 / +10.0 ps, top +69.4 / +9.3 ps, flat +34.4 / +9.1 ps | full sign-off; `make flat-timing-compact` |
+| Scan shift mode | 100 MHz | setup +4.45 ns slice, +176.8 ps top | full sign-off |
+| SLVT share | ≤ 28% of cells | slice 5.3%, top 8.4%, chip 6.2% | `make check-slvt-compact` |
+| Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | 0.371%, 1.359%, sum 1.730% (estimate) | full sign-off; `make check-ir-compact` |
+| Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-compact` |
+| Per-layer RC within 5% on the 1,000 worst setup paths | every path | **open**: slice -5.07% on 4 paths with its refitted table; top -3.81% / +3.62% | `make rc-correlate-compact` |
+| Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-compact` |
+| Build, table, tail cycles | ≤ 800, 8,216, 24 | 614, 8,212, 21 | bench `workload` |
+| Bench, coverage, mutants | as for the revision | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
+
 ## Building
 
 The flow runs on the installed tools and the ASAP7 kit of this machine.
@@ -233,6 +304,10 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 | `make final-1200-metal` | the metal-only change stage on both routed grade levels, with the change files `METAL_CHANGE_slice_1200` and `METAL_CHANGE_top_1200` (the trial changes of `tests/cases/` by default); sign-off with `signoff/*_1200_metal.toml` |
 | `make final-top_1200_mask` | the stale-challenge mask of release 1.5: the mask's copy of the sources (`make mask-src`), its synthesis (`make synth-top_1200_mask`), and the metal-only change `eco/mask/change_top_1200.txt` on the routed grade top, with a picture of the taken spares and rerouted nets |
 | `make final-lp` | both levels of the low-power revision: the release 1.2 copy of the sources (`make eco-src`) with the units of `lp/rtl`, the revision's cell list, synthesis and layout |
+| `make final-compact` | both levels of the compact derivative: the revision's sources, cell list and synthesis in the derivative's outline, banks, pins, grid and settings |
+| `make checks-compact`, `make bank-paths-compact`, `make band-use-compact` | the derivative's own checks, the worst bank paths and global-route overflow of a placed slice, and the use of the top's bands |
+| `make rc-fit-compact COMPACT_RC_FIT=0`, `make gate-latency-compact`, `make power-sources-compact`, `make power-compact` | the slice's wire table, the latency files and the top's bump feed points of the derivative, and its power by unit and class |
+| `make reset-short-eco` | the short-reset bench on the sources of release 1.2 |
 | `make checks-lp`, `make gate-fault-lp` | the revision's own checks, and its nine planted gate-enable faults |
 | `make reset-short-lp`, `make reset-short-mutant-lp` | short core resets in every phase of the slices' table traffic, on the revision and on the copy without the read pipe's reset (the top's new mutant survivor) |
 | `make power-baseline REFERENCE=<build>`, `make power-lp` | sign-off's power by unit and class of a release 1.5 build and of the revision, with the registers idle while streaming and the gates' enable duty |
