@@ -88,3 +88,9 @@ v16_lp_r7,mle_slice_lp,routed,0.171,0.000,0.009,0,0,1786.8,lowpower_lp.rst,"DC c
 v16_lp_r7,chiffonier_mle_lp,routed,0.063,0.000,0.004,0,0,2700.9,lowpower_lp.rst,"SIGNOFF PASS, 30 checks; unit 151.276 mW on the workload (goal 153.3 mW); RC correlation -5.47% on 12 paths (open); development build of 4f1ed5c."
 v16_lp_r8,mle_slice_lp,routed,0.171,0.000,0.009,0,0,1786.8,signoff/mle_slice_lp.txt,"Slice of run 7 unchanged (same GDS): SIGNOFF PASS with --release, 28 checks; 33.808 mW; release run of a90e26b."
 v16_lp_r8,chiffonier_mle_lp,routed,0.081,0.000,0.006,0,0,2693.6,signoff/chiffonier_mle_lp.txt,"Long nets held to M4 and above (ROUTE_HOLD_LOWEST=M4): RC correlation +4.84% at worst, 1,000 of 1,000 within 5% (run 7 -5.47% on 12 paths); SIGNOFF PASS with --release, 30 checks; unit 151.261 mW; release run of a90e26b."
+v17_c1,mle_slice_compact,placement,0.2335,0.000,,,,,compact_1_7.rst,"First placement of the derivative's slice, edge variant, with the revision's 195 ps placement margin."
+v17_c2_edge,mle_slice_compact,placement,0.0826,0.000,,0,,,compact_1_7.rst,"Derivative's margins; outer bank pins toward the slice edge: worst outer bank input +105.9 ps, first global route 898 tracks over; kept."
+v17_c2_inner,mle_slice_compact,placement,0.0883,0.000,,0,,,compact_1_7.rst,"Outer bank pins toward the inner column: worst outer bank input +169.1 ps, first global route 3,604 tracks over; not kept."
+v17_c4,mle_slice_compact,signed off,0.0277,0.000,0.0099,0,0,1754.3,compact_1_7.rst,"Latency files of the derivative: all checks but record passed; 33.745 mW; RC correlation -5.53% on 8 paths."
+v17_c10,mle_slice_compact,signed off,0.0345,0.000,0.0100,0,0,1767.9,compact_1_7.rst,"Slice's own wire table (slice of run 5): SIGNOFF PASS, 28 checks, recorded; 33.766 mW; RC correlation -5.07% on 4 paths (open); development build of b312fff."
+v17_c10,chiffonier_mle_compact,signed off,0.0694,0.000,0.0093,0,0,2763.4,compact_1_7.rst,"Port hold margin 30 ps: SIGNOFF PASS, 29 checks, recorded; unit 151.244 mW (goal 153.3 mW); flat +34.4 / +9.1 ps; RC correlation -3.81% / +3.62%; development build of b312fff."
