@@ -297,7 +297,7 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, the revision's short-reset bench, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
+| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, the revision's short-reset bench, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision and of the compact derivative, the short-reset bench on the sources of release 1.2, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make` | both levels of 1.1 from RTL to GDS, the changed top on the 1.1 top, and both levels of the 1.2 GHz grade |
 | `make final-eco` | the changed top of 1.2: patched copy (`make eco-src`), its synthesis, and the change on the routed 1.1 top |
 | `make final-1200` | both levels of the 1.2 GHz grade from the grade's copy of the sources (`make grade-src`) |
@@ -314,8 +314,8 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 | `make checks-mask` | the changed top's own checks, among them `check-spares-mask`, `scan-idle-mask`, `check-abstract-mask`, `mask-layers` (the masks that change, from both GDS files) and `mask-paths` (the change's paths before and after) |
 | `make check-spares-1200`, `make spare-fault-1200` | the spare check of both grade levels and its runs on bad copies |
 | `make spareless-compare REFERENCE=<build>` | the grade built without spares (`GRADE_SPARES=0`) in a folder of its own, against a build of release 1.3 |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the ten configurations (the five of release 1.4, both trial configurations of the metal-only stage, the changed grade top and both levels of the low-power revision), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200`, `make checks-mask` and `make checks-lp`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, `"slice_lp top_lp"` the low-power revision's set with its power files to `build/handoff_lp/`, and `"slice top"` the set of 1.1 |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the twelve configurations (the five of release 1.4, both trial configurations of the metal-only stage, the changed grade top and both levels of the low-power revision and of the compact derivative), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200`, `make checks-mask`, `make checks-lp` and `make checks-compact`); `make -j4 signoff` runs independent configurations side by side, each on `SIGNOFF_JOBS` cores (3) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, `"slice_lp top_lp"` the low-power revision's set with its power files to `build/handoff_lp/`, `"slice_compact top_compact"` the compact derivative's set to `build/handoff_compact/`, and `"slice top"` the set of 1.1 |
 | `make handoff-timing` | the hand-off set timed on its own at SS and FF in both modes, against sign-off |
 | `make picture` | the layout pictures of every level in `doc/` |
 | `make scan-idle`, `make scan-idle-eco`, `make scan-idle-1200`, `make scan-idle-mask` | placed and final netlists against the RTL, with `scan_en` held low (equal) and free (different) |
