@@ -15,11 +15,13 @@ partition starts at 70% utilization and whose unit is 22% smaller.
 ![Top of the 1.2 GHz grade: four slices in a 2x2 array between the west band (skid buffer macros) and the east band (high-table banks), keep-out at the northeast corner, spare clusters marked](doc/chiffonier_mle_1200.png)
 
 The picture is the routed top of the 1.2 GHz grade without its supply grid
-and signal wires, drawn by `make picture` from commit `756f526` (caption in
+and signal wires, drawn by `make picture` from commit `2b5f3e6` (caption in
 `doc/chiffonier_mle_1200.txt`). The small dark red boxes mark its 39 spare
-clusters. The 1.06 GHz tops, both slices and the two levels of the
+clusters. The 1.06 GHz tops, both slices, the two levels of the
 low-power revision (`doc/mle_slice_lp.png`, `doc/chiffonier_mle_lp.png`)
-are drawn beside it in `doc/` from the same commit,
+and those of the compact derivative (`doc/mle_slice_compact.png`,
+`doc/chiffonier_mle_compact.png`) are drawn beside it in `doc/` from the
+same commit,
 and the changed grade top of release 1.5 with the spares that it takes
 framed and only its rerouted nets drawn in
 `doc/chiffonier_mle_1200_mask.png` and `doc/chiffonier_mle_1200_mask_zoom.png`.
