@@ -51,13 +51,12 @@ against the goal of 153.3 mW (release 1.6: 151.261 mW). Every own check
 of `make checks-compact` passes but the slice's wire-table correlation,
 which stands open in `tb/pending`. The release run of 1.7 (all twelve
 configurations with `--release`, hand-off sets and compares in a clean
-checkout) was started on commit `9abbef6`; when these notes were written,
-eleven of the twelve configurations had given SIGNOFF PASS with
-`--release` in it (the derivative's with the development build's figures,
-whose layouts the release build reproduces byte for byte), and the
-changed grade top's run, the own checks, the hand-off sets and the
-compares were still to come. Release 1.6 below stays the release until
-that run is recorded.
+checkout) was started on commit `9abbef6`; in it all twelve
+configurations have given SIGNOFF PASS with `--release` (the derivative's
+with the development build's figures, whose layouts the release build
+reproduces byte for byte), and the own checks, the hand-off sets and the
+compares were still to come when these notes were written. Release 1.6
+below stays the release until that run is recorded.
 
 Closed on the development build: the outline by the nearest-70% rule
 within the aspect check (CD-1), the bands and keep-out by the released
@@ -76,7 +75,7 @@ Open for release 1.7:
   extraction: 4 read-bank select paths read -5.07% with the slice's
   refitted table, after four attempts (`tb/pending`, specification
   section 16.6). The top reads 1,000 of 1,000 within 5%.
-* The end of the release run (the changed grade top's sign-off, `make
+* The end of the release run (`make
   checks`, the five hand-off sets, released-compare against release 1.6
   and spareless-compare against 1.3), its record and release note, and a
   CI run made alone on the release commit. The run will take about four
