@@ -201,7 +201,10 @@ Either reset may be asserted and released at any time without regard to
 its clock, because assertion and release both pass a two-flop synchronizer
 inside the block. Each pulse must last at least 40 ns with both clocks
 running. A reset of one domain alone is allowed. Its effect on the other
-domain is specified in the interface document, section 6.
+domain is specified in the interface document, section 6. Both clocks
+must run whenever the node can be addressed on the ring, because a
+core-register access waits for the core domain and holds the ring
+meanwhile.
 
 In scan shift mode (``scan_mode`` and ``scan_en`` at 1) both clocks run at
 10 ns, the reset synchronizers are bypassed, and every clock gate inside

@@ -139,7 +139,9 @@ their values across sessions and are cleared to zero by a core reset.
 
 A BUILD is accepted into a one-entry command register. It starts at once
 when no session is open. Otherwise it waits there until the result of the
-open session's last table has entered a result slot (section 4.4).
+open session's last table has entered a result slot (section 4.4). It then
+starts as a BUILD accepted at the edge at which that result enters its
+slot would start, so its first ``wit_ready`` comes ``build_cycles`` later.
 
 ``cmd_ready`` is 0 while a BUILD waits or a build runs, while CTRL.CMD_EN
 is 0, and while the core domain is in reset. It is 1 otherwise, so a CHAL
@@ -290,7 +292,9 @@ has ended and beats of the session remain. On top of that it is 0:
 Because ``wit_ready`` is registered, up to two beats can arrive after the
 unit starts to hold a beat back. They are kept in the 64-beat skid buffer
 and are never lost. A table that meets no hold streams without passing
-through the skid buffer.
+through the skid buffer. After a hold, ``wit_ready`` is 1 again at most
+three cycles after the transfer that frees a slot, while beats of the
+session remain.
 
 4.4 Results
 -----------
@@ -306,7 +310,9 @@ A slot is reserved when the last beat of a table enters the datapath and
 freed when its result is transferred. The last beat of a table enters the
 datapath only while fewer than two slots are reserved. When ``res_ready``
 stays 0, the unit therefore completes two tables and then holds the third
-table's last beat. No result is lost or reordered.
+table's last beat. No result is lost or reordered. A result in the pending
+register takes the port at the transfer of the result ahead of it, so
+``res_valid`` stays 1.
 
 4.5 Latency figures
 -------------------
@@ -324,7 +330,7 @@ The datapath gives 21 (the stage allocation is in the specification).
 The 1.2 GHz grade of releases 1.3 and 1.4 and its changed top of release
 1.5 have the pipeline of release 1.2, so every cycle figure of this
 document holds for them unchanged: a build of both tables takes 614
-cycles, a 2^16-entry table 8,212 and the tail 21. Only the core clock
+cycles (617 at h = 8), a 2^16-entry table 8,212 and the tail 21. Only the core clock
 period differs (833 ps).
 
 5 Register ring
@@ -344,7 +350,8 @@ header      15         FIRST, 1
 header      14         WRITE, 1 for a write, 0 for a read
 header      13         RESP, 1 in a response
 header      12:8       HOPS, hop count
-header      7          NACK, 1 in a response whose access was not performed
+header      7          NACK, 1 in a response whose access was not performed;
+                       ignored in a request
 header      6:0        ADDR, register address
 data 1      15         FIRST, 0
 data 1      14:0       VALUE[29:15]
@@ -398,7 +405,16 @@ ADDR    Name          Acc   Reset  Fields
 0x05    RESULT_COUNT  RO    0x0    bits 15:0, results transferred, wraps;
                                    counts a transfer one cycle after it
 0x06    SESSION       RO    0x0    bits 15:0 tables not yet started in the
-                                   open session, bits 19:16 its h
+                                   open session, bits 19:16 its h; the
+                                   open session is the one whose BUILD
+                                   started last, also while an older one
+                                   still has results in the slots; a
+                                   table has started once its first beat
+                                   is accepted, also while that beat
+                                   waits in the skid buffer; with no
+                                   session open, bits 15:0 read 0 and
+                                   bits 19:16 keep the h of the last
+                                   session, 0 after a core reset
 0x10    NODE          RO    --     bit 0 CORE_IN_RESET, as the ring sees it
 ======= ============= ===== ====== =============================================
 
@@ -409,7 +425,9 @@ Bit   Name            Meaning
 ===== =============== ==========================================================
 0     SESSION_OPEN    a BUILD has started and not every result is transferred
 1     BUILDING        a build runs
-2     BUILD_WAITING   a BUILD waits in the command register
+2     BUILD_WAITING   a BUILD is in the command register and has not
+                      started, which one that starts at once is for the
+                      cycle after its accept
 4:3   SLOTS           result slots reserved, 0 to 2
 8     OPCODE_ERR      sticky: a command with an unknown opcode
 9     CHAL_ERR        sticky: a CHAL with v above 19 or a value of p or more
@@ -452,29 +470,41 @@ refreshes continuously. NODE lives in the ring domain.
 ============================================ ================================
 Case                                         Outcome
 ============================================ ================================
-read of a core register                      value from a copy loaded in the
-                                             core domain after the last
-                                             performed write and after the
-                                             end of the last ring reset, and
-                                             at most 12 ring_clk cycles
-                                             before the response leaves; the
-                                             read waits for such a copy
-read of a core register while the ring       the register's reset value,
-sees the core domain in reset                without waiting
+read of a core register                      NACK = 0, value from a copy
+                                             loaded in the core domain after
+                                             the last performed write and
+                                             after the end of the last ring
+                                             reset, and at most 12 rising
+                                             edges of ``ring_clk`` before the
+                                             response header is first
+                                             offered; the read waits for
+                                             such a copy
+read of a core register while the ring       NACK = 0, the register's reset
+sees the core domain in reset (section 6)    value, without waiting
+read of NODE                                 NACK = 0, its value
 write of CTRL, SCRATCH or ERR_CLEAR          performed, NACK = 0
-write while the ring sees the core domain    not performed, NACK = 1, ring
-in reset, or until it has seen the reset     keeps forwarding
-end
+write whose last word is taken, or whose     not performed, NACK = 1, ring
+crossing is open, while the ring sees the    keeps forwarding
+core domain in reset (section 6)
 write of a read-only register                not performed, NACK = 1
 access to an unlisted ADDR                   not performed, NACK = 1, a read
                                              returns 0
 ============================================ ================================
 
-A write that the ring has in flight when a core reset begins is reported
-as not performed, and the register then holds its reset value. A write in
-flight when a ring reset begins gets no response, because the ring reset
-drops the frame. Whether the core register takes that write is free: it
-holds either its old value or the whole new one, never a mixture.
+ERR_CLEAR is a core register for reads too, so it reads 0 from a fresh
+copy as the others do. A write is decided when its last word is taken, so
+it is in flight from that cycle until its response starts. A write that
+the core reset meets in flight is not performed, as the table gives, and
+the register then holds its reset value. A write whose header came before
+that reset and whose last word came after the ring saw its end is
+performed. A write in flight when
+a ring reset begins gets no response, because the ring reset drops the
+frame. Whether the core register takes that write is free: it holds either
+its old value or the whole new one, never a mixture.
+
+Both clocks must run whenever the node can be addressed on the ring,
+because a core-register access waits for the core domain and holds the
+ring meanwhile.
 
 6 Resets
 ========
@@ -497,9 +527,12 @@ release 1.5 the mask is 0 after a core reset. ``wit_ready`` and
 ``cmd_ready`` are 0 from the cycle in which the core domain enters reset,
 and ``res_valid`` is 0 from the next cycle. A beat or command accepted in
 the two cycles before that is discarded with everything else. The core
-reset also reaches the ring domain through two flip-flops there. From then
-until two ``ring_clk`` edges after it ends, core-register reads return reset
-values and writes are not performed, while frames keep moving.
+reset also reaches the ring domain through two flip-flops there. The ring
+sees the core domain in reset from the second rising edge of ``ring_clk``
+after the core domain enters reset to the second edge after it leaves
+reset, give or take the one edge by which a synchronizer may resolve
+late. In that window core-register reads return reset values and writes
+are not performed (section 5.4), while frames keep moving.
 
 A ring reset alone clears the node, its copy of the core registers and the
 ring side of both crossings. ``ring_in_ready`` and ``ring_out_valid`` are 0

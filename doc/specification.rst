@@ -191,14 +191,18 @@ Limit (``build_cycles``)                    800
 
 The high table runs on the top multiplier after the seeds, in parallel with
 the slice levels. Its banks are single-port, so level k reads 2^k entries
-from one bank and writes 2^(k+1) into the other at one write a cycle, and
-each level also drains for 8 cycles. eqH therefore takes
+from one bank and writes 2^(k+1) into the other at one write a cycle. It
+issues a read every other cycle, and after the last read the level drains
+for ten cycles (bank read, operand register, five multiplier ranks, both
+writes and the idle check) before the next level starts. Level k thus
+takes 2^(k+1) + 9 cycles, and eqH takes
 
-   2 * (2^h - 1) + 8h cycles
+   2 * (2^h - 1) + 9h cycles
 
-which is 574 at h = 8. It ends at about cycle 25 + 574 = 599, before the
-slice levels end, so it does not lengthen the build. The build is done when
-all four slices report ``sts_build_done`` and eqH is complete.
+which is 582 at h = 8 and 317 at h = 7. Up to h = 7 it ends before the
+slice levels and the build takes 614 cycles. At h = 8 it ends three cycles
+after them, and the build takes 617. The build is done when all four
+slices report ``sts_build_done`` and eqH is complete.
 
 BUILD also writes Montgomery one into eqH[0] of the start bank. The start
 bank is chosen by the parity of h, so that the finished eqH always lies in
@@ -494,9 +498,10 @@ The core loads the next snapshot only when it sees the acknowledge fall. A
 copy in the ring node counts as fresh only when it was captured after an
 acknowledge fall that followed the last performed write, the end of the
 last ring reset and the end of the last core reset as the ring saw it. A
-core-register read is served only from a fresh copy. While the ring sees
-the core domain in reset, and until two ``ring_clk`` edges after that
-reset ends, a ring write is not performed and its response carries NACK.
+core-register read is served only from a fresh copy. A ring write that
+meets the window in which the ring sees the core domain in reset
+(interface document, section 6) is not performed, and its response
+carries NACK.
 
 5.5 Register ring
 -----------------

@@ -248,7 +248,7 @@ of the released levels equals that of release 1.5.
 | Clock cells | x4 drive and up | weakest x4 | weakest x4 | `make checks` (clock cells) |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.22%, top +4.99% | slice -4.87% with its refitted table, top +4.48% with the 1.1 table | `make checks` (`rc-correlate-eco`, `rc-correlate-1200`) |
 | Stage margins: no endpoint meeting its margin after CTS misses by more than 10 ps | 10 ps | no escape | no escape, margins derived at 833 ps | `make checks` (`check-margins`, `check-margins-1200`) |
-| Build of both tables | ≤ 800 cycles | 614 | 614 | bench `workload`, `heights` |
+| Build of both tables | ≤ 800 cycles | 614 (617 at h = 8) | 614 (617 at h = 8) | bench `workload`, `heights` |
 | 2^16-entry table, first beat to result | ≤ 8,216 cycles | 8,212 | 8,212 | bench `workload` |
 | Tail, last beat to result | ≤ 24 cycles | 21 | 21 | bench `workload`, `backpressure` |
 | Bench, coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass (changed top 100% lines, 99.4% branches) | pass (top 100% lines, 99.4% branches) | full sign-off |
@@ -276,7 +276,7 @@ figures below come from the same release run.
 | Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-lp` |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.82%, top +4.84% (long nets held to M4 and above) | `make rc-correlate-lp` |
 | Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-lp` |
-| Build, table, tail cycles | ≤ 800, 8,216, 24 | 614, 8,212, 21 | bench `workload` |
+| Build, table, tail cycles | ≤ 800, 8,216, 24 | 614 (617 at h = 8), 8,212, 21 | bench `workload` |
 | Bench, coverage, mutants | as for 1.2 | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
 | Gate enables with a load condition taken out | every fault caught | 9 of 9 | `make gate-fault-lp` |
 | Hand-off views reproduce sign-off | within 1 ps | within 0.67 ps | `make handoff-timing HANDOFF_LEVELS="slice_lp top_lp"` |
@@ -299,7 +299,7 @@ a release run.
 | Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-compact` |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | **open**: slice -5.07% on 4 paths with its refitted table; top -3.81% / +3.62% | `make rc-correlate-compact` |
 | Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-compact` |
-| Build, table, tail cycles | ≤ 800, 8,216, 24 | 614, 8,212, 21 | bench `workload` |
+| Build, table, tail cycles | ≤ 800, 8,216, 24 | 614 (617 at h = 8), 8,212, 21 | bench `workload` |
 | Bench, coverage, mutants | as for the revision | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
 
 ## Building
