@@ -8,9 +8,12 @@ Each DIR holds slack_<stage>.tsv for every stage and slack_final.tsv, as
 written by stage_slack.tcl. The exit status is 1 on a missing or empty file.
 With --check, the margins of FILE are judged on these builds instead of
 being derived. It fails on an escape, an endpoint that meets its margin at
-a stage and misses by more than the allowed miss at sign-off. It also lists
-the largest shift among endpoints within the band of their margined target
-against margin plus the allowed miss, and marks a larger one as over.
+a stage and misses by more than the allowed miss at sign-off, and on a
+stage whose largest shift among endpoints within the band of their
+margined target is over margin plus the allowed miss. On a build that
+signs off no endpoint misses, so only the shift can fail there: an
+endpoint that shifts that far would escape on a build whose clock puts it
+at its margined target.
 """
 
 import argparse
@@ -167,11 +170,12 @@ def run_check(args):
                                margin, args.miss, args.band)
                 limit = margin + args.miss
                 if result["escapes"]:
-                    verdict = "FAIL"
+                    verdict = "escape"
                     failed = True
                 elif result["shift"] > limit:
                     verdict = "over"
                     over += 1
+                    failed = True
                 else:
                     verdict = "pass"
                 print(f"{level:<7} {STAGE_NAMES[stage]:<13} {result['near']:>6} {result['shift']:8.1f} "

@@ -77,17 +77,19 @@ def test_check_passes_within_margin(tmp_path):
     assert "stage margins check PASS" in result.stdout
 
 
-def test_check_lists_shift_over_margin(tmp_path):
-    # a/D lies within 200 ps of its target and shifts 70 ps against 50 + 10
+def test_check_fails_on_shift_over_margin(tmp_path):
+    # a/D lies within 200 ps of its target and shifts 70 ps against 50 + 10,
+    # so it would miss by 20 ps on a build that put it at its target
     final = {"a/D": 20.0}
     cts = {"a/D": 90.0}
     folder = level(tmp_path / "slice", final, {"cts": cts})
     margins = margins_file(tmp_path / "margins.tcl", "synth 0 place 0 cts 50 groute 0")
     result = run("--level", f"slice={folder}", "--check", str(margins))
-    assert result.returncode == 0, result.stdout + result.stderr
+    assert result.returncode == 1, result.stdout + result.stderr
     row = next(line for line in result.stdout.splitlines() if line.startswith("slice   CTS"))
     assert row.split()[7] == "over"
     assert "stages over margin + 10 ps: 1" in result.stdout
+    assert "stage margins check FAIL" in result.stdout
 
 
 def test_check_fails_on_escape(tmp_path):
