@@ -532,4 +532,6 @@ include flow/ci.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include eco/reset/reset.mk
 include compact/compact.mk
+include eco/reset/bench.mk

@@ -63,7 +63,8 @@ ci-early-top: synth-top
 # output is printed whole when it ends.
 ci-function-tops:
 	$(MAKE) --no-print-directory -j8 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
-	  ci-function-mask ci-function-slice_lp ci-function-top_lp ci-function-slice_compact ci-function-top_compact
+	  ci-function-mask ci-function-slice_lp ci-function-top_lp ci-function-slice_compact ci-function-top_compact \
+	  ci-function-eco_reset ci-function-top_1200_reset ci-function-top_lp_reset
 
 # The 1.2 GHz grade: its lock, design and bench on the grade's copy of the
 # sources at 833 ps, and its slice through placement with the grade's
@@ -82,10 +83,11 @@ ci-function-slice_lp: eco-src
 ci-function-top_lp: eco-src
 	$(SIGNOFF) run $(CONFIG_top_lp) --only lock,design,bench --out $(CI_DIR)/function_top_lp
 
-# Both levels of the compact derivative, on the revision's sources
+# Both levels of the compact derivative, on the revision's sources, the
+# top's with the mended reset synchronizer
 ci-function-slice_compact: eco-src
 	$(SIGNOFF) run $(CONFIG_slice_compact) --only lock,design,bench --out $(CI_DIR)/function_slice_compact
-ci-function-top_compact: eco-src
+ci-function-top_compact: eco-src reset-src
 	$(SIGNOFF) run $(CONFIG_top_compact) --only lock,design,bench --out $(CI_DIR)/function_top_compact
 
 ci-layout-1200: place-slice_1200
@@ -99,9 +101,10 @@ ci-layout-1200: place-slice_1200
 # copies of the sources exist, they go beside every other step, which
 # runs in order.
 CI_STEPS := ci-tests bench-sim eco-model-test bench-sim-eco bench-sim-1200 mask-model-test bench-sim-mask bench-sim-lp reset-short-lp reset-short-eco \
+            $(foreach set,eco mask lp,reset-test-mode-$(set) reset-test-mode-before-$(set)) \
             ci-function-slice ci-layout ci-early-top ci-layout-1200
 
-ci: eco-src grade-src mask-src lp-files
+ci: eco-src grade-src mask-src lp-files reset-src
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function-tops ci-steps
 
 ci-steps:

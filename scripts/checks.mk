@@ -326,7 +326,8 @@ released-compare:
 CHECKS_ECO := check-slvt-eco check-clock-cells-eco check-keepout-eco check-ir-eco check-scan-eco \
               check-xcheck-eco stale-fault-eco scan-idle-eco rc-correlate-eco flat-timing-eco
 CHECKS     := check-floorplan check-fences check-slvt check-clock-cells check-keepout check-ir check-scan-slice check-scan-top check-xcheck \
-              scan-idle rc-correlate flat-timing check-margins checks-eco checks-1200 checks-mask checks-lp checks-compact
+              scan-idle rc-correlate flat-timing check-margins checks-eco checks-1200 checks-mask checks-lp checks-compact \
+              checks-reset
 
 # Every check runs, and the target fails when any of them did.
 # $(1) name, $(2) checks

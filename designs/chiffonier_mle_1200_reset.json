@@ -1,0 +1,97 @@
+{
+  "top": "chiffonier_mle",
+  "files": [
+    "build/mask/src/rtl/field_pkg.sv",
+    "build/mask/src/rtl/clock_gate.sv",
+    "build/mask/src/rtl/sram_256x32.sv",
+    "build/mask/src/rtl/mont_mul.sv",
+    "build/mask/src/rtl/slice_addr.sv",
+    "build/mask/src/rtl/slice_lane.sv",
+    "build/mask/src/rtl/slice_acc.sv",
+    "build/mask/src/rtl/slice_ctl.sv",
+    "build/mask/src/rtl/mle_slice.sv",
+    "build/mask/src/rtl/sync_bit.sv",
+    "build/reset_mend/rtl/reset_sync.sv",
+    "build/mask/src/rtl/regfile_64x64.sv",
+    "build/mask/src/rtl/core_regs.sv",
+    "build/mask/src/rtl/ring_node.sv",
+    "build/mask/src/rtl/wit_port.sv",
+    "build/mask/src/rtl/wit_dist.sv",
+    "build/mask/src/rtl/sequencer.sv",
+    "build/mask/src/rtl/high_table.sv",
+    "build/mask/src/rtl/reduce_tree.sv",
+    "build/mask/src/rtl/eval_acc.sv",
+    "build/mask/src/rtl/result_port.sv",
+    "build/mask/src/rtl/chiffonier_mle.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "chiffonier_mle_tb",
+    "files": [
+      "build/mask/src/tb/mle_model_pkg.sv",
+      "build/mask/src/tb/chiffonier_mle_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=heights",
+      "+test=commands",
+      "+test=backpressure",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=ring +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=reset_min +seed=6 +verilator+rand+reset+2",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2",
+      "+test=ring +seed=8 +core_period_ns=10 +scan_mode"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/mask/src/model/mle_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "mle_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/grade_1200/chiffonier_mle_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
