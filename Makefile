@@ -358,13 +358,17 @@ SDC_MODE_shift = $(SDC_SHIFT_$(1))
 # a third, and "slice_compact top_compact" the compact derivative of
 # release 1.7 into a fourth. The rules of levels eco, *_1200, *_mask, *_lp
 # and *_compact are made in eco/eco.mk, grade/grade.mk, eco/mask/checks.mk,
-# lp/lp.mk and compact/compact.mk.
+# lp/lp.mk and compact/compact.mk. A mended top (level eco_reset,
+# top_1200_reset or top_lp_reset, eco/reset/reset.mk) takes its part's set
+# into a folder of its own with the suffix _reset.
 HANDOFF_LEVELS  ?= slice eco
 HANDOFF_TOP     := $(lastword $(HANDOFF_LEVELS))
-HANDOFF_GRADE   := $(if $(filter %_compact,$(HANDOFF_LEVELS)),_compact,$(if $(filter %_lp,$(HANDOFF_LEVELS)),_lp,$(if $(filter %_mask,$(HANDOFF_LEVELS)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_LEVELS)),_1200))))
-HANDOFF_RELEASE := $(if $(filter %_compact,$(HANDOFF_LEVELS)),1.7,$(if $(filter %_lp,$(HANDOFF_LEVELS)),1.6,$(if $(filter %_mask,$(HANDOFF_LEVELS)),1.5,$(if $(filter eco %_1200,$(HANDOFF_LEVELS)),1.4,1.1))))
-HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)
-HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)
+HANDOFF_PART    := $(patsubst %_reset,%,$(HANDOFF_LEVELS))
+HANDOFF_MEND    := $(if $(filter %_reset,$(HANDOFF_LEVELS)),_reset)
+HANDOFF_GRADE   := $(if $(filter %_compact,$(HANDOFF_PART)),_compact,$(if $(filter %_lp,$(HANDOFF_PART)),_lp,$(if $(filter %_mask,$(HANDOFF_PART)),_1200_mask,$(if $(filter %_1200,$(HANDOFF_PART)),_1200))))
+HANDOFF_RELEASE := $(if $(or $(HANDOFF_MEND),$(filter %_compact,$(HANDOFF_PART))),1.7,$(if $(filter %_lp,$(HANDOFF_PART)),1.6,$(if $(filter %_mask,$(HANDOFF_PART)),1.5,$(if $(filter eco %_1200,$(HANDOFF_PART)),1.4,1.1))))
+HANDOFF_DIR     := $(BUILD)/handoff$(HANDOFF_GRADE)$(HANDOFF_MEND)
+HANDOFF_WORK    := $(BUILD)/handoff_work$(HANDOFF_GRADE)$(HANDOFF_MEND)
 
 # The parasitics are the reference extraction that sign-off makes. The
 # router's own 6_final.spef is not handed off.
@@ -407,7 +411,7 @@ handoff-$(1): final-$(1) abstract-$(1) $(foreach mode,$(MODES),$(call handoff_sd
 	cp $(BUILD)/pnr/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_scan_chains.txt
 	$(if $(filter %_1200 %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).tsv $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares.tsv)
 	$(if $(filter %_mask,$(1)),cp $(CHECK_DIR)/spares_$(1).txt $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_spares_check.txt)
-	$(if $(filter %_lp %_compact,$(1)),$(PYTHON) scripts/handoff_power.py $(SIGNOFF_REPORT_$(1)) --limits $(LIMITS_$(1)) \
+	$(if $(filter %_lp %_compact %_lp_reset %_compact_reset,$(1)),$(PYTHON) scripts/handoff_power.py $(SIGNOFF_REPORT_$(1)) --limits $(LIMITS_$(1)) \
 	  > $(HANDOFF_DIR)/$(DESIGN_$(1))/$(DESIGN_$(1))_power.txt)
 	ls -l $(HANDOFF_DIR)/$(DESIGN_$(1))
 endef
@@ -532,6 +536,6 @@ include flow/ci.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
-include eco/reset/reset.mk
 include compact/compact.mk
+include eco/reset/reset.mk
 include eco/reset/bench.mk

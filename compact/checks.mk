@@ -55,11 +55,11 @@ check-scan-compact: check-netlist-slice_compact check-netlist-top_compact
 	  --netlist $(call check_netlist,top_compact) --chains $(call check_chains,top_compact) \
 	  --slice-netlist $(call check_netlist,slice_compact) --slice-chains $(call check_chains,slice_compact)
 
-# The derivative's design file must list the sources that its top's
-# synthesis reads, the revision's with the mended reset synchronizer.
-check-xcheck-compact: eco-src $(RESET_SYNC)
+# The derivative's design file must list the sources that its synthesis
+# reads, which are the revision's.
+check-xcheck-compact: eco-src
 	$(PYTHON) -c "import json, sys; \
-	  listed = set(json.load(open('$(COMPACT_DESIGN)'))['files']); read = set('$(COMPACT_RTL_FILES_top_compact)'.split()); \
+	  listed = set(json.load(open('$(COMPACT_DESIGN)'))['files']); read = set('$(LP_RTL_FILES)'.split()); \
 	  sys.exit(0 if listed == read else '$(COMPACT_DESIGN) and synthesis differ in: ' + ' '.join(sorted(listed ^ read)))"
 	$(PYTHON) scripts/xcheck.py --simulator $(SIMULATE) --work $(CHECK_DIR)/xcheck_compact \
 	  --design $(COMPACT_DESIGN) --models $(ECO_SRC)/rtl/models \
@@ -75,8 +75,8 @@ check-xoutputs-compact: eco-src
 
 $(foreach level,$(COMPACT_LEVELS),$(eval \
   equiv-place-$(level) equiv-scan-free-$(level) equiv-final-$(level) equiv-final-scan-free-$(level): \
-  private RTL_FILES = $(COMPACT_RTL_FILES_$(level))))
-$(foreach level,$(COMPACT_LEVELS),$(eval equiv-place-$(level) equiv-scan-free-$(level): eco-src $(RESET_SYNC)))
+  private RTL_FILES = $(LP_RTL_FILES)))
+$(foreach level,$(COMPACT_LEVELS),$(eval equiv-place-$(level) equiv-scan-free-$(level): eco-src))
 $(foreach level,$(COMPACT_LEVELS),$(eval $(call lp_final_equiv_rules,$(level))))
 
 scan-idle-compact: $(foreach level,$(COMPACT_LEVELS), \

@@ -102,13 +102,8 @@ $(foreach level,$(COMPACT_LEVELS),$(eval $(BUILD)/synth/$(level)/%: private DONT
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The derivative's top takes the reset synchronizer with the test-mode mend
-# (eco/reset/rtl.patch).
-COMPACT_RTL_FILES_slice_compact := $(LP_RTL_FILES)
-COMPACT_RTL_FILES_top_compact   := $(foreach file,$(LP_RTL_FILES),$(if $(filter %/rtl/reset_sync.sv,$(file)),$(RESET_SYNC),$(file)))
 $(foreach level,$(COMPACT_LEVELS),$(eval \
-  $(STAMPS)/$(level)/synth.sha $(BUILD)/synth/$(level)/synth.v: private RTL_FILES = $(COMPACT_RTL_FILES_$(level))))
-$(STAMPS)/top_compact/synth.sha: $(RESET_SYNC)
+  $(STAMPS)/$(level)/synth.sha $(BUILD)/synth/$(level)/synth.v: private RTL_FILES = $(LP_RTL_FILES)))
 $(foreach level,$(COMPACT_LEVELS),$(eval \
   $(STAMPS)/$(level)/synth.sha $(BUILD)/synth/$(level)/synth.v: private MARGIN_FILES = $(COMPACT_MARGINS)))
 $(foreach level,$(COMPACT_LEVELS),$(eval $(STAMPS)/$(level)/synth.sha: $(ECO_MARK) $(LP_TECH_DIR)/dont_use.txt))

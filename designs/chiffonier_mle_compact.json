@@ -11,7 +11,7 @@
     "lp/rtl/slice_ctl.sv",
     "lp/rtl/mle_slice.sv",
     "build/eco/src/rtl/sync_bit.sv",
-    "build/reset_mend/rtl/reset_sync.sv",
+    "build/eco/src/rtl/reset_sync.sv",
     "build/eco/src/rtl/regfile_64x64.sv",
     "lp/rtl/core_regs.sv",
     "build/eco/src/rtl/ring_node.sv",

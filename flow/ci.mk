@@ -64,7 +64,7 @@ ci-early-top: synth-top
 ci-function-tops:
 	$(MAKE) --no-print-directory -j8 --output-sync=target ci-function-top ci-function-eco ci-function-1200 \
 	  ci-function-mask ci-function-slice_lp ci-function-top_lp ci-function-slice_compact ci-function-top_compact \
-	  ci-function-eco_reset ci-function-top_1200_reset ci-function-top_lp_reset
+	  ci-function-eco_reset ci-function-top_1200_reset ci-function-top_lp_reset ci-function-top_compact_reset
 
 # The 1.2 GHz grade: its lock, design and bench on the grade's copy of the
 # sources at 833 ps, and its slice through placement with the grade's
@@ -83,11 +83,10 @@ ci-function-slice_lp: eco-src
 ci-function-top_lp: eco-src
 	$(SIGNOFF) run $(CONFIG_top_lp) --only lock,design,bench --out $(CI_DIR)/function_top_lp
 
-# Both levels of the compact derivative, on the revision's sources, the
-# top's with the mended reset synchronizer
+# Both levels of the compact derivative, on the revision's sources
 ci-function-slice_compact: eco-src
 	$(SIGNOFF) run $(CONFIG_slice_compact) --only lock,design,bench --out $(CI_DIR)/function_slice_compact
-ci-function-top_compact: eco-src reset-src
+ci-function-top_compact: eco-src
 	$(SIGNOFF) run $(CONFIG_top_compact) --only lock,design,bench --out $(CI_DIR)/function_top_compact
 
 ci-layout-1200: place-slice_1200

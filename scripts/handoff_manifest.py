@@ -37,8 +37,17 @@ LEVELS = {
     "slice_compact": ("hardened partition of the compact derivative of release 1.7, placed four times in its top",
                       "finish-slice_compact", "place-slice_compact"),
     "top_compact": ("top of the compact derivative of release 1.7", "finish-top_compact", "place-top_compact"),
+    "eco_reset": ("changed top of release 1.2 with the test-mode reset mend, made by a metal change",
+                  "final-eco_reset", "insert-eco"),
+    "top_1200_reset": ("changed top of release 1.5 with the test-mode reset mend, made by a metal change",
+                       "final-top_1200_reset", "place-top_1200"),
+    "top_lp_reset": ("top of the low-power revision with the test-mode reset mend, made by a metal change",
+                     "final-top_lp_reset", "place-top_lp"),
+    "top_compact_reset": ("top of the compact derivative with the test-mode reset mend, made by a metal change",
+                          "final-top_compact_reset", "place-top_compact"),
 }
-TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask", "top_lp", "top_compact")
+TOP_LEVELS = ("top", "eco", "top_1200", "top_1200_mask", "top_lp", "top_compact",
+              "eco_reset", "top_1200_reset", "top_lp_reset", "top_compact_reset")
 
 
 def design_files(name, level):
@@ -60,7 +69,7 @@ def design_files(name, level):
     if level.endswith("_mask"):
         files[f"{name}/{name}_spares_check.txt"] = ("spare check: spares in use by the change, reach of the rest",
                                                     f"check-spares-{level}")
-    if level.endswith(("_lp", "_compact")):
+    if level.endswith(("_lp", "_compact", "_lp_reset", "_compact_reset")):
         files[f"{name}/{name}_power.txt"] = ("power on the bench's workload at TT, with the fixed memory power",
                                              f"signoff-{level}")
     for mode in ("func", "shift"):

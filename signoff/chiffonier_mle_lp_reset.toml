@@ -106,9 +106,9 @@ reason = "write address and value held while the write request is high and loade
 # Base layers of the released top
 # ----------------------------------------------------------------------------
 
-# The mend rewires the two reset synchronizers' muxes and the loads of their
-# old port_block onto nets of the routed top (make final-top_lp_reset). It
-# adds no cell, and its nets are routed on the signal layers M2 to M7.
+# The mend moves pin B1 of each reset synchronizer's bypass cell onto
+# the second flop's net of the routed top (make final-top_lp_reset).
+# It adds no cell, and its nets are routed on the signal layers M2 to M7.
 [frozen]
 start  = "build/pnr/top_lp/6_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
@@ -135,7 +135,7 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Twice the 54 nets that the stage reroutes
+# Twice the 4 nets that the change touches
 [[goal]]
 figure = "nets_rerouted"
-max    = 108
+max    = 8

@@ -95,11 +95,13 @@ $(foreach set,$(RESET_SETS),$(eval $(call reset_bench_rules,$(set))))
 
 .PHONY: reset-lists $(foreach set,$(RESET_SETS),reset-test-mode-$(set) reset-test-mode-before-$(set))
 
-# The short-reset bench of the revision on its mended sources, at one cycle
-# below the specified minimum, where the gated registers are reset now too
+# The short-reset bench of the revision on its mended sources, at the
+# lengths of make reset-short-lp. In scan mode the logic is reset only
+# while the pin and the synchronizer both hold it, so a pulse must span
+# three rising edges; a shorter one resets nothing.
 reset-short-mended-lp: $(RESET_BENCH_DIR)/lp_mended.f
-	SIM_SEED=1 $(SIMULATE) $< read_pipe_reset_tb $(SHORT_RESET_BENCH) +reset_cycles=1 \
-	  > $(RESET_BENCH_DIR)/short_reset_1.log 2>&1; \
-	tail -1 $(RESET_BENCH_DIR)/short_reset_1.log; tail -1 $(RESET_BENCH_DIR)/short_reset_1.log | grep -qx 'BENCH PASS'
+	SIM_SEED=1 $(SIMULATE) $< read_pipe_reset_tb $(SHORT_RESET_BENCH) \
+	  > $(RESET_BENCH_DIR)/short_reset.log 2>&1; \
+	tail -1 $(RESET_BENCH_DIR)/short_reset.log; tail -1 $(RESET_BENCH_DIR)/short_reset.log | grep -qx 'BENCH PASS'
 
 .PHONY: reset-short-mended-lp

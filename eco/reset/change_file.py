@@ -5,12 +5,10 @@
 """Usage: change_file.py --netlist 6_final.v --level NAME > FILE
 
 Writes the change file of the metal change stage that mends the reset
-synchronizers of a routed top. In each domain the bypass mux takes the
-first flop's output in place of the pin, and the old port_block, the
-second flop's QN, gives its loads to the reset at the root of the
-domain's reset tree. A buffer that serves port_block alone moves whole,
-so its wires to the ports stay, and a scan input behind it goes back onto
-the flop. Loads behind the mux's own inverter move one by one.
+synchronizers of a routed top. In each domain the bypass cell's B1 pin
+leaves the inverted scan_mode and joins B2 on the second flop's output,
+so that in scan mode the logic is reset only while the pin and the second
+flop both hold it. The inverter of scan_mode is left without loads.
 """
 
 import argparse
@@ -20,7 +18,6 @@ import sys
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
-REPEATER = re.compile(r"^(BUF|HB|INV)")
 DOMAINS = ("core", "ring")
 
 
@@ -31,7 +28,6 @@ DOMAINS = ("core", "ring")
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
-    outputs = set(re.findall(r"^\s*output\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", text, re.M))
     cells = {}
     loads = {}
     for match in INSTANCE.finditer(text):
@@ -44,109 +40,29 @@ def read_netlist(path):
         for pin, net in pins.items():
             if net and pin not in OUTPUTS:
                 loads.setdefault(net, []).append((name, pin))
-    return cells, loads, outputs
-
-
-# ------------------------------------------------------------------------------
-# Trees
-# ------------------------------------------------------------------------------
-
-def tree(cells, loads, root):
-    """Nets behind root's buffers and inverters, as (net, inverted, leaf)."""
-    found = []
-    queue = [(root, False)]
-    while queue:
-        net, inverted = queue.pop(0)
-        leaf = True
-        for name, pin in loads.get(net, []):
-            master, pins = cells[name]
-            if REPEATER.match(master) and "Y" in pins:
-                leaf = False
-                queue.append((pins["Y"], inverted ^ master.startswith("INV")))
-        found.append((net, inverted, leaf))
-    return found
-
-
-def sinks(cells, loads, root):
-    """Pins behind root's buffers and inverters, as (cell, pin, inverted)."""
-    found = []
-    for net, inverted, _ in tree(cells, loads, root):
-        for name, pin in loads.get(net, []):
-            master, _ = cells[name]
-            if not REPEATER.match(master):
-                found.append((name, pin, inverted))
-    return found
+    return cells, loads
 
 
 # ------------------------------------------------------------------------------
 # Change
 # ------------------------------------------------------------------------------
 
-def mend(cells, loads, outputs, domain, lines):
-    prefix = f"u_{domain}_reset_sync"
-    mux = f"{prefix}.u_bypass"
-    second = f"{prefix}.stage2_n$_DFF_P_"
-    for name in (mux, second):
+def mend(cells, loads, domain, lines):
+    mux = f"u_{domain}_reset_sync.u_bypass"
+    inverter = f"u_{domain}_reset_sync.u_scan_mode_inverter"
+    for name in (mux, inverter):
         if name not in cells:
             sys.exit(f"change_file: no cell {name}")
-    first_out = cells[second][1]["D"]
-    port_block = cells[second][1]["QN"]
-    reset_n = cells[mux][1]["Y"]
-    # The reset itself is the first net of the mux's tree behind an odd
-    # number of inverters.
-    roots = [net for net, inverted, _ in tree(cells, loads, reset_n) if inverted]
-    if not roots:
-        sys.exit(f"change_file: no inverted net behind {reset_n}, the {domain} reset")
-    reset = roots[0]
-    target = {False: reset, True: reset_n}
-
+    pins = cells[mux][1]
+    old = pins["B1"]
+    if old != cells[inverter][1]["Y"]:
+        sys.exit(f"change_file: {mux}/B1 is on {old}, not on the output of {inverter}")
+    others = [(name, pin) for name, pin in loads.get(old, []) if (name, pin) != (mux, "B1")]
+    if others:
+        sys.exit(f"change_file: {old} has loads besides {mux}/B1: {others}")
     lines.append("")
-    lines.append(f"# {domain.capitalize()} domain: the mux takes the first flop, and the loads")
-    lines.append(f"# of port_block ({port_block}) take the reset ({reset}, or {reset_n} inverted)")
-    lines.append(f"connect  {mux}  A2  {first_out}")
-
-    moved = 0
-    for name, pin in loads.get(port_block, []):
-        master, pins = cells[name]
-        if name == mux or pin == "SI":
-            continue
-        below = sinks(cells, loads, pins["Y"]) if REPEATER.match(master) else []
-        ports = {net.split("[")[0] for net, _, _ in tree(cells, loads, pins["Y"])} & outputs \
-            if REPEATER.match(master) else set()
-        functional = [sink for sink, sink_pin, _ in below if sink_pin != "SI"]
-        if ports - {"scan_out"}:
-            sys.exit(f"change_file: {name} drives the ports {sorted(ports)}")
-        if REPEATER.match(master) and "scan_out" in ports:
-            # The last flop of a chain drives its scan output
-            if functional:
-                sys.exit(f"change_file: {name} drives a scan output and logic")
-            continue
-        if REPEATER.match(master) and not any(sink == mux for sink, _, _ in below):
-            # A repeater that serves port_block alone moves whole, and a scan
-            # input behind it goes back onto the flop's own output.
-            if master.startswith("INV"):
-                sys.exit(f"change_file: inverter {name} on port_block")
-            lines.append(f"connect  {name}  {pin}  {reset}")
-            for sink, sink_pin, inverted in below:
-                if sink_pin == "SI":
-                    if inverted:
-                        sys.exit(f"change_file: scan input {sink} behind an inverter")
-                    lines.append(f"connect  {sink}  {sink_pin}  {port_block}")
-            moved += 1
-        elif REPEATER.match(master):
-            # Shared with the mux: its other loads move one by one
-            for sink, sink_pin, inverted in below:
-                if sink == mux or sink_pin == "SI":
-                    continue
-                flipped = inverted ^ master.startswith("INV")
-                lines.append(f"connect  {sink}  {sink_pin}  {target[flipped]}")
-                moved += 1
-        else:
-            lines.append(f"connect  {name}  {pin}  {reset}")
-            moved += 1
-    if moved == 0:
-        sys.exit(f"change_file: no load of port_block found in the {domain} domain")
-    return moved
+    lines.append(f"# {domain.capitalize()} domain: B1 joins B2 on the second flop's output")
+    lines.append(f"connect  {mux}  B1  {pins['B2']}")
 
 
 def main():
@@ -156,7 +72,7 @@ def main():
     parser.add_argument("--layers", default="M2 M7")
     args = parser.parse_args()
 
-    cells, loads, outputs = read_netlist(args.netlist)
+    cells, loads = read_netlist(args.netlist)
     lines = [
         f"# Reset mend of level {args.level}, written by eco/reset/change_file.py",
         f"# from {args.netlist}",
@@ -164,7 +80,7 @@ def main():
         f"layers  {args.layers}",
     ]
     for domain in DOMAINS:
-        mend(cells, loads, outputs, domain, lines)
+        mend(cells, loads, domain, lines)
     print("\n".join(lines))
 
 

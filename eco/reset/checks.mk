@@ -6,18 +6,23 @@
 RESET_SLICE_eco_reset        := slice
 RESET_SLICE_top_1200_reset   := slice_1200
 RESET_SLICE_top_lp_reset     := slice_lp
+RESET_SLICE_top_compact_reset := slice_compact
 RESET_SRC_eco_reset          := $(ECO_SRC)
 RESET_SRC_top_1200_reset     := $(MASK_SRC)
 RESET_SRC_top_lp_reset       := $(ECO_SRC)
+RESET_SRC_top_compact_reset  := $(ECO_SRC)
 RESET_SRC_TARGET_eco_reset   := eco-src
 RESET_SRC_TARGET_top_1200_reset := mask-src
 RESET_SRC_TARGET_top_lp_reset := eco-src
+RESET_SRC_TARGET_top_compact_reset := eco-src
 SIGNOFF_NAME_eco_reset       := chiffonier_mle_eco_reset
 SIGNOFF_NAME_top_1200_reset  := chiffonier_mle_1200_reset
 SIGNOFF_NAME_top_lp_reset    := chiffonier_mle_lp_reset
+SIGNOFF_NAME_top_compact_reset := chiffonier_mle_compact_reset
 SIGNOFF_REPORT_eco_reset     ?= $(BUILD)/signoff/chiffonier_mle_eco_reset/report.json
 SIGNOFF_REPORT_top_1200_reset ?= $(BUILD)/signoff/chiffonier_mle_1200_reset/report.json
 SIGNOFF_REPORT_top_lp_reset  ?= $(BUILD)/signoff/chiffonier_mle_lp_reset/report.json
+SIGNOFF_REPORT_top_compact_reset ?= $(BUILD)/signoff/chiffonier_mle_compact_reset/report.json
 
 # Inputs of the equivalence checker. The grade's changed top holds spare
 # flops of release 1.5, which the checker's copy of the netlist names after
@@ -86,15 +91,19 @@ flat-timing-$(1): $(TIMING_DIR)/$(RESET_SLICE_$(1))/extracted.spef $(TIMING_DIR)
 	  --top-spef $(TIMING_DIR)/$(1)/extracted.spef --slice-spef $(TIMING_DIR)/$(RESET_SLICE_$(1))/extracted.spef \
 	  --out $(TIMING_DIR)/flat_$(1)
 
-CHECKS_RESET += check-scan-$(1) check-xcheck-$(1) check-keepout-$(1) check-ir-$(1) scan-idle-$(1) flat-timing-$(1)
+# Correlation of the mended top with the wire table that its part's top uses
+rc-correlate-$(1): $(TIMING_DIR)/$(1)/paths.tsv
+	$(PYTHON) scripts/rc_correlate.py $(1)=$(TIMING_DIR)/$(1)/paths.tsv | tee $(TIMING_DIR)/rc_correlate_$(1).txt
+
+CHECKS_RESET += check-scan-$(1) check-xcheck-$(1) check-keepout-$(1) check-ir-$(1) scan-idle-$(1) flat-timing-$(1) rc-correlate-$(1)
 endef
 
 CHECKS_RESET :=
 $(foreach level,$(RESET_LEVELS),$(eval $(call reset_checks,$(level))))
-flat-timing-top_lp_reset: private TECH_DIR = $(LP_TECH_DIR)
+flat-timing-top_lp_reset flat-timing-top_compact_reset: private TECH_DIR = $(LP_TECH_DIR)
 
 checks-reset:
 	$(call run_checks,checks-reset,$(CHECKS_RESET))
 
-.PHONY: checks-reset $(CHECKS_RESET) $(foreach level,$(RESET_LEVELS),check-netlist-$(level) \
+.PHONY: checks-reset $(CHECKS_RESET) $(foreach level,$(RESET_LEVELS),check-netlist-$(level) rc-correlate-$(level) \
         equiv-final-$(level) equiv-final-scan-free-$(level))

@@ -11,25 +11,30 @@
 RESET_DIR    := $(BUILD)/reset_mend
 RESET_SYNC   := $(RESET_DIR)/rtl/reset_sync.sv
 RESET_PATCH  := eco/reset/rtl.patch
-RESET_LEVELS := eco_reset top_1200_reset top_lp_reset
+RESET_LEVELS := eco_reset top_1200_reset top_lp_reset top_compact_reset
 
 # Base of each mended level, the level whose settings its stage runs with,
 # and its sources
 RESET_BASE_eco_reset           := eco
 RESET_BASE_top_1200_reset      := top_1200_mask
 RESET_BASE_top_lp_reset        := top_lp
+RESET_BASE_top_compact_reset   := top_compact
 RESET_ENV_eco_reset            := top
 RESET_ENV_top_1200_reset       := top_1200
 RESET_ENV_top_lp_reset         := top_lp
+RESET_ENV_top_compact_reset    := top_compact
 RESET_SOURCES_eco_reset         = $(ECO_RTL_FILES)
 RESET_SOURCES_top_1200_reset    = $(MASK_RTL_FILES)
 RESET_SOURCES_top_lp_reset      = $(LP_RTL_FILES)
+RESET_SOURCES_top_compact_reset = $(LP_RTL_FILES)
 RESET_MARK_eco_reset           := $(ECO_MARK)
 RESET_MARK_top_1200_reset      := $(MASK_MARK)
 RESET_MARK_top_lp_reset        := $(ECO_MARK)
+RESET_MARK_top_compact_reset   := $(ECO_MARK)
 RESET_MARGINS_eco_reset        := flow/common/margins.tcl
 RESET_MARGINS_top_1200_reset   := $(GRADE_MARGINS)
 RESET_MARGINS_top_lp_reset     := $(LP_MARGINS)
+RESET_MARGINS_top_compact_reset := $(COMPACT_MARGINS)
 
 reset_sources = $(foreach file,$(RESET_SOURCES_$(1)),$(if $(filter %/rtl/reset_sync.sv,$(file)),$(RESET_SYNC),$(file)))
 
@@ -69,6 +74,7 @@ SDC_SHIFT_$(1)    := $$(SDC_SHIFT_$(RESET_ENV_$(1)))
 SDC_COMMON_$(1)   := $$(SDC_COMMON_$(RESET_ENV_$(1)))
 GATE_LATENCY_$(1) := $$(GATE_LATENCY_$(RESET_ENV_$(1)))
 GDS_FILES_$(1)    := $$(GDS_FILES_$(RESET_ENV_$(1)))
+TIMING_SETTINGS_$(1) := $$(TIMING_SETTINGS_$(RESET_ENV_$(1)))
 RESOLUTION_$(1)   := $$(RESOLUTION_top)
 
 $(STAMPS)/$(1)/synth.sha $(BUILD)/synth/$(1)/synth.v: private RTL_FILES = $$(call reset_sources,$(1))
@@ -114,11 +120,11 @@ endef
 $(foreach level,$(RESET_LEVELS),$(eval $(call reset_level,$(level))))
 
 # The revision's cell list serves its mended tops too
-$(foreach level,top_lp_reset,$(foreach path,$(STAMPS)/$(level) $(BUILD)/synth/$(level) $(BUILD)/pnr/$(level) \
+$(foreach level,top_lp_reset top_compact_reset,$(foreach path,$(STAMPS)/$(level) $(BUILD)/synth/$(level) $(BUILD)/pnr/$(level) \
   $(BUILD)/abstract/$(level) $(BUILD)/timing/$(level),$(eval $(path)/%: private TECH_DIR = $(LP_TECH_DIR))))
-$(foreach level,top_lp_reset,$(eval $(STAMPS)/$(level)/%: private DONT_USE_FILE = $(LP_TECH_DIR)/dont_use.txt))
-$(foreach level,top_lp_reset,$(eval $(BUILD)/synth/$(level)/%: private DONT_USE_FILE = $(LP_TECH_DIR)/dont_use.txt))
-$(foreach level,top_lp_reset,$(eval $(STAMPS)/$(level)/synth.sha: $(LP_TECH_DIR)/dont_use.txt))
+$(foreach level,top_lp_reset top_compact_reset,$(eval $(STAMPS)/$(level)/%: private DONT_USE_FILE = $(LP_TECH_DIR)/dont_use.txt))
+$(foreach level,top_lp_reset top_compact_reset,$(eval $(BUILD)/synth/$(level)/%: private DONT_USE_FILE = $(LP_TECH_DIR)/dont_use.txt))
+$(foreach level,top_lp_reset top_compact_reset,$(eval $(STAMPS)/$(level)/synth.sha: $(LP_TECH_DIR)/dont_use.txt))
 
 final-reset: $(foreach level,$(RESET_LEVELS),final-$(level))
 
@@ -131,6 +137,7 @@ final-reset: $(foreach level,$(RESET_LEVELS),final-$(level))
 CONFIG_eco_reset      := signoff/chiffonier_mle_eco_reset.toml
 CONFIG_top_1200_reset := signoff/chiffonier_mle_1200_reset.toml
 CONFIG_top_lp_reset   := signoff/chiffonier_mle_lp_reset.toml
+CONFIG_top_compact_reset := signoff/chiffonier_mle_compact_reset.toml
 
 signoff-eco_reset: signoff-slice reset-src eco-src synth-eco_reset final-eco_reset
 	$(SIGNOFF) run $(CONFIG_eco_reset) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -141,7 +148,10 @@ signoff-top_1200_reset: signoff-slice_1200 reset-src mask-src synth-top_1200_res
 signoff-top_lp_reset: signoff-slice_lp reset-src eco-src synth-top_lp_reset final-top_lp_reset
 	$(SIGNOFF) run $(CONFIG_top_lp_reset) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff: signoff-eco_reset signoff-top_1200_reset signoff-top_lp_reset
+signoff-top_compact_reset: signoff-slice_compact reset-src eco-src synth-top_compact_reset final-top_compact_reset
+	$(SIGNOFF) run $(CONFIG_top_compact_reset) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff: signoff-eco_reset signoff-top_1200_reset signoff-top_lp_reset signoff-top_compact_reset
 
 # Lock, design and bench of each mended top, from its sources
 ci-function-eco_reset: reset-src eco-src
@@ -153,5 +163,22 @@ ci-function-top_1200_reset: reset-src mask-src
 ci-function-top_lp_reset: reset-src eco-src
 	$(SIGNOFF) run $(CONFIG_top_lp_reset) --only lock,design,bench --out $(CI_DIR)/function_top_lp_reset
 
+ci-function-top_compact_reset: reset-src eco-src
+	$(SIGNOFF) run $(CONFIG_top_compact_reset) --only lock,design,bench --out $(CI_DIR)/function_top_compact_reset
+
 .PHONY: $(foreach level,$(RESET_LEVELS),signoff-$(level) ci-function-$(level))
 include eco/reset/checks.mk
+
+# ------------------------------------------------------------------------------
+# Views and hand-off
+# ------------------------------------------------------------------------------
+
+# Each mended top is handed off with its part's slice, for example
+# make handoff HANDOFF_LEVELS="slice_lp top_lp_reset".
+$(foreach level,$(RESET_LEVELS),$(eval HANDOFF_SDC_SETTINGS_$(level)_shift := GATES_FREE=1))
+LIMITS_top_lp_reset := $(LIMITS_top_lp)
+LIMITS_top_compact_reset := $(LIMITS_top_compact)
+$(foreach level,$(RESET_LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(RESET_LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+$(foreach level,$(RESET_LEVELS),$(eval $(call handoff_rules,$(level))))
+$(BUILD)/handoff_work_lp_reset/% $(BUILD)/handoff_work_compact_reset/%: private TECH_DIR = $(LP_TECH_DIR)
