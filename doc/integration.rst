@@ -568,3 +568,39 @@ revision does, and 91.0 mW of the unit's figure is the fixed memory
 power of the limits. The static drop is 0.37% in the slice and 1.36% at
 the top, 1.73% in all. Power and drop rest on the typical-only memory
 views and are estimates.
+
+15 Mended tops
+==============
+
+Each released part has a mended top that replaces its shipped top in the
+same slot: ``chiffonier_mle_eco_reset`` for the 1.06 GHz part,
+``chiffonier_mle_1200_reset`` for the 1.2 GHz grade and
+``chiffonier_mle_lp_reset`` for the low-power revision, and
+``chiffonier_mle_compact_reset`` is the top of the compact derivative
+that release 1.7 is to ship. Each is a metal
+change on the shipped top's routed layout, so its die, pins, pin order,
+cells and their places, fill, the supply grid and every mask from V7 up
+are those of the shipped top. The designs keep the name
+``chiffonier_mle`` and take the slice of their part unchanged.
+
+Only test mode behaves differently. With ``scan_mode`` at 1 the logic of
+each domain is reset only while its pin is low and its synchronizer holds
+the domain in reset, so no input port takes a transfer while the logic
+behind it is in reset (interface document, section 7). In functional use
+the mended tops behave as the shipped ones. A tester that resets the
+block in test mode must hold each pin low across at least three rising
+edges of its clock, which the minimum length of section 4 gives at every
+test-mode clock period.
+
+``make handoff HANDOFF_LEVELS="slice eco_reset"``, ``"slice_1200
+top_1200_reset"``, ``"slice_lp top_lp_reset"`` and ``"slice_compact
+top_compact_reset"`` write the four sets to ``build/handoff_reset/``,
+``build/handoff_1200_reset/``, ``build/handoff_lp_reset/`` and
+``build/handoff_compact_reset/`` with the files of section 1 and a
+manifest of release 1.7, the last two with their power files. The grade's mended set holds no spare inventory of its own.
+The mend takes no spare, so the inventory of the set of release 1.5
+(``build/handoff_1200_mask/``) holds for it. Loaded alone into OpenSTA,
+each mended set gives the setup and hold WNS of its sign-off within 1 ps
+in both modes at SS and FF (``make handoff-timing``: 0.57 ps for the
+1.06 GHz part, 0.67 ps for the revision and
+0.24 ps for the derivative, on the development build of ``f2ba91c``).

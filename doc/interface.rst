@@ -456,6 +456,7 @@ Release and level       Configuration                 Bit 0  Bit 1
 1.5 changed top         ``chiffonier_mle_1200_mask``  CMD_EN STALE_MASK
 1.6 low-power top       ``chiffonier_mle_lp``         CMD_EN reads 0, ignored
 1.7 compact top         ``chiffonier_mle_compact``    CMD_EN reads 0, ignored
+mended tops (section 7) as their released top
 ======================= ============================= ====== ================
 
 5.4 Access outcomes
@@ -516,8 +517,10 @@ after the pin falls and leaves it at the second edge after the pin rises.
 The minimum length of either reset is four ``ring_clk`` cycles (40 ns), with
 both clocks running. A shorter core reset is outside this specification.
 In scan mode it can leave registers behind the clock gates of the
-low-power revision and the compact derivative with their old values, and
-SESSION may then read the old table count (specification, section 5.3).
+low-power top as released in 1.6 with their old values, and SESSION may
+then read the old table count (specification, section 5.3), and in the
+mended tops of section 7 it resets nothing if it spans fewer than three
+rising edges.
 
 A core reset alone clears the command register, challenges, the written
 flags of release 1.2, sessions, the skid buffer, the datapath, the result
@@ -549,11 +552,46 @@ accepts a frame header.
 ======
 
 ``scan_mode`` is 1 in the test modes and 0 in functional use. With it at 1
-the reset synchronizers are bypassed for the logic, so each domain's logic
-follows its reset pin, while the ready and valid outputs keep the two-edge
-timing of section 6. The function is otherwise the same as in functional
-use, and the unit works with ``core_clk`` at any period from 943 ps to
-10 ns. ``scan_en`` = 1 shifts every chain and forces every clock gate on.
+the logic of each domain is held in reset only while both its pin is low
+and its synchronizer holds the domain in reset as section 6 gives it. The
+logic thus enters reset as in functional use and leaves it as soon as the
+pin rises, two edges before the ports resume. A pin held low across fewer
+than three rising edges resets nothing. The ready and valid outputs keep
+the timing of section 6, so ``cmd_ready``, ``wit_ready`` and
+``ring_in_ready`` are 0 at every edge at which the logic behind them is in
+reset, and ``res_valid`` is 0 from the cycle after the domain enters
+reset, as in functional use. The ring node sees the core logic's reset
+through its two flip-flops, so the window of section 6 opens as in
+functional use and closes up to two ``core_clk`` edges earlier, and a ring
+write that meets it is not performed and gets NACK = 1 (section 5.4). The
+function is otherwise the same as in functional use, and the unit works
+with ``core_clk`` at any period from 943 ps to 10 ns.
+
+This holds for the mended tops of the table below. The tops as released up
+to release 1.6 and the compact derivative's top take the logic's reset in
+test mode from the pin alone, while the ready outputs keep the timing of
+section 6. In test mode the command and ring input ports of those tops can
+each take a transfer at the first two edges at which the logic behind them
+is in reset and the witness port at the first, ``res_valid`` and
+``ring_out_valid`` fall at the first edge after the pin falls, and the
+ring node sees the logic's reset, which follows the pin. Each mended top
+is its part's top with a metal change, so it keeps that top's frame, cells
+and pins. The compact derivative is not yet released, and its mended top
+is the one to ship.
+
+=============================== ================================== ===========
+Top as released                 Mended top                         Part
+=============================== ================================== ===========
+``chiffonier_mle_eco``          ``chiffonier_mle_eco_reset``       1.06 GHz
+``chiffonier_mle_1200_mask``    ``chiffonier_mle_1200_reset``      1.2 GHz
+``chiffonier_mle_lp``           ``chiffonier_mle_lp_reset``        low-power
+``chiffonier_mle_compact``      ``chiffonier_mle_compact_reset``   compact
+=============================== ================================== ===========
+
+The top of release 1.1 and the grade top of release 1.4 stand only as the
+bases of their changed tops and are not mended.
+
+``scan_en`` = 1 shifts every chain and forces every clock gate on.
 ``scan_in[i]`` and ``scan_out[i]`` belong to the same chain. Chains 0 to 15
 are those of the slices (slice s, chain k at index 4s + k), chains 16 to
 18 hold the top's core-domain flip-flops and chain 19 its ring-domain

@@ -351,14 +351,36 @@ and 1.10 on the typical-only macros.
 
 The functional mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0. The
 scan shift mode ``shift`` holds both at 1 and runs both clocks at 10 ns.
-In ``shift`` every clock gate is forced on through its test enable, and
-each reset synchronizer is bypassed so that the domain's logic follows its
-reset pin. The ready and valid outputs keep the synchronizer's timing in
-every mode, so the pin never reaches an output port through the bypass. The
-bypass mux is an AND-OR kit cell inside the ``reset_sync`` wrapper, so that
-case analysis on ``scan_mode`` blocks the pin structurally in ``func``.
-Synthesis had otherwise folded the mux into a consensus term that let the
-raw reset reach every synchronous reset in the crossing analysis.
+In ``shift`` every clock gate is forced on through its test enable. With
+``scan_mode`` at 1 the logic's reset is the pin qualified by the
+synchronizer: the bypass cell gives a reset only while the pin is low and
+the second flip-flop holds the domain in reset. ``port_block``, the
+second flip-flop, blocks the ready and valid outputs in every mode, so
+no input port takes a transfer while the logic behind it is in reset, and
+the pin never reaches an output port. The bypass is an AND-OR kit cell
+inside the ``reset_sync`` wrapper, so that case analysis on ``scan_mode``
+blocks the pin structurally in ``func``. Synthesis had otherwise folded
+the mux into a consensus term that let the raw reset reach every
+synchronous reset in the crossing analysis.
+
+The tops as released up to release 1.6 and the compact derivative's top
+take the logic's reset in scan mode from the pin alone. A registered ready
+output cannot fall at the edge at which the pin first resets the logic, so
+in test mode their command and ring input ports take transfers at the
+first two edges at which their logic is in reset and the witness port at
+the first. The mend (``eco/reset/rtl.patch``) moves the bypass cell's
+second AND input from the inverted ``scan_mode`` to the second flip-flop,
+so that its output is the OR of the pin's term and the second flip-flop.
+It changes ``rtl/reset_sync.sv`` alone and nothing in functional use, and
+the inverter of ``scan_mode`` goes. The mended tops are metal changes on
+the routed tops of the released parts and of the compact derivative
+(interface document, section 7), which move one pin in each domain and
+leave the inverter without loads. ``make reset-test-mode-eco``, ``-mask``
+and ``-lp`` offer a transfer on every input port in every cycle across
+resets at random phases, on each part's sources with the mend, in test
+mode at the part's period and at 10 ns and in functional use. The
+``reset-test-mode-before-*`` targets run the same bench on the sources
+without the mend and pass only when it fails there.
 
 5.3 Resets
 ----------
@@ -418,14 +440,22 @@ as an internal reset of at least one ``core_clk`` cycle, which clears
 every core register, those behind the clock gates of the low-power
 revision included.
 
-With ``scan_mode`` at 1 the core reset follows the pin. In the 1.06 GHz
-part of releases 1.0 to 1.2 and in the 1.2 GHz grade the only clock gates
-stand in the memory wrappers, so a pin held low across one rising edge of
-``core_clk`` clears every core register. In the low-power revision and
-its compact derivative the top's gates take their reset term from
-``port_block``, which is asserted two ``core_clk`` edges after the pin
-falls (section 15.7). A register behind such a gate is reset only at an
-edge at which both hold the core in reset, so the pin must stay low
+With ``scan_mode`` at 1 in a mended top,
+the core logic is reset only while the pin is low and the synchronizer's
+second flip-flop holds the core in reset, and the top gates of the
+low-power revision and the derivative take their reset term from that
+flip-flop. A pin held low across fewer than three
+rising edges of ``core_clk`` therefore resets nothing, and a longer one
+resets every core register, those behind clock gates included, from the
+second flip-flop's edge until the pin rises. In the tops as released up
+to release 1.6 the core reset follows the pin. In the 1.06 GHz part of
+releases 1.0 to 1.2 and in the 1.2 GHz grade the only clock gates stand in
+the memory wrappers, so a pin held low across one rising edge clears every
+core register there.
+In the low-power top of release 1.6 the top's gates take their reset term
+from ``port_block``, which is asserted two ``core_clk`` edges after the
+pin falls (section 15.7). A register behind such a gate is reset only at
+an edge at which both hold the core in reset, so the pin must stay low
 across at least three rising edges. After a pulse across one or two
 edges every ungated register is reset, and the groups in the table below
 keep their values until they are next loaded. The first session after
@@ -455,7 +485,9 @@ edges, so the minimum clears every register of every part. ``make
 reset-short-lp`` and ``make reset-short-eco`` run the short-reset bench
 on the revision and on the sources of release 1.2 at lengths of four to
 six cycles, and with ``SHORT_RESET_CYCLES=1`` at one cycle, where the
-revision's SESSION check fails as described and release 1.2 passes.
+revision's SESSION check fails as described and release 1.2 passes. ``make
+reset-short-mended-lp`` runs the lengths of four to six cycles on the
+revision's mended sources, which pass.
 
 5.4 Crossings
 -------------
@@ -931,10 +963,17 @@ global routes, so that the padding of memory inputs is made before its
 slack is taken. The repairs also size cells on paths that meet, and spend
 slack down to their own margin, so the largest shift near the target
 exceeds margin + 10 ps at some stages and grows when the margins are
-raised. The margins therefore rest on the escape check: ``make
-check-margins`` fails when an endpoint meets its margin at a stage and
-misses by more than 10 ps at sign-off. The run record "Setup margins by
-stage" gives the derivation, the checks and a build at a shorter period.
+raised. ``make check-margins`` fails when an endpoint meets its margin at
+a stage and misses by more than 10 ps at sign-off, which no build that
+signs off can show, and when a stage's largest shift among the endpoints
+within 200 ps of their margined target is over margin + 10 ps, since such
+an endpoint would escape on a build whose clock put it at its target. On
+the development build of the reset mend the slice fails at synthesis,
+placement and the clock tree and the top at global route, and every other
+margin set fails too (run record "Reset synchronizer mend in test mode,
+and stage margins"). The margins therefore stand as unmet in
+``tb/pending``. The run record "Setup margins by stage" gives the
+derivation and a build of the slice at a shorter period.
 
 10.4 Parasitic correlation
 --------------------------
@@ -1079,7 +1118,10 @@ top      230         115         45          20
 ======== =========== =========== =========== =============
 
 ``make check-margins-1200`` finds no endpoint that meets its margin after
-the clock tree and misses by more than 10 ps at sign-off. The wire table
+the clock tree and misses by more than 10 ps at sign-off. The slice passes
+the shift bar of section 10.3 at every stage, and the top fails it at all
+four (256.5 ps against 240 at synthesis, 200.8 against 125 at placement,
+55.3 against 55 at the tree, 35.1 against 30 at global route). The wire table
 of section 10.4 is used unchanged, and the 1,000 worst setup paths of each
 grade level lie within 5% of extraction (worst -4.00% in the slice and
 +4.18% at the top).
@@ -1619,6 +1661,11 @@ The gated registers of the top are therefore reset in scan mode only
 when the pin stays low across at least three rising edges of
 ``core_clk``, which the minimum reset length of section 5.3 ensures.
 
+The mend of section 5.2 leaves ``port_block`` as it is and resets the
+logic in scan mode only while ``port_block`` holds, so the gated registers
+of the mended low-power and compact tops are reset
+with the others at every length of the pulse.
+
 A second flop beside the last stage, loaded from the first stage, was
 tried first. Sign-off's crossing check requires the first stage of a
 synchronizer to feed one flop of its own clock and nothing else, and
@@ -1641,11 +1688,11 @@ is missing from its file or the file names another pin.
 
 The revision's stage margins stand in ``flow/common/margins_lp.tcl``, with
 the values of the 1.06 GHz part. ``make check-margins-lp`` holds them to
-the rule of section 10.3 on the revision's layouts, and no endpoint
-escapes its margin. The top's synthesis and placement stages shift more
-than margin + 10 ps at some endpoints that meet their targets with room,
-so ``make stage-margins-lp`` would raise those two margins, which was not
-done. The gated branches add insertion delay and skew between gated and
+the rule of section 10.3 on the revision's layouts. No endpoint escapes,
+and the slice passes at every stage, but the top's synthesis and
+placement stages shift more than margin + 10 ps (185.7 ps against 185 and
+121.0 ps against 85), so the check fails there. ``make stage-margins-lp``
+would raise those two margins, which was not done. The gated branches add insertion delay and skew between gated and
 free-running registers, which hold repair at FF must absorb. Setup is
 checked at SS and hold at SS and FF, as for release 1.2. At sign-off the
 slice has +171.2 ps of setup slack and +8.6 ps of hold slack, the top
@@ -1944,10 +1991,10 @@ synthesis, so that its synthesis equals the revision's, and 15 ps at
 global route. The top keeps the revision's margins.
 
 ``make check-margins-compact`` holds the margins to the rule of section
-10.3 on the derivative's layouts. No endpoint escapes. Seven stages shift
-more than margin + 10 ps at endpoints that meet their targets with room,
-the slice's placement by 104.8 ps against 45 ps, so ``make
-stage-margins-compact`` would raise them, which was not done. The latency
+10.3 on the derivative's layouts. No endpoint escapes, but seven stages
+shift more than margin + 10 ps, the slice's placement by 104.8 ps
+against 45 ps, so the check fails. ``make stage-margins-compact`` would
+raise them, which was not done. The latency
 files are written from the derivative's own routed levels by ``make
 gate-latency-compact``.
 

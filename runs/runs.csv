@@ -94,3 +94,10 @@ v17_c2_inner,mle_slice_compact,placement,0.0883,0.000,,0,,,compact_1_7.rst,"Oute
 v17_c4,mle_slice_compact,signed off,0.0277,0.000,0.0099,0,0,1754.3,compact_1_7.rst,"Latency files of the derivative: all checks but record passed; 33.745 mW; RC correlation -5.53% on 8 paths."
 v17_c10,mle_slice_compact,signed off,0.0345,0.000,0.0100,0,0,1767.9,compact_1_7.rst,"Slice's own wire table (slice of run 5): SIGNOFF PASS, 28 checks, recorded; 33.766 mW; RC correlation -5.07% on 4 paths (open); development build of b312fff."
 v17_c10,chiffonier_mle_compact,signed off,0.0694,0.000,0.0093,0,0,2763.4,compact_1_7.rst,"Port hold margin 30 ps: SIGNOFF PASS, 29 checks, recorded; unit 151.244 mW (goal 153.3 mW); flat +34.4 / +9.1 ps; RC correlation -3.81% / +3.62%; development build of b312fff."
+v17_reset_a1,chiffonier_mle_eco_reset,routed,-0.0087,-0.009,0.0114,0,0,,reset_mend.rst,"First patch (bypass from the first flop); port_block loads moved to the nearest reset leaf: wit_ready misses its port budget by 8.7 ps at the stage's timing."
+v17_reset_a2,chiffonier_mle_eco_reset,sign-off,,,,0,0,,reset_mend.rst,"First patch, port_block loads moved to the reset root (+113.2 ps at the stage): the locked bench's scan-mode ring run fails on RTL and netlists (ring_in_ready 1 while the ring domain is in reset); patch dropped."
+v17_reset_a3,chiffonier_mle_lp_reset,routed,0.0725,0.000,0.0048,0,0,,reset_mend.rst,"First patch: the change file moved the scan output buffer of chain 19; scan flush 168 of 169 flops; generator mended."
+v17_reset_c1,chiffonier_mle_compact,routed,0.0849,0.000,0.0093,0,0,,reset_mend.rst,"Compact top synthesized and laid out again with the patch as kept: RC correlation 4 top paths outside 5% (+6.83%); layout not kept."
+v17_reset_b1,chiffonier_mle_eco_reset,signed off,0.1176,0.000,0.0113,0,0,2798.4,reset_mend.rst,"Patch as kept (B1 on the second flop), metal change on the 1.2 top: SIGNOFF PASS 30, recorded; 4 nets rerouted, no cell changed; figures as released."
+v17_reset_b3,chiffonier_mle_lp_reset,signed off,0.0807,0.000,0.0060,0,0,2693.6,reset_mend.rst,"Metal change on the low-power top: SIGNOFF PASS 30, recorded; 4 nets rerouted; 151.261 mW as released."
+v17_reset_b4,chiffonier_mle_compact_reset,signed off,0.0694,0.000,0.0093,0,0,2763.4,reset_mend.rst,"Metal change on the compact top: SIGNOFF PASS 30, recorded; 5 nets rerouted; 151.244 mW; RC correlation -3.82 / +3.62%."

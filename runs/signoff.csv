@@ -79,6 +79,22 @@ chiffonier_mle_compact,setup_slack_ns,0.069443
 chiffonier_mle_compact,synth_cells,14093
 chiffonier_mle_compact,timed_endpoints,15102
 chiffonier_mle_compact,wire_length_um,183025
+chiffonier_mle_compact_reset,bench_build_cycles,614
+chiffonier_mle_compact_reset,bench_stream_cycles,8212
+chiffonier_mle_compact_reset,bench_tail_cycles,21
+chiffonier_mle_compact_reset,cell_area_um2,2763.41
+chiffonier_mle_compact_reset,core_area_um2,52530.5
+chiffonier_mle_compact_reset,die_area_um2,53539.6
+chiffonier_mle_compact_reset,excepted_endpoints,2686
+chiffonier_mle_compact_reset,exceptions,12
+chiffonier_mle_compact_reset,hold_slack_ns,0.009292
+chiffonier_mle_compact_reset,max_delays_ns,0.943
+chiffonier_mle_compact_reset,period_ns,0.943
+chiffonier_mle_compact_reset,power_mw,151.244
+chiffonier_mle_compact_reset,setup_slack_ns,0.069417
+chiffonier_mle_compact_reset,synth_cells,13578
+chiffonier_mle_compact_reset,timed_endpoints,15102
+chiffonier_mle_compact_reset,wire_length_um,183022
 chiffonier_mle_eco,bench_build_cycles,614
 chiffonier_mle_eco,bench_stream_cycles,8212
 chiffonier_mle_eco,bench_tail_cycles,21
@@ -95,6 +111,22 @@ chiffonier_mle_eco,setup_slack_ns,0.117613
 chiffonier_mle_eco,synth_cells,14577
 chiffonier_mle_eco,timed_endpoints,15066
 chiffonier_mle_eco,wire_length_um,189250
+chiffonier_mle_eco_reset,bench_build_cycles,614
+chiffonier_mle_eco_reset,bench_stream_cycles,8212
+chiffonier_mle_eco_reset,bench_tail_cycles,21
+chiffonier_mle_eco_reset,cell_area_um2,2798.4
+chiffonier_mle_eco_reset,core_area_um2,67529.4
+chiffonier_mle_eco_reset,die_area_um2,68673
+chiffonier_mle_eco_reset,excepted_endpoints,2686
+chiffonier_mle_eco_reset,exceptions,12
+chiffonier_mle_eco_reset,hold_slack_ns,0.011345
+chiffonier_mle_eco_reset,max_delays_ns,0.943
+chiffonier_mle_eco_reset,period_ns,0.943
+chiffonier_mle_eco_reset,power_mw,159.28
+chiffonier_mle_eco_reset,setup_slack_ns,0.117613
+chiffonier_mle_eco_reset,synth_cells,14703
+chiffonier_mle_eco_reset,timed_endpoints,15066
+chiffonier_mle_eco_reset,wire_length_um,189249
 chiffonier_mle_lp,bench_build_cycles,614
 chiffonier_mle_lp,bench_stream_cycles,8212
 chiffonier_mle_lp,bench_tail_cycles,21
@@ -111,6 +143,22 @@ chiffonier_mle_lp,setup_slack_ns,0.062773
 chiffonier_mle_lp,synth_cells,13975
 chiffonier_mle_lp,timed_endpoints,15102
 chiffonier_mle_lp,wire_length_um,193447
+chiffonier_mle_lp_reset,bench_build_cycles,614
+chiffonier_mle_lp_reset,bench_stream_cycles,8212
+chiffonier_mle_lp_reset,bench_tail_cycles,21
+chiffonier_mle_lp_reset,cell_area_um2,2693.63
+chiffonier_mle_lp_reset,core_area_um2,67529.4
+chiffonier_mle_lp_reset,die_area_um2,68673
+chiffonier_mle_lp_reset,excepted_endpoints,2686
+chiffonier_mle_lp_reset,exceptions,12
+chiffonier_mle_lp_reset,hold_slack_ns,0.006008
+chiffonier_mle_lp_reset,max_delays_ns,0.943
+chiffonier_mle_lp_reset,period_ns,0.943
+chiffonier_mle_lp_reset,power_mw,151.261
+chiffonier_mle_lp_reset,setup_slack_ns,0.080688
+chiffonier_mle_lp_reset,synth_cells,13795
+chiffonier_mle_lp_reset,timed_endpoints,15102
+chiffonier_mle_lp_reset,wire_length_um,193247
 mle_slice,bench_build_cycles,614
 mle_slice,bench_stream_cycles,8212
 mle_slice,bench_tail_cycles,21

@@ -30,63 +30,78 @@ framed and only its rerouted nets drawn in
 
 ### Release 1.7, in progress
 
-Release 1.7 adds a compact derivative of the low-power revision for a
-smaller slot in the chip: the revision's sources, function, bench, ports,
-clocks, modes and targets in an outline that starts the partition at 70%
-utilization. Its levels `slice_compact` and `top_compact`
-(configurations `mle_slice_compact` and `chiffonier_mle_compact`) have
-their outline, bank arrangement, pins, grid, margins, latency files and
-routing settings as level settings in `compact/compact.mk`
-(specification, section 16). The slice core is 71.280 x 88.560 um
-(71.2% at the start, aspect 1.242) in a die of 6,662.5 um2 against
-8,689.2 um2, each lane's four banks in a two-by-two block at its side of
-the core; the top is 273.888 x 195.480 um, 53,539.6 um2 against
-68,673.0 um2, with a keep-out of 78.19 x 68.58 um.
+Release 1.7 mends the reset synchronizers of every top that a released
+part ships, judges the stage margins by a check that can fail, and adds a
+compact derivative of the low-power revision. Its figures below come from
+the development build of commit `f2ba91c`; no release run of 1.7 has
+been made, so release 1.6 below stays the release.
 
-On the development build of commit `b312fff` both levels give SIGNOFF
-PASS: the slice with +34.5 ps of setup and +10.0 ps of hold slack, the
-top with +69.4 and +9.3 ps, flat timing with the four slices +34.4 ps at
-SS and +9.1 ps at FF, and the unit draws 151.244 mW on the workload
-against the goal of 153.3 mW (release 1.6: 151.261 mW). Every own check
-of `make checks-compact` passes but the slice's wire-table correlation,
-which stands open in `tb/pending`. The release run of 1.7 (all twelve
-configurations with `--release`, hand-off sets and compares in a clean
-checkout) was started on commit `9abbef6`; in it all twelve
-configurations have given SIGNOFF PASS with `--release` (the derivative's
-with the development build's figures, whose layouts the release build
-reproduces byte for byte), and the own checks, the hand-off sets and the
-compares were still to come when these notes were written. Release 1.6
-below stays the release until that run is recorded.
+In test mode (`scan_mode` 1, `scan_en` 0) the released tops' logic took
+its reset from the pin, one edge before a registered ready output could
+fall, so the command, witness and ring input ports took transfers at
+edges at which the logic behind them was in reset. The mend
+(`eco/reset/rtl.patch`, `rtl/reset_sync.sv` alone) resets the logic in
+test mode only while the pin is low and the synchronizer's second
+flip-flop, which blocks the ports, holds the domain in reset, and changes
+nothing in functional use (interface, section 7; specification, section
+5.2). Each part's shipped top keeps its layout, and its mended top is a
+metal change on it that moves one pin of the bypass cell in each domain,
+adds, removes, resizes and moves no cell and keeps the masks from V7 up:
 
-Closed on the development build: the outline by the nearest-70% rule
-within the aspect check (CD-1), the bands and keep-out by the released
-rule (CD-2), the two-by-two bank blocks, both variants compared at
-placement and the edge variant kept (CD-3), the bump sites of the new die
-with an early drop estimate of about 1.75% against the measured 1.359%
-(CD-4); the cause of the revision's over-repair (placement and tree
-margins that covered slack later given back, not the estimate's shift),
-so the derivative's slice ends at +34.5 ps with 19.6% LVT and 5.3% SLVT
-cells against +171.2 ps, 31.8% and 10.2%; what a core reset shorter than
-the minimum does in each part (specification, section 5.3).
+| Part | Released top | Mended top | Nets rerouted | Sign-off |
+| --- | --- | --- | --- | --- |
+| 1.06 GHz | `chiffonier_mle_eco` | `chiffonier_mle_eco_reset` | 4 | PASS 30: +117.6 / +11.3 ps, 159.28 mW, as released |
+| 1.2 GHz | `chiffonier_mle_1200_mask` | `chiffonier_mle_1200_reset` | 4 | sign-off not finished at this commit |
+| low-power | `chiffonier_mle_lp` | `chiffonier_mle_lp_reset` | 4 | PASS 30: +80.7 / +6.0 ps, 151.261 mW, as released |
+| compact (1.7) | `chiffonier_mle_compact` | `chiffonier_mle_compact_reset` | 5 | PASS 30: +69.4 / +9.3 ps, 151.244 mW, as on `b312fff` |
+
+The bench `tb/reset_test_mode_tb.sv`
+offers a transfer on every input port in every cycle across resets at
+random phases: on each part's sources without the mend it finds 69 or 70
+transfers while the logic is in reset in 30 resets, and with the mend
+none, in test mode at 943 or 833 ps and at 10 ns and in functional use
+(`make reset-test-mode-*`, in CI with the runs that must fail). Each
+mended top passes its own checks (`make checks-reset`: scan flush,
+X check, final netlist equal to the mended RTL with `scan_en` low and
+different with it free, keep-out, IR sum, flat timing).
+
+The stage-margin checks failed only on an escape, which no build that
+signs off can show. They now also fail on a stage whose largest shift
+near its margined target is over margin + 10 ps, and every margin set
+fails on this build: 17 of 32 stages are over, in every level but the
+grade's and the revision's slices (tables below, run record "Reset synchronizer mend in
+test mode, and stage margins"). No endpoint escapes. The margins were not
+derived again, since that needs a new layout of every released level, so
+they stand open in `tb/pending` (`margins_*`).
+
+The compact derivative keeps its outline: the slice core is 71.280 x
+88.560 um (71.2% at the start, aspect 1.242) in a die of 6,662.5 um2
+against 8,689.2 um2, each lane's four banks in a two-by-two block at its
+side of the core, and the top is 273.888 x 195.480 um, 53,539.6 um2
+against 68,673.0 um2 (specification, section 16). Both levels of the
+derivative gave SIGNOFF PASS on the development build of commit
+`b312fff`. On this build the slice gives SIGNOFF PASS again and the
+mended top signs off with that top's setup, hold and power figures: the
+unit draws 151.244 mW on the workload against the goal of 153.3 mW.
 
 Open for release 1.7:
 
-* The slice's 1,000 worst setup paths do not all lie within 5% of
-  extraction: 4 read-bank select paths read -5.07% with the slice's
-  refitted table, after four attempts (`tb/pending`, specification
-  section 16.6). The top reads 1,000 of 1,000 within 5%.
-* The end of the release run (`make
-  checks`, the five hand-off sets, released-compare against release 1.6
-  and spareless-compare against 1.3), its record and release note, and a
-  CI run made alone on the release commit. The run will take about four
-  hours, over the three asked: its sign-off runs go four at a time on
-  three cores each, but the grade's chain (slice, top, changed top) and
-  the checks and hand-off sets at the end run one after another.
-* `runs/signoff.csv` still holds the revision top's figures from the
-  development build before its long nets were held to M4. Sign-off
-  refuses `--record` in a release run ("write it in a run of your own"),
-  so the release build's figures are to be recorded by runs of their own
-  on that build.
+* Stage margins of every part (`tb/pending`, `margins_*`).
+* The compact slice's wire-table correlation (4 paths at -5.07% after
+  four attempts) and, since the mend, one path of its top at -5.07%
+  (`tb/pending`, `compact_rc_correlate`).
+* The top of release 1.1 and the grade top of release 1.4 were not mended.
+  Each stands only as the base of its part's changed top, which took its
+  slot in release 1.2 and 1.5.
+* The release run of 1.7 (all configurations with `--release`, every own
+  check, the hand-off sets with their timing and the compares in a clean
+  checkout), its record and release note, and a CI run made alone on the
+  release commit. A release run started on an earlier commit signed off
+  all twelve configurations of that commit, but its build was lost
+  before its checks, hand-off sets and compares ran.
+* `runs/signoff.csv` holds the released configurations' figures from
+  development builds. Sign-off refuses `--record` in a release run, so
+  the release build's figures need runs of their own on that build.
 
 ### Release 1.6
 
@@ -247,7 +262,8 @@ of the released levels equals that of release 1.5.
 | Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | 0.29%, 1.24%, sum 1.52% (estimate) | 0.30%, 1.43%, sum 1.73% (estimate) | full sign-off (ir); `make checks` (`check-ir-eco`, `check-ir-1200`) |
 | Clock cells | x4 drive and up | weakest x4 | weakest x4 | `make checks` (clock cells) |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.22%, top +4.99% | slice -4.87% with its refitted table, top +4.48% with the 1.1 table | `make checks` (`rc-correlate-eco`, `rc-correlate-1200`) |
-| Stage margins: no endpoint meeting its margin after CTS misses by more than 10 ps | 10 ps | no escape | no escape, margins derived at 833 ps | `make checks` (`check-margins`, `check-margins-1200`) |
+| Stage margins: no endpoint meeting its margin after CTS misses by more than 10 ps | 10 ps, no stage shifting more than margin + 10 ps near its target | **unmet**: no escape, but the slice shifts 266.4, 244.9 and 175.9 ps at synthesis, placement and CTS against 220, 205 and 155, and the top 29.1 ps at global route against 20 | **unmet**: no escape and the slice passes, but the top shifts 256.5, 200.8, 55.3 and 35.1 ps against 240, 125, 55 and 30 | `make check-margins`, `make check-margins-1200` on the development build of `f2ba91c` |
+| No input port takes a transfer while the logic behind it is in reset, test mode included | none | mended top `chiffonier_mle_eco_reset`: none in 30 resets at random phases; released top: 70 | mended top `chiffonier_mle_1200_reset`: none; released top: 69 | `make reset-test-mode-eco`, `make reset-test-mode-mask` and their `-before-` runs, development build of `f2ba91c` |
 | Build of both tables | ≤ 800 cycles | 614 (617 at h = 8) | 614 (617 at h = 8) | bench `workload`, `heights` |
 | 2^16-entry table, first beat to result | ≤ 8,216 cycles | 8,212 | 8,212 | bench `workload` |
 | Tail, last beat to result | ≤ 24 cycles | 21 | 21 | bench `workload`, `backpressure` |
@@ -275,7 +291,8 @@ figures below come from the same release run.
 | Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | 0.294%, 1.201%, sum 1.495% (estimate) | full sign-off; `make check-ir-lp` |
 | Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-lp` |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | slice -2.82%, top +4.84% (long nets held to M4 and above) | `make rc-correlate-lp` |
-| Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-lp` |
+| Stage margins at 943 ps | no escape over 10 ps, no stage shifting more than margin + 10 ps near its target | **unmet**: no escape and the slice passes, but the top shifts 185.7 and 121.0 ps at synthesis and placement against 185 and 85 (development build of `f2ba91c`) | `make check-margins-lp` |
+| No input port takes a transfer while the logic behind it is in reset, test mode included | none | mended top `chiffonier_mle_lp_reset`: none in 30 resets at random phases; released top: 70 (development build of `f2ba91c`) | `make reset-test-mode-lp` and its `-before-` run |
 | Build, table, tail cycles | ≤ 800, 8,216, 24 | 614 (617 at h = 8), 8,212, 21 | bench `workload` |
 | Bench, coverage, mutants | as for 1.2 | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
 | Gate enables with a load condition taken out | every fault caught | 9 of 9 | `make gate-fault-lp` |
@@ -283,8 +300,9 @@ figures below come from the same release run.
 
 The compact derivative keeps every target of the revision but its
 outline. Its figures below come from the development build of commit
-`b312fff` (sign-off with `--record`, `make checks-compact`), not yet from
-a release run.
+`b312fff` (sign-off with `--record`, `make checks-compact`), which the
+mended top's sign-off on the build of `f2ba91c` repeats, and the rows
+that name that build from it; none comes from a release run yet.
 
 | Target | Limit | Compact derivative | Run |
 | --- | --- | --- | --- |
@@ -298,7 +316,8 @@ a release run.
 | Static IR drop | slice ≤ 1.0%, top ≤ 2.0%, sum ≤ 3% | 0.371%, 1.359%, sum 1.730% (estimate) | full sign-off; `make check-ir-compact` |
 | Clock cells | x4 drive and up, gates included | weakest x4 | `make check-clock-cells-compact` |
 | Per-layer RC within 5% on the 1,000 worst setup paths | every path | **open**: slice -5.07% on 4 paths with its refitted table; top -3.81% / +3.62% | `make rc-correlate-compact` |
-| Stage margins at 943 ps | no escape over 10 ps | no escape | `make check-margins-compact` |
+| Stage margins at 943 ps | no escape over 10 ps, no stage shifting more than margin + 10 ps near its target | **unmet**: no escape, but seven stages over, the slice at synthesis, placement and CTS (286.3, 104.8, 55.4 ps against 220, 55, 35) and the top at all four (231.7, 153.2, 78.8, 42.1 ps against 185, 85, 55, 20), development build of `f2ba91c` | `make check-margins-compact` |
+| No input port takes a transfer while the logic behind it is in reset, test mode included | none | mended top `chiffonier_mle_compact_reset`: none in 30 resets at random phases on the revision's sources; top as built: 70 (development build of `f2ba91c`) | `make reset-test-mode-lp` and its `-before-` run |
 | Build, table, tail cycles | ≤ 800, 8,216, 24 | 614 (617 at h = 8), 8,212, 21 | bench `workload` |
 | Bench, coverage, mutants | as for the revision | pass; top 100% lines, 99.1% branches; mutants 30/30 and 17/20 | full sign-off |
 
@@ -311,7 +330,7 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, the revision's short-reset bench, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision and of the compact derivative, the short-reset bench on the sources of release 1.2, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
+| `make ci` | the test command: model and script tests, the patched models' tests, every bench run in the four-state simulator for the 1.06 GHz part, its change, the grade, the grade's changed top and the low-power revision, the revision's short-reset bench, sign-off's lock, design, bench, coverage and mutant checks of the slice, the 1.1 top and the changed top and the lock, design and bench of the grade's top, of its changed top and of both levels of the low-power revision and of the compact derivative, the short-reset bench on the sources of release 1.2, the test-mode reset bench on each part's sources with the mend and without it, sign-off's lock, design and bench of the three mended tops, the slice through placement with its early sign-off, legality and floorplan checks, an equivalence proof with `scan_en` held low and the same check with it free, which must find a difference, the grade's slice through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make` | both levels of 1.1 from RTL to GDS, the changed top on the 1.1 top, and both levels of the 1.2 GHz grade |
 | `make final-eco` | the changed top of 1.2: patched copy (`make eco-src`), its synthesis, and the change on the routed 1.1 top |
 | `make final-1200` | both levels of the 1.2 GHz grade from the grade's copy of the sources (`make grade-src`) |
@@ -322,14 +341,16 @@ sign-off command `signoff` (version 1.6d), which judges every level.
 | `make checks-compact`, `make bank-paths-compact`, `make band-use-compact` | the derivative's own checks, the worst bank paths and global-route overflow of a placed slice, and the use of the top's bands |
 | `make rc-fit-compact COMPACT_RC_FIT=0`, `make gate-latency-compact`, `make power-sources-compact`, `make power-compact` | the slice's wire table, the latency files and the top's bump feed points of the derivative, and its power by unit and class |
 | `make reset-short-eco` | the short-reset bench on the sources of release 1.2 |
+| `make final-reset` | the mended tops of the three released parts (`eco_reset`, `top_1200_reset`, `top_lp_reset`): the patched `reset_sync.sv` (`make reset-src`), each part's synthesis with it as the reference, and the metal change on each shipped top; `make checks-reset` runs their own checks |
+| `make reset-test-mode-eco`, `-mask`, `-lp` and `make reset-test-mode-before-eco`, `-mask`, `-lp` | input-port transfers during resets at random phases on each part's sources, with the mend (must pass) and as released (must fail); `make reset-short-mended-lp` runs the revision's short-reset bench on its mended sources |
 | `make checks-lp`, `make gate-fault-lp` | the revision's own checks, and its nine planted gate-enable faults |
 | `make reset-short-lp`, `make reset-short-mutant-lp` | short core resets in every phase of the slices' table traffic, on the revision and on the copy without the read pipe's reset (the top's new mutant survivor) |
 | `make power-baseline REFERENCE=<build>`, `make power-lp` | sign-off's power by unit and class of a release 1.5 build and of the revision, with the registers idle while streaming and the gates' enable duty |
 | `make checks-mask` | the changed top's own checks, among them `check-spares-mask`, `scan-idle-mask`, `check-abstract-mask`, `mask-layers` (the masks that change, from both GDS files) and `mask-paths` (the change's paths before and after) |
 | `make check-spares-1200`, `make spare-fault-1200` | the spare check of both grade levels and its runs on bad copies |
 | `make spareless-compare REFERENCE=<build>` | the grade built without spares (`GRADE_SPARES=0`) in a folder of its own, against a build of release 1.3 |
-| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the twelve configurations (the five of release 1.4, both trial configurations of the metal-only stage, the changed grade top and both levels of the low-power revision and of the compact derivative), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200`, `make checks-mask`, `make checks-lp` and `make checks-compact`); `make -j4 signoff` runs independent configurations side by side, each on `SIGNOFF_JOBS` cores (3) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, `"slice_lp top_lp"` the low-power revision's set with its power files to `build/handoff_lp/`, `"slice_compact top_compact"` the compact derivative's set to `build/handoff_compact/`, and `"slice top"` the set of 1.1 |
+| `make signoff` | every level from a clean checkout to GDS, the full sign-off of the fifteen configurations (the five of release 1.4, both trial configurations of the metal-only stage, the changed grade top, both levels of the low-power revision and of the compact derivative, and the three mended tops), and the project's own checks (`make checks`, with `make checks-eco`, `make checks-1200`, `make checks-mask`, `make checks-lp`, `make checks-compact` and `make checks-reset`); `make -j4 signoff` runs independent configurations side by side, each on `SIGNOFF_JOBS` cores (3) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, resolved SDC per mode and scan chains of the slice and the changed top, and the flow's bring-up data, in `build/handoff/` with a manifest; `HANDOFF_LEVELS="slice_1200 top_1200"` writes the grade's set to `build/handoff_1200/`, `"slice_1200 top_1200_mask"` the changed grade top's set to `build/handoff_1200_mask/`, `"slice_lp top_lp"` the low-power revision's set with its power files to `build/handoff_lp/`, `"slice_compact top_compact"` the compact derivative's set to `build/handoff_compact/`, `"slice eco_reset"`, `"slice_1200 top_1200_reset"` and `"slice_lp top_lp_reset"` the mended tops' sets to `build/handoff_reset/`, `build/handoff_1200_reset/` and `build/handoff_lp_reset/`, and `"slice top"` the set of 1.1 |
 | `make handoff-timing` | the hand-off set timed on its own at SS and FF in both modes, against sign-off |
 | `make picture` | the layout pictures of every level in `doc/` |
 | `make scan-idle`, `make scan-idle-eco`, `make scan-idle-1200`, `make scan-idle-mask` | placed and final netlists against the RTL, with `scan_en` held low (equal) and free (different) |
