@@ -74,6 +74,11 @@ test mode, and stage margins"). No endpoint escapes. The margins were not
 derived again, since that needs a new layout of every released level, so
 they stand open in `tb/pending` (`margins_*`).
 
+The test command (`make ci`, which now also runs the test-mode reset
+bench and the lock, design and bench of the four mended tops) passed in a
+fresh clone of commit `ae399c0` with an empty home folder in 29 min 24 s,
+beside the last of the mended tops' sign-off runs, so not alone.
+
 The compact derivative keeps its outline: the slice core is 71.280 x
 88.560 um (71.2% at the start, aspect 1.242) in a die of 6,662.5 um2
 against 8,689.2 um2, each lane's four banks in a two-by-two block at its
