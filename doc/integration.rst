@@ -602,5 +602,5 @@ The mend takes no spare, so the inventory of the set of release 1.5
 (``build/handoff_1200_mask/``) holds for it. Loaded alone into OpenSTA,
 each mended set gives the setup and hold WNS of its sign-off within 1 ps
 in both modes at SS and FF (``make handoff-timing``: 0.57 ps for the
-1.06 GHz part, 0.67 ps for the revision and
+1.06 GHz part, 0.87 ps for the grade, 0.67 ps for the revision and
 0.24 ps for the derivative, on the development build of ``f2ba91c``).

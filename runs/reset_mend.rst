@@ -146,7 +146,7 @@ Configuration                    Verdict   Setup / hold     Shift     Power
                                            (SS / FF, ps)    (ps)      (mW)
 ================================ ========= ================ ========= =========
 ``chiffonier_mle_eco_reset``     PASS 30   +117.6 / +11.3   +265.6    159.28
-``chiffonier_mle_1200_reset``    running
+``chiffonier_mle_1200_reset``    PASS 30   +59.7 / +9.7     +191.8    183.441
 ``chiffonier_mle_lp_reset``      PASS 30   +80.7 / +6.0     +312.3    151.261
 ``chiffonier_mle_compact_reset`` PASS 30   +69.4 / +9.3     +176.9    151.244
 ================================ ========= ================ ========= =========
@@ -162,7 +162,7 @@ gave SIGNOFF PASS (29 checks) on the same build.
 ``make checks-reset`` on the same build: scan flush of every chain,
 X check, the final netlists equal to the mended RTL with ``scan_en`` low
 and different with it free, keep-out and channels, IR sum (1.524%,
-not yet, 1.495% and 1.730%), flat timing with the four slices (+26.1 /
+1.730%, 1.495% and 1.730%), flat timing with the four slices (+26.1 /
 +9.8, +33.2 / +9.7, +86.7 / +6.1 and +34.4 / +9.1 ps at SS and FF) and
 RC correlation (+4.95%, +4.48%, +4.85% and -3.82% / +3.62%, every path
 within 5%), all as for the released tops.
@@ -210,6 +210,6 @@ its sign-off, which was not made. Each failing level stands in
   hand-off folder still written from the first patch's layout and missed
   sign-off by 153 ps in shift mode. With the folder written again it lies
   within 0.57 ps, and the other sets within 0.67 ps (revision), 0.24 ps
-  (derivative); the grade's set waits for its sign-off.
+  (derivative) and 0.87 ps (grade).
 * No picture of the mended tops was drawn: each differs from its base's
   picture by four rerouted nets.

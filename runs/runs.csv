@@ -101,3 +101,4 @@ v17_reset_c1,chiffonier_mle_compact,routed,0.0849,0.000,0.0093,0,0,,reset_mend.r
 v17_reset_b1,chiffonier_mle_eco_reset,signed off,0.1176,0.000,0.0113,0,0,2798.4,reset_mend.rst,"Patch as kept (B1 on the second flop), metal change on the 1.2 top: SIGNOFF PASS 30, recorded; 4 nets rerouted, no cell changed; figures as released."
 v17_reset_b3,chiffonier_mle_lp_reset,signed off,0.0807,0.000,0.0060,0,0,2693.6,reset_mend.rst,"Metal change on the low-power top: SIGNOFF PASS 30, recorded; 4 nets rerouted; 151.261 mW as released."
 v17_reset_b4,chiffonier_mle_compact_reset,signed off,0.0694,0.000,0.0093,0,0,2763.4,reset_mend.rst,"Metal change on the compact top: SIGNOFF PASS 30, recorded; 5 nets rerouted; 151.244 mW; RC correlation -3.82 / +3.62%."
+v17_reset_b2,chiffonier_mle_1200_reset,signed off,0.0597,0.000,0.0097,0,0,2791.7,reset_mend.rst,"Metal change on the grade's changed top of 1.5: SIGNOFF PASS 30, recorded; 4 nets rerouted, no cell or spare changed; 183.441 mW as released."

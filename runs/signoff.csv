@@ -63,6 +63,22 @@ chiffonier_mle_1200_metal,setup_slack_ns,0.059685
 chiffonier_mle_1200_metal,synth_cells,14987
 chiffonier_mle_1200_metal,timed_endpoints,15144
 chiffonier_mle_1200_metal,wire_length_um,194821
+chiffonier_mle_1200_reset,bench_build_cycles,614
+chiffonier_mle_1200_reset,bench_stream_cycles,8212
+chiffonier_mle_1200_reset,bench_tail_cycles,21
+chiffonier_mle_1200_reset,cell_area_um2,2791.68
+chiffonier_mle_1200_reset,core_area_um2,67529.4
+chiffonier_mle_1200_reset,die_area_um2,68673
+chiffonier_mle_1200_reset,excepted_endpoints,2696
+chiffonier_mle_1200_reset,exceptions,12
+chiffonier_mle_1200_reset,hold_slack_ns,0.009748
+chiffonier_mle_1200_reset,max_delays_ns,0.833
+chiffonier_mle_1200_reset,period_ns,0.833
+chiffonier_mle_1200_reset,power_mw,183.441
+chiffonier_mle_1200_reset,setup_slack_ns,0.059685
+chiffonier_mle_1200_reset,synth_cells,15300
+chiffonier_mle_1200_reset,timed_endpoints,15150
+chiffonier_mle_1200_reset,wire_length_um,194983
 chiffonier_mle_compact,bench_build_cycles,614
 chiffonier_mle_compact,bench_stream_cycles,8212
 chiffonier_mle_compact,bench_tail_cycles,21

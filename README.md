@@ -51,7 +51,7 @@ adds, removes, resizes and moves no cell and keeps the masks from V7 up:
 | Part | Released top | Mended top | Nets rerouted | Sign-off |
 | --- | --- | --- | --- | --- |
 | 1.06 GHz | `chiffonier_mle_eco` | `chiffonier_mle_eco_reset` | 4 | PASS 30: +117.6 / +11.3 ps, 159.28 mW, as released |
-| 1.2 GHz | `chiffonier_mle_1200_mask` | `chiffonier_mle_1200_reset` | 4 | sign-off not finished at this commit |
+| 1.2 GHz | `chiffonier_mle_1200_mask` | `chiffonier_mle_1200_reset` | 4 | PASS 30: +59.7 / +9.7 ps, 183.44 mW, as released |
 | low-power | `chiffonier_mle_lp` | `chiffonier_mle_lp_reset` | 4 | PASS 30: +80.7 / +6.0 ps, 151.261 mW, as released |
 | compact (1.7) | `chiffonier_mle_compact` | `chiffonier_mle_compact_reset` | 5 | PASS 30: +69.4 / +9.3 ps, 151.244 mW, as on `b312fff` |
 
