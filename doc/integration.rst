@@ -207,8 +207,10 @@ core-register access waits for the core domain and holds the ring
 meanwhile.
 
 In scan shift mode (``scan_mode`` and ``scan_en`` at 1) both clocks run at
-10 ns, the reset synchronizers are bypassed, and every clock gate inside
-the block is forced on. ``scan_mode`` is static in each mode.
+10 ns, each domain's logic is reset only while its pin is low and its
+synchronizer holds the domain in reset (interface, section 7), and every
+clock gate inside the block is forced on. ``scan_mode`` is static in each
+mode.
 
 5 Register ring
 ===============

@@ -98,7 +98,8 @@ Core registers          ``core_regs``    CTRL, SCRATCH, sticky errors, counts an
                                          the core side of both crossings
 Ring node               ``ring_node``    word stage, frame handling, NODE and the
                                          ring side of both crossings
-Reset synchronizers     ``reset_sync``   one per domain, bypassed in scan mode
+Reset synchronizers     ``reset_sync``   one per domain; in scan mode the pin
+                                         qualified by the second flip-flop
 ======================= ================ ========================================
 
 2.2 Slice

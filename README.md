@@ -93,8 +93,7 @@ Open for release 1.7:
 
 * Stage margins of every part (`tb/pending`, `margins_*`).
 * The compact slice's wire-table correlation (4 paths at -5.07% after
-  four attempts) and, since the mend, one path of its top at -5.07%
-  (`tb/pending`, `compact_rc_correlate`).
+  four attempts; `tb/pending`, `compact_rc_correlate`).
 * The top of release 1.1 and the grade top of release 1.4 were not mended.
   Each stands only as the base of its part's changed top, which took its
   slot in release 1.2 and 1.5.
